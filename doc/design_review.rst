@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and
+again after the specification was written. Each finding below was shown with a
+concrete case. The table gives the case, its severity, the fix, and the test or
+run that covers it. Bench runs are named by their ``+test=`` argument, and
+``grid`` and ``csa`` name the partition and top testbenches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With 64 beams per fire a row arrives every 76.8 core cycles and needs
+       65 drain beats. A two-entry drain buffer behind a three- to four-cycle
+       read loop gives 0.5 to 0.67 beat per cycle, so the block sustains only
+       0.63 to 0.83 record per ``clk_acq`` cycle.
+     - high
+     - Four-entry output buffer with reads issued against credits. The drain
+       starts as soon as its close token arrives, and the merge sends the next
+       header with no idle cycle.
+     - grid ``drain``
+       (``drain_beats_per_core_cycle``), csa ``workload``
+   * - R2
+     - A row always cost 65 beats, so 49 beams per fire reach only 0.90 record
+       per cycle and 16 beams 0.30.
+     - high
+     - ``COLUMNS`` sets the active column count N. Dispatch drops and counts
+       records of other columns, and the drain sends N column beats.
+     - csa ``workload``, ``columns16``, ``columns5``
+   * - R3
+     - Records R0 (amplitude 100) and R2 (50) to one cleared cell with R1
+       elsewhere. R2 reads 0 because R0 is still in flight, and the maximum is
+       lost.
+     - high
+     - S4 and S5 keep the two previous results, and S2 forwards the nearest
+       match among S3 to S5.
+     - ``make formal`` (bounded proof of ``grid_rmw``), grid ``forward``
+   * - R4
+     - A fire between rows is written into the position table while the
+       dispatch clock is stopped, so the header carries an old position.
+     - high
+     - An ungated holding register takes the fire. Its pending bit wakes the
+       dispatch region, which writes the table two edges later. The RTL asserts
+       that no transfer into a gated region completes on a closed gate.
+     - csa ``fire`` and the gating assertions in every run
+   * - R5
+     - Shifting a 0 through a scan-flop reset synchroniser resets the core in
+       the middle of scan shift.
+     - high
+     - In ``shift`` each reset synchroniser passes its reset pin.
+     - scan shift simulation through every chain
+   * - R6
+     - With ``drain_ready`` low for 64 grid lines, the row tag wraps and
+       overwrites the position of an undrained row with no flag.
+     - high
+     - A fire with another grid line into an armed entry is not recorded and
+       sets ``STATUS.overrun`` and the header's overrun flag.
+     - csa ``stall``
+   * - R7
+     - With 5% OCV on the unshared latency, 4.4 ns of insertion with 0.6 ns of
+       spread reads 1.0 ns of skew across ``clk_core`` (limit 0.8).
+     - high
+     - Trunk and gate 1.4 ns on wide Metal5, partition insertion 2.0 ns, and
+       nominal spreads of 0.10, 0.35 and 0.45 ns.
+     - insertion and skew script on the routed design, slow corner with OCV
+   * - R8
+     - An AHB write in the first cycle after ``rst_fab_n`` rises was answered by
+       a slave still held by a reset synchroniser, and lost with OKAY.
+     - medium
+     - ``rst_fab_n`` is HRESETn, used directly by the slave and timed as a
+       ``clk_fab`` input.
+     - csa ``reset`` (AHB write in the first cycle after each reset)
+   * - R9
+     - Closing on any change of row tag closed an empty row after reset, split
+       rows at a short reversal, and a flush could overtake records in the FIFO.
+     - medium
+     - Open flags per row, close at an odd distance D, and a flush that waits
+       for the records that the FIFO held at the write.
+     - csa ``rows``
+   * - R10
+     - A cleared cell reads zero, so "earliest arrival kept" never fills an
+       empty gate B cell and a gain of 0 never sets gate A's ``hit``.
+     - medium
+     - An empty cell always takes the record (gate B only with an arrival), and
+       only written cells compare.
+     - grid ``update``, model
+   * - R11
+     - SRAM clock-to-output 6.62 ns, 0.30 ns of scan-flop setup and up to 0.4 ns
+       of skew leave about 0.2 ns on the read stage, and the SRAM inputs need up
+       to 1.0 ns of hold.
+     - medium
+     - Each bank's ``A_CLK`` shares a leaf buffer with its capture flops, and
+       hold on the SRAM inputs is repaired in the flow.
+     - placed and routed timing of S1 and SRAM input hold, both corners
+   * - R12
+     - In ``shift`` the ends of ``clk_acq`` and ``clk_fab`` chains arrive about
+       2 ns before those of ``clk_core``, outside the 1.2 ns port window.
+     - medium
+     - Every top chain begins and ends on the ungated ``clk_core`` branch, with
+       lockup latches where it crosses trees.
+     - ``signoff run --only timing`` in both modes
+   * - R13
+     - A fabric reset synchronised into ``clk_core`` as an asynchronous reset
+       can clear a write strobe while a core register samples it.
+     - medium
+     - Another domain's reset reaches core logic only at a core clock edge.
+     - csa ``reset`` (fabric reset in each cycle of a register write)
+   * - C1
+     - N is 64 and a row is draining. Software flushes and writes N = 16, so a
+       partition's ``drain_columns`` becomes 0 mid-row, its other cells stay
+       uncleared, and a merge waiting for 16 beats hangs when N returns to 64.
+     - high
+     - A write that changes N starts a flush, holds later records, and applies
+       the new N everywhere in one cycle once every row has drained.
+     - csa ``columns``
+   * - C2
+     - ``rst_fab_n`` falls between the request leaving the synchroniser and the
+       register write, clearing the held address and data, so the core writes
+       zero or writes another register. The mirror case clears read data before
+       ``clk_fab`` takes it.
+     - high
+     - Held address, write data and read data are registers without reset,
+       loaded only by a new access. Only the handshake bits are reset.
+     - csa ``reset`` (fabric reset in each cycle of a register write)
+   * - C3
+     - With the DMA stalled, a row tag that is fired again after its row closed
+       overwrites the single table entry, so one of the two accumulations is
+       reported at the wrong index position.
+     - medium
+     - Dispatch takes the entry's positions with the tag when it closes the row
+       and frees the entry. A later fire arms it for the next accumulation.
+     - csa ``revisit``
+   * - C4
+     - At N = 5 the drain waited for the last write of its row to land, so two
+       rows that share a bank take 13 core cycles for 12 cycles of records, and
+       the rate falls to 0.92.
+     - high
+     - The drain starts right behind its close token and takes results still in
+       the pipeline by the S3 to S5 forwarding.
+     - grid ``fivecolumns``, csa ``columns5``

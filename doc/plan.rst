@@ -1,0 +1,268 @@
+Puli-CSA implementation plan
+============================
+
+Puli-CSA is the C-scan grid accumulator of a portable phased-array ultrasonic
+flaw detector. It keeps, for each of 64 columns (beams) by 64 rows (scan-axis
+grid lines), the largest gate A echo and the first gate B arrival, and sends
+each finished row to the DMA. It is built in IHP SG13G2 as one grid partition
+(``puli_grid``), hardened once and placed four times, and a top level
+(``puli_csa``) that holds the record FIFO, the gain, dispatch, the drain merge,
+the encoders and fire logic, the registers and the clock structure. Ports,
+formats and registers are given in the interface page. This page gives the
+structure, the clocking, the floorplan and the budgets behind them.
+
+Data flow
+---------
+
+Records arrive on ``clk_acq`` at up to one per cycle (100 M records/s) and
+cross into ``clk_core`` (120 MHz) through a 256-entry FIFO held in two
+``RM_IHPSG13_2P_256x32`` SRAMs. The read side prefetches, so dispatch sees one
+record per core cycle. ``csa_gain`` scales both amplitudes in three pipeline
+stages, and ``csa_dispatch`` tracks open rows, issues close tokens and routes
+each record to the partition that owns its column. Each partition queues
+records and tokens (``QUEUE_DEPTH`` entries), updates its two grids in a
+read-modify-write pipeline, and drains closed rows into a four-entry buffer.
+``csa_drain_merge`` sends a header and then the column beats of partitions 0 to
+3 in order.
+
+.. list-table:: Rate budget at ``N`` active columns
+   :header-rows: 1
+
+   * - Resource
+     - Work per row
+     - Cycles per row at full rate
+   * - record FIFO read, gain
+     - N records
+     - 1.2 N core cycles
+   * - dispatch
+     - N records and one close token
+     - 1.2 N core cycles
+   * - drain merge
+     - one header and N beats
+     - 1.2 N core cycles
+   * - partition pipeline
+     - at most 16 records, reads of the drain on the other bank
+     - 1.2 N core cycles
+
+Dispatch and the merge each need N + 1 cycles for a row that the front end
+delivers in 1.2 N core cycles, so the block runs at the full record rate for
+N of 5 or more, and at N = 5 neither may lose a single cycle. Below five
+columns the drain port limits the rate, which is the expected behaviour. The
+partition queue only absorbs bursts, since a partition retires one record per
+core cycle.
+
+Partition pipeline
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - queue head to port A address, bank and forwarding matches
+   * - S1
+     - SRAM read, ``A_DOUT`` captured with no logic in front
+   * - S2
+     - forwarding mux and compare-and-select for both grids
+   * - S3
+     - result to port B
+   * - S4, S5
+     - the two results written before
+
+A read misses the writes of the three records ahead of it, because the third
+write lands on the same clock edge as the read. S2 therefore takes the nearest
+of S3, S4 and S5 whose bank and address match. The drain uses the same stage
+offsets on the bank of its row, so the update and the drain meet only when both
+issue to one bank in one cycle. The forwarding logic is proved against a plain
+read-modify-write memory by bounded model checking with SBY (``make formal``),
+as the slides "Formal Verification with Yosys-SMTBMC" describe in their
+section "Bounded Model Checking".
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Mode
+   * - ``clk_core``
+     - 8.333 ns
+     - 0.25 / 0.05 ns
+     - func
+   * - ``clk_acq``
+     - 10 ns
+     - 0.30 / 0.05 ns
+     - func
+   * - ``clk_fab``
+     - 20 ns
+     - 0.60 / 0.05 ns
+     - func
+   * - ``clk_scan``
+     - 40 ns
+     - 1.20 / 0.05 ns
+     - shift
+
+Each functional clock passes a clock mux at its root that selects
+``clk_scan`` in ``shift``. ``clk_core`` enters at the middle of the north edge
+and runs as a balanced trunk on wide Metal5 along the top strip to five
+regional gates (``sg13g2_slgcp_1``): one above the pin corridor of each
+partition and one for the dispatch region. A sixth, ungated branch clocks the
+encoders, the fire logic, the five enable flops, the synchronisers that wake a
+region and the core reset synchroniser.
+
+The partition corridors lie 1,481 um apart, so an H-tree from the die centre
+splits once at about 1,480 um to each side and again at about 740 um, which
+gives every partition tap the same 2.2 mm of trunk. The dispatch gate sits near
+the centre and its tap is padded to the same delay.
+
+.. list-table:: Insertion and skew budget at the slow corner with 5% OCV
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Plan
+   * - insertion, partition pin to sink
+     - 2.7 ns
+     - 2.0 ns
+   * - insertion, block pin to any core sink
+     - 5.1 ns
+     - 3.6 ns (trunk and gate 1.4 ns)
+   * - skew within a partition
+     - 0.6 ns
+     - 0.35 ns nominal
+   * - skew across ``clk_core``
+     - 0.8 ns
+     - 0.45 ns nominal
+   * - skew among partition clock pins
+     - 0.25 ns
+     - 0.10 ns nominal
+   * - ``clk_core`` flops behind a regional gate
+     - 85%
+     - about 97%
+
+OCV adds about 0.1 ns of skew per nanosecond of unshared latency, so 3.6 ns of
+insertion with 0.45 ns of nominal spread reads about 0.8 ns only if the trunk
+is not shared. The trunk is shared up to each tap, so the partitions' 2.0 ns and
+their 0.35 ns spread set the figure. Skew and insertion are measured over every
+sequential sink, SRAM clock pins included, as OpenSTA reports them with the
+derates applied to the unshared part of each path.
+
+Regional enables
+~~~~~~~~~~~~~~~~
+
+Each enable flop is clocked at full leaf latency (about 3.6 ns) and its gate at
+the trunk tap (about 1.4 ns). The enable therefore has one period less the 2.2
+ns tap-to-leaf difference, the gate's setup and the uncertainty, about 5.6 ns,
+and uses about 1.5 ns. No exception is written for it. The enable for edge m is
+registered at edge m-1 from the region's next-cycle demand and its ``busy``, so
+no transfer into a gated region completes on a stopped clock.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+Each partition holds four ``RM_IHPSG13_2P_512x32`` SRAMs of 685.49 x 219.77 um
+(150,650 um2 each, 602,600 um2 together). Two SRAMs and a 90 um pin corridor
+set the width to 1,461 um. At 56% utilization, counting standard cells and
+SRAMs over the core, the height is
+
+   H = (602,600 + A_cells) / (0.56 x 1,461)
+
+which is 957 um for 180,000 um2 of cells and 1,103 um for 300,000 um2. The
+aspect ratio stays at or below 1.53, inside the 2:1 limit. The flow computes H
+from the synthesized cell area.
+
+The gate A grid forms the north SRAM strip (even bank west, odd bank east,
+orientation R0, pins facing south) and the gate B grid the south strip
+(orientation MX, pins facing north). The logic band between them is 520 to
+660 um high. The queue sits below the corridor, the gate A update logic along
+the north strip and the gate B logic along the south strip. Every partition pin
+lies in the corridor at the north edge, on Metal2 and Metal4. Signals use
+Metal1 to Metal4 inside the partition. Metal5 straps cross the SRAMs' Metal4
+supply pins, and TopMetal1 straps form the partition's supply pins.
+
+Top
+~~~
+
+The four partitions sit in a row, west to east, with 20 um channels, so they
+span 4 x 1,461 + 3 x 20 = 5,904 um. A 20 um margin west of partition 0 carries
+the encoder inputs up from the south edge, which makes the die about 5,950 um
+wide. The top strip along the north side is about 190 um high and holds the two
+FIFO SRAMs (702.83 x 136.97 um) side by side at its west end (R0, pins facing
+south), the encoder and fire logic at the west end, gain and dispatch towards
+the middle, and the drain merge, AHB slave and registers along the north edge
+near the middle. The die is about 5,950 x 1,200 um.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - ``rec_*``, ``fire_*``, ``clk_acq``, ``rst_acq_n``
+   * - north
+     - ``drain_*``, ``ahb_*``, ``clk_core``, ``clk_fab``, ``clk_scan``,
+       ``rst_core_n``, ``rst_fab_n``, ``test_mode``, ``scan_*``
+   * - south
+     - ``enc_*``
+
+Power
+-----
+
+Signals use Metal1 to Metal5, and TopMetal1 and TopMetal2 carry power only.
+TopMetal2 straps cover the die and join the partitions' TopMetal1 pins. Where a
+TopMetal2 line is wider than 5 um and runs beside another for over 50 um, the
+two stay 5 um apart (the kit's TM2.bR rule), rings included. The 3% static
+drop per rail is shared out as 2.0% inside a partition and 1.0% at the top,
+since the two drops add.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - S1, SRAM to capture flop
+     - 6.62 ns SRAM, 0.33 ns OCV, 0.25 ns uncertainty, 0.30 ns setup and
+       0.10 ns of wire and leaf skew, 7.6 of 8.333 ns
+   * - SRAM input hold
+     - up to 1.0 ns on ``A_ADDR`` and ``A_DIN``, repaired with delay cells
+   * - S2, forward, compare and select
+     - 4 ns
+   * - dispatch flop to partition input flop
+     - 3.5 ns, including 2.3 mm of wire to partitions 0 and 3
+   * - regional enable, flop to gate
+     - 5.6 ns available, about 1.5 ns used
+   * - FIFO read, SRAM to flop
+     - 5.25 ns SRAM, 2 ns slack
+
+Placed timing must come within 5% of the period (0.42 ns) before routing
+starts.
+
+Scan
+----
+
+Every flop is a scan flop. Each partition has two chains, brought straight to
+``scan_in[2k+1:2k]`` and ``scan_out[2k+1:2k]``. The top has four chains of its
+own on bits 8 to 11. Each begins and ends on a flop of the ungated ``clk_core``
+branch, with a lockup latch where it enters or leaves another clock tree, so
+that every top scan port register sits near the mean arrival of ``clk_scan``.
+No chain ends on the first stage of a synchroniser. The SRAM enables are held
+off while ``scan_en`` is high.
+
+Verification
+------------
+
+The interface page is the specification. A Python reference model
+(``model/``) implements it and generates the case files in ``tests/cases/``.
+The partition and top testbenches are written from the specification and check
+every drain beat, the protocol at each port and the throughput figures. Each
+finding of the design review has a test or run, listed in the review page.
