@@ -1,0 +1,8 @@
+include = "signoff/puli_csa.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
