@@ -4,8 +4,9 @@
   "inc": ["rtl"],
   "clocks": [{"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": {"top": "puli_grid_tb", "files": ["tb/puli_grid_tb.sv"], "inc": ["tb"], "data": [], "seconds": 20,
-            "plusargs": ["+test=workload"]},
+  "bench": {"top": "puli_grid_tb", "files": ["tb/puli_grid_tb.sv"], "inc": ["tb"], "data": ["tests/cases/grid_*"], "seconds": 4,
+            "plusargs": ["+test=workload", "+test=forward", "+test=rules", "+test=scan5", "+test=columns", "+test=reopen",
+                         "+test=near", "+test=stall", "+test=reset", "+test=random +seed=1", "+test=random +seed=2"]},
   "spec": "doc/interface.rst",
   "model": "model/puli_model.py",
   "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],

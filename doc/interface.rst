@@ -226,8 +226,7 @@ cycle of the write, as seen through the FIFO's synchronised write pointer. Once
 the last of them has passed dispatch, every open row is closed, in tag order
 starting at the row after the current one. Records written to the FIFO after
 the mark are dispatched after the flush. ``STATUS.flush_busy`` is high from the
-write until the last close has been issued. A flush written while another is
-busy is merged with it.
+write until one cycle after the last close has been issued.
 
 Changing the active columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,8 +323,8 @@ Encoders and fire
 Each encoder input passes a two-flop synchroniser and a glitch filter. A change
 is accepted once the synchronised input has held its new value for ``L``
 consecutive core cycles, where ``L`` is the axis's filter length
-(``FILTER``). With ``L`` = 0 every change is accepted at once. A pulse shorter
-than ``L`` cycles is never accepted.
+(``FILTER``). Lengths 0 and 1 behave alike and accept every change after one
+cycle. A pulse shorter than ``L`` cycles is never accepted.
 
 The accepted inputs are decoded in 4x quadrature. The forward sequence of
 ``{a, b}`` is 00, 10, 11, 01, 00, so that ``a`` leads ``b``. Each step of the
@@ -350,7 +349,7 @@ Grid lines
    and wraps. ``c`` is kept as ``(line, phase)`` with ``0 <= phase < P``.
 
 From the input edge that completes the count to ``fire_pulse`` takes at most
-``L + 8`` core cycles.
+``L + 8`` core cycles. The RTL takes ``L + 5``.
 
 Fire-position table
 ~~~~~~~~~~~~~~~~~~~
@@ -364,10 +363,16 @@ tag has wrapped while its row is still open or unread. It is not recorded, and
 it sets ``STATUS.overrun`` and the entry's overrun flag.
 
 When dispatch closes a row it takes the entry's ``line``, ``index`` and flags
-along with the tag to the drain merge, and frees the entry. A fire that arrives
-while the holding register still waits for its table write is not recorded and
-sets ``STATUS.overrun``. Fires at least three core cycles apart are always
-recorded.
+along with the tag to the drain merge, and frees the entry. If the close and a
+table write meet on one entry in one cycle, the closed row takes the old
+contents and the fire arms the freed entry for the next accumulation. A fire in
+the cycle right after another is not recorded and sets ``STATUS.overrun``.
+Fires two or more core cycles apart are always recorded. An armed entry whose
+fire got no records stays armed, so the next fire of that tag with another
+``line`` reports an overrun.
+
+Closed rows wait for the drain port in a queue of eight. Dispatch holds the
+next close while that queue is full.
 
 Registers
 ---------
@@ -394,7 +399,7 @@ byte or a halfword change only the addressed bytes.
      - ``COLUMNS``
      - RW
      - 64
-     - [6:0] active columns ``N``, 1 to 64
+     - [6:0] active columns ``N``, 1 to 64. Reads return the ``N`` in use.
    * - 0x008
      - ``DISTANCE``
      - RW
@@ -415,7 +420,7 @@ byte or a halfword change only the addressed bytes.
      - ``DROPPED``
      - RO, write clears
      - 0
-     - [31:0] records dropped at dispatch, saturating
+     - [31:0] records dropped at dispatch, saturating. Any write clears it.
    * - 0x018
      - ``FILTER``
      - RW
@@ -456,7 +461,8 @@ AHB-Lite slave
 ~~~~~~~~~~~~~~
 
 A transfer is NONSEQ or SEQ with ``ahb_hsel`` and ``ahb_hready`` high. IDLE and
-BUSY get a zero-wait OKAY. The slave answers with OKAY, or with the two-cycle
+BUSY get a zero-wait OKAY. Byte lanes beyond a register's fields are ignored,
+and ``STATUS`` clears flags only from byte lane 0. The slave answers with OKAY, or with the two-cycle
 ERROR response of AHB-Lite for:
 
 - an address outside the map above,
@@ -464,7 +470,9 @@ ERROR response of AHB-Lite for:
 - any access while the core is in reset.
 
 While ``rst_fab_n`` is low the slave drives ``ahb_hreadyout`` high and
-``ahb_hresp`` low.
+``ahb_hresp`` low. A transfer in the first cycle after ``rst_fab_n`` rises is
+answered like any other. It waits while the slave learns whether the core is
+out of reset, and ends with ERROR only if it is not.
 
 Register bridge
 ~~~~~~~~~~~~~~~
@@ -489,9 +497,10 @@ they happen.
    * - write to ``DROPPED`` and a dropped record in one cycle
      - the counter reads 1 afterwards
    * - write to ``FLUSH`` while a flush is busy
-     - merged into the running flush, whose mark moves to the new write
+     - a second flush follows the first, with the mark of the new write
    * - write to ``COLUMNS`` while a change is busy
-     - the last value written is applied when the running change completes
+     - the last value written is applied when the running change completes,
+       and no second flush starts
 
 Order of meeting requests
 -------------------------
