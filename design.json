@@ -13,8 +13,13 @@
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_acq_n", "active": "low", "sync": false},
                   {"port": "rst_fab_n", "active": "low", "sync": true}],
-  "bench": {"top": "puli_csa_tb", "files": ["tb/puli_csa_tb.sv"], "inc": ["tb"], "data": [], "seconds": 30,
-            "plusargs": ["+test=workload"]},
+  "bench": {"top": "puli_csa_tb", "files": ["tb/puli_csa_tb.sv"], "inc": ["tb"],
+            "data": ["tests/cases/csa_c64.rec", "tests/cases/csa_c64.gain", "tests/cases/csa_c64.drain",
+                     "tests/cases/csa_c16.rec", "tests/cases/csa_c16.gain", "tests/cases/csa_c16.drain",
+                     "tests/cases/csa_c5.rec", "tests/cases/csa_c5.gain", "tests/cases/csa_c5.drain"],
+            "seconds": 25,
+            "plusargs": ["+test=workload", "+test=rate16", "+test=rate5", "+test=registers", "+test=encoder", "+test=rows",
+                         "+test=resets +seed=1", "+test=crossings +seed=2", "+test=random +seed=1", "+test=random +seed=2"]},
   "spec": "doc/interface.rst",
   "model": "model/puli_model.py",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "puli_grid"],

@@ -1,8 +1,99 @@
 include = "signoff/puli_csa.limits.toml"
 design = "design.json"
 
+# layout from the flow
+[files]
+synth = "build/puli_csa/1_synth.v"
+odb = "build/puli_csa/6_final.odb"
+gds = "build/puli_csa/6_final.gds"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# the partition, hardened once and placed four times
+[[macro]]
+name = "puli_grid"
+lef = "build/puli_grid/views/puli_grid.lef"
+gds = "build/puli_grid/6_final.gds"
+lib = { slow = "build/puli_grid/views/puli_grid_slow.lib", typical = "build/puli_grid/views/puli_grid_typ.lib", fast = "build/puli_grid/views/puli_grid_fast.lib" }
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/puli_csa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/puli_csa_shift.sdc"]
+
+# longest bound on a crossing, the fabric reset's 9 ns budget and 3 ns inside
+[timing]
+max_delay_ns = 12.0
+
+# scan ports outside shift, and functional ports in shift
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["rec_valid", "rec_data*", "drain_ready", "ahb_hsel", "ahb_haddr*", "ahb_htrans*", "ahb_hwrite", "ahb_hsize*", "ahb_hwdata*", "ahb_hready", "enc_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["rec_ready", "fire_*", "drain_valid", "drain_data*", "drain_last", "ahb_hrdata*", "ahb_hreadyout", "ahb_hresp"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# crossings
+# Synthesis merges the top bit of each Gray pointer with the binary pointer's,
+# so the FIFO's registers are named by the synchronisers that take them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rec_fifo.*"]
+to = ["u_rec_fifo.u_sync_*"]
+reason = "record FIFO pointers in Gray code and the read side's alive flag, each bit through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_reg_bridge.acknowledge", "u_reset_core.stage2"]
+reason = "four-phase handshake of the register bridge, and the core reset state that the AHB slave answers from"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_*", "u_reg_bridge.read_data"]
+to = ["u_reg_bridge.access_*", "u_ahb_slave.ahb_hrdata"]
+reason = "held transfer and read data, stable while the handshake crosses and taken only on the synchronised request or acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_fab_n"]
+to = ["u_reg_bridge.u_sync_fab_reset.stage1"]
+reason = "HRESETn resets the AHB slave in step with clk_fab and reaches the core half of the bridge only through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["enc_scan_a", "enc_scan_b", "enc_index_a", "enc_index_b"]
+reason = "asynchronous encoder inputs, each through a two-flop synchroniser on the ungated clk_core branch"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_acq_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the reset synchronisers, whose bypass passes the pins in shift while the tester holds them inactive"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces the flops by scan flops and stitches the top chains after synthesis"
