@@ -1,0 +1,50 @@
+# Grid partition settings
+
+PROJECT_ROOT := $(or $(PROJECT_ROOT),$(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..))
+
+export DESIGN_NAME = puli_grid
+export PLATFORM = ihp-sg13g2
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# sources
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.files[]' $(PROJECT_ROOT)/designs/puli_grid.json))
+export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/puli_grid_func.sdc
+
+# libraries
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# synthesis
+# Map against the slow corner, where the partition is timed.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export SYNTH_HIERARCHICAL = 1
+
+# floorplan
+# Banks by instance name: north-west, north-east, south-west, south-east. Gate A forms the
+# north strip and gate B the south strip, each with its even bank west.
+export BANK_PATTERNS = *sram_a_even* *sram_a_odd* *sram_b_even* *sram_b_odd*
+export CORE_UTILIZATION = 56
+export PIN_CORRIDOR = 90
+export MACRO_HALO = 20
+export REMOVE_ABC_BUFFERS = 1
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal4
+export PIN_LAYERS = Metal2 Metal4
+
+# power grid
+export PDN_TCL = $(PROJECT_ROOT)/flow/puli_grid/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
