@@ -1,0 +1,178 @@
+# Project checks beyond the sign-off command
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+CHECK_TARGETS = clock-tree clock-gating gate-enables clock-slew topmetal2 partition-floorplan four-state flat-timing
+.PHONY: checks $(CHECK_TARGETS)
+
+CHECKS_STAGE ?= final
+CHECKS_DIR ?= build/checks
+CHECK_TIMEOUT ?= 3600
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SLOW = slow_1p08V_125C
+FAST = fast_1p32V_m40C
+
+# libraries of each corner
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GRID_LIBERTY ?= build/puli_grid/views
+CHECK_LIBS_SLOW = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(CHECK_SRAMS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                  $(CHECK_SRAMS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+CHECK_LIBS_FAST = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(CHECK_SRAMS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                  $(CHECK_SRAMS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+# levels as signoff wrote them after routing, or as placed
+# The placed levels carry parasitics estimated from placement and no clock
+# tree yet, so their figures only show the method at work.
+ifeq ($(CHECKS_STAGE),placed)
+TOP_VIEWS ?= $(CHECKS_DIR)/placed/puli_csa
+GRID_VIEWS ?= $(CHECKS_DIR)/placed/puli_grid
+TOP_ODB ?= build/puli_csa/3_3_place.odb
+GRID_ODB ?= build/puli_grid/3_3_place.odb
+CLOCK_TREE_BUILT = 0
+else
+TOP_VIEWS ?= build/signoff/puli_csa
+GRID_VIEWS ?= build/signoff/puli_grid
+TOP_ODB ?= build/puli_csa/6_final.odb
+GRID_ODB ?= build/puli_grid/6_final.odb
+CLOCK_TREE_BUILT = 1
+endif
+FLOORPLAN_BUILD ?= build
+TOP_GDS ?= build/puli_csa/6_final.gds
+GRID_GDS ?= build/puli_grid/6_final.gds
+CHECK_VIEWS = $(GRID_VIEWS)/layout/final.v $(TOP_VIEWS)/layout/final.v
+
+# settings that the scripts read
+$(CHECK_TARGETS) $(CHECK_VIEWS): export PROJECT_ROOT := $(CURDIR)
+$(CHECK_TARGETS) $(CHECK_VIEWS): export PLATFORM_DIR := $(CHECK_PLATFORM)
+$(CHECK_TARGETS) $(CHECK_VIEWS): export CHECK_OUT := $(abspath $(CHECKS_DIR))
+$(CHECK_TARGETS) $(CHECK_VIEWS): export TOP_VIEWS := $(TOP_VIEWS)
+$(CHECK_TARGETS) $(CHECK_VIEWS): export GRID_VIEWS := $(GRID_VIEWS)
+$(CHECK_TARGETS) $(CHECK_VIEWS): export CLOCK_TREE_BUILT := $(CLOCK_TREE_BUILT)
+$(CHECK_TARGETS) $(CHECK_VIEWS): export LIBS_$(SLOW) := $(CHECK_LIBS_SLOW)
+$(CHECK_TARGETS) $(CHECK_VIEWS): export LIBS_$(FAST) := $(CHECK_LIBS_FAST)
+$(CHECK_TARGETS) $(CHECK_VIEWS): export GRID_LIB_$(SLOW) := $(abspath $(GRID_LIBERTY))/puli_grid_slow.lib
+$(CHECK_TARGETS) $(CHECK_VIEWS): export GRID_LIB_$(FAST) := $(abspath $(GRID_LIBERTY))/puli_grid_fast.lib
+
+# write the placed views
+ifeq ($(CHECKS_STAGE),placed)
+$(GRID_VIEWS)/layout/final.v: $(GRID_ODB)
+	VIEWS_LEVEL=puli_grid VIEWS_DATABASE=$< VIEWS_OUT=$(GRID_VIEWS) VIEWS_CORNERS="$(SLOW) $(FAST)" \
+	  timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads 4 -exit scripts/level_views.tcl
+
+$(TOP_VIEWS)/layout/final.v: $(TOP_ODB) $(GRID_LIBERTY)/puli_grid_slow.lib $(GRID_LIBERTY)/puli_grid_fast.lib
+	VIEWS_LEVEL=puli_csa VIEWS_DATABASE=$< VIEWS_OUT=$(TOP_VIEWS) VIEWS_CORNERS="$(SLOW) $(FAST)" \
+	  timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads 4 -exit scripts/level_views.tcl
+endif
+
+# Run a timing script once for each session (scope:mode:corner), then fail
+# when any session failed, could not run or timed out.
+define sessions
+	@mkdir -p $(CHECKS_DIR)
+	@{ failed=0; \
+	for session in $(2); do \
+	  IFS=: read -r scope mode corner <<< "$$session"; \
+	  echo "== $@: $$scope in $$mode at $$corner"; \
+	  CHECK_SCOPE=$$scope CHECK_MODE=$$mode CHECK_CORNER=$$corner $(3) \
+	    timeout $(CHECK_TIMEOUT) sta -no_splash -exit $(1) || { \
+	    status=$$?; failed=1; \
+	    echo "== $@: $$scope in $$mode at $$corner failed with status $$status$$( [ $$status -eq 124 ] && echo ', timed out')"; }; \
+	done; \
+	[ $$failed -eq 0 ]; } 2>&1 | tee $(CHECKS_DIR)/$@.log
+endef
+
+# clock insertion and skew at the slow corner
+clock-tree: $(CHECK_VIEWS)
+	$(call sessions,scripts/check_clock_tree.tcl,grid:func:$(SLOW) top:func:$(SLOW) flat:func:$(SLOW))
+
+# clk_core flops behind a regional gate
+clock-gating: $(CHECK_VIEWS)
+	$(call sessions,scripts/check_clock_gating.tcl,flat:func:$(SLOW),CHECK_PARASITICS=none)
+
+# regional gate enables in one cycle, with no exception in any mode
+gate-enables: $(CHECK_VIEWS)
+	$(call sessions,scripts/check_gate_enables.tcl,flat:func:$(SLOW) flat:func:$(FAST) flat:shift:$(SLOW))
+
+# clock-path slew wherever a level's constraints limit it
+clock-slew: $(CHECK_VIEWS)
+	$(call sessions,scripts/check_clock_slew.tcl,$(foreach scope,grid flat,$(foreach mode,func shift,$(foreach corner,$(SLOW) $(FAST),$(scope):$(mode):$(corner)))))
+
+# flat timing of both modes at both corners
+flat-timing: $(CHECK_VIEWS)
+	$(call sessions,scripts/check_flat_timing.tcl,$(foreach mode,func shift,$(foreach corner,$(SLOW) $(FAST),flat:$(mode):$(corner))))
+
+# TopMetal2 spacing beside wide lines
+# The partition carries no TopMetal2, while the top's straps cover the die.
+topmetal2:
+	@mkdir -p $(CHECKS_DIR)
+	@{ failed=0; \
+	for level in "$(GRID_GDS) 0" "$(TOP_GDS) 1"; do \
+	  read -r gds shapes <<< "$$level"; \
+	  echo "== $@: $$gds"; \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_PYTHON) scripts/check_topmetal2.py $$gds --min-shapes $$shapes || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]; } 2>&1 | tee $(CHECKS_DIR)/$@.log
+
+# partition outline, utilization and channels, by the floorplan check of each level
+partition-floorplan:
+	@mkdir -p $(CHECKS_DIR)
+	@{ failed=0; \
+	for level in "puli_grid $(GRID_ODB)" "puli_csa $(TOP_ODB)"; do \
+	  read -r name database <<< "$$level"; \
+	  echo "== $@: $$name in $$database"; \
+	  [ -f $$database ] || { echo "FAIL no database at $$database"; failed=1; continue; }; \
+	  timeout $(CHECK_TIMEOUT) $(MAKE) --no-print-directory -f flow/stages.mk LEVEL=$$name check \
+	    B=$(FLOORPLAN_BUILD)/$$name CHECK_DATABASE=$$database \
+	    || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]; } 2>&1 | tee $(CHECKS_DIR)/$@.log
+
+# four-state simulation on RTL and on both levels' netlists
+# Write-out names each tie cell after its net, which Icarus refuses, so the
+# netlists are simulated from copies with the tie cells renamed.
+CHECK_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(CHECK_SRAMS)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+               $(CHECK_SRAMS)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+               $(CHECK_SRAMS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CHECK_RTL = $(shell jq -r '.files[]' design.json)
+FOUR_STATE = $(CHECKS_DIR)/four_state
+
+four-state: $(CHECK_VIEWS)
+	@mkdir -p $(FOUR_STATE)
+	@{ failed=0; \
+	for design in rtl netlist; do \
+	  if [ $$design = rtl ]; then \
+	    sources="-I rtl $(CHECK_RTL)"; \
+	  else \
+	    for view in $(GRID_VIEWS) $(TOP_VIEWS); do \
+	      sed -E 's/^( *sg13g2_tie(hi|lo) +)(\\[^ ]+|[^ ]+)( +\()/\1\3_cell\4/' $$view/layout/final.v \
+	        > $(FOUR_STATE)/$$(basename $$view).v || failed=1; \
+	    done; \
+	    sources="$(FOUR_STATE)/puli_grid.v $(FOUR_STATE)/puli_csa.v"; \
+	  fi; \
+	  echo "== $@: $$design"; \
+	  rm -f $(FOUR_STATE)/$$design.vvp; \
+	  iverilog -g2012 -DFUNCTIONAL -o $(FOUR_STATE)/$$design.vvp -s four_state_tb $(CHECK_MODELS) $$sources \
+	    scripts/four_state_tb.v 2>&1 | { grep -v 'sorry: ifnone' || true; }; \
+	  [ -f $(FOUR_STATE)/$$design.vvp ] && timeout $(CHECK_TIMEOUT) vvp -n $(FOUR_STATE)/$$design.vvp || failed=1; \
+	  rm -f $(FOUR_STATE)/$$design.vvp; \
+	done; \
+	[ $$failed -eq 0 ]; } 2>&1 | tee $(CHECKS_DIR)/$@.log
+
+# all checks, each run even when an earlier one fails
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@{ passed=0; failed=""; \
+	for target in $(CHECK_TARGETS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then \
+	    passed=$$(( passed + 1 )); \
+	  else \
+	    failed="$$failed $$target"; \
+	  fi; \
+	done; \
+	echo "== checks: $$passed passed, failed:$${failed:- none}"; \
+	[ -z "$$failed" ]; } 2>&1 | tee $(CHECKS_DIR)/checks.log
