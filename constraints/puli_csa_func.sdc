@@ -68,7 +68,7 @@ set_max_delay -ignore_clock_latency 8.0 -from $encoders
 set_false_path -hold -from $encoders
 
 # Bound the reset pins to 8 ns and cut hold, because they are asserted
-# asynchronously and reach only the reset synchronisers in this mode.
+# asynchronously and reach only synchronisers in this mode.
 set resets [get_ports {rst_core_n rst_acq_n}]
 set_max_delay -ignore_clock_latency 8.0 -from $resets
 set_false_path -hold -from $resets

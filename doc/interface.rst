@@ -55,7 +55,9 @@ active-low reset.
 
 ``rst_core_n`` and ``rst_acq_n`` may be asserted at any time and are released
 through synchronisers, so the logic leaves reset two to three clock edges after
-the pin rises. ``rst_fab_n`` is the AHB-Lite HRESETn and must rise in step with
+the pin rises. The core reset clears the FIFO's write side at once, so
+``rec_ready`` falls while ``rst_core_n`` is low. The acquisition reset reaches
+the read side through a ``clk_core`` synchroniser as a synchronous clear. ``rst_fab_n`` is the AHB-Lite HRESETn and must rise in step with
 ``clk_fab``. The slave uses it directly, so a transfer in the first cycle after
 it rises is answered.
 
@@ -529,11 +531,24 @@ Gated clocks
 
 ``clk_core`` reaches the dispatch region and each partition through a regional
 clock gate. The gate enable for an edge is registered one edge earlier from the
-region's demand for the next cycle and its current ``busy``. The dispatch
-region's demand includes the FIFO's synchronised write pointer, the fire holding
-register and a bridge request. A partition runs whenever dispatch runs or it is
-busy. No transfer into a gated region completes while its gate is closed, and
-the RTL asserts this. After reset every gate is open.
+region's demand for the next cycle and its current ``busy``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Demand
+   * - dispatch
+     - FIFO write pointer (synchronised) ahead of the read pointer, FIFO, gain,
+       dispatch or merge busy, a bridge request, the fire holding register, an
+       encoder error, or a partition holding a drain beat
+   * - partition k
+     - its ``busy``, or dispatch offering it a record or a close token
+
+Every handshake between two gated regions is qualified by both regions'
+enables, so a stopped side never sees a transfer that the other side
+completed. No transfer into a gated region completes while its gate is closed,
+and the RTL asserts this. After reset every gate is open.
 
 Partition ``puli_grid``
 -----------------------

@@ -159,7 +159,11 @@ the trunk tap (about 1.4 ns). The enable therefore has one period less the 2.2
 ns tap-to-leaf difference, the gate's setup and the uncertainty, about 5.6 ns,
 and uses about 1.5 ns. No exception is written for it. The enable for edge m is
 registered at edge m-1 from the region's next-cycle demand and its ``busy``, so
-no transfer into a gated region completes on a stopped clock.
+no transfer into a gated region completes on a stopped clock. A partition wakes
+for its own work and for entries that dispatch offers it, so with 16 active
+columns partitions 1 to 3 run about a quarter of the time, and the dispatch
+region sleeps between rows. The five enables differ in function, so synthesis
+keeps one flop beside each gate.
 
 Floorplan
 ---------

@@ -86,6 +86,13 @@ from = ["enc_scan_a", "enc_scan_b", "enc_index_a", "enc_index_b"]
 reason = "asynchronous encoder inputs, each through a two-flop synchroniser on the ungated clk_core branch"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_acq_n"]
+to = ["u_rec_fifo.u_sync_acq_reset.stage1"]
+modes = ["func"]
+reason = "the acquisition reset empties the read side as a synchronous clear, taken through a two-flop synchroniser"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_acq_n"]
 modes = ["func"]
