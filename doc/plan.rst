@@ -116,8 +116,16 @@ region and the core reset synchroniser.
 
 The partition corridors lie 1,481 um apart, so an H-tree from the die centre
 splits once at about 1,480 um to each side and again at about 740 um, which
-gives every partition tap the same 2.2 mm of trunk. The dispatch gate sits near
-the centre and its tap is padded to the same delay.
+gives every partition tap the same 2.2 mm of trunk and four cells ahead of its
+gate. The root mux drives two ``sg13g2_buf_16`` centre buffers. One feeds only
+the H-tree, so that nothing else loads its arms. The other feeds the dispatch
+gate, which sits at the centre of its registers, and the ungated branch, which
+has two taps because its registers lie in two groups (the encoders and fire
+logic at the west end, the enables and synchronisers near the middle). The last
+buffer of the dispatch and ungated paths is sized so that they arrive with the
+partition gates. After the tree is built below the taps, delay cells balance
+the dispatch and ungated leaves against the partitions' internal latency,
+which the trunk reads from the partition's timing view.
 
 .. list-table:: Insertion and skew budget at the slow corner with 5% OCV
    :header-rows: 1
