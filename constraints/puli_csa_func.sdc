@@ -113,3 +113,12 @@ set_false_path -hold -from [get_clocks clk_fab] -to $held
 set held [get_pins -hierarchical *u_ahb_slave*ahb_hrdata*/D]
 set_max_delay -ignore_clock_latency 5.0 -from [get_clocks clk_core] -to $held
 set_false_path -hold -from [get_clocks clk_core] -to $held
+
+# Cut the scan paths through the lockup latches, because they carry data only
+# in shift, where scan_en selects SCD. In this mode scan_en is held at 0 by the
+# case analysis above, so no functional path uses them. The latches exist only
+# once the chains are stitched.
+set lockup [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup]} {
+  set_false_path -through $lockup
+}

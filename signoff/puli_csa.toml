@@ -98,6 +98,12 @@ from = ["rst_core_n", "rst_acq_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through the reset synchronisers, whose bypass passes the pins in shift while the tester holds them inactive"
 
+# lockup latches of the top's scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each top chain holds for half a cycle where it crosses from one clock tree to another"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
