@@ -19,7 +19,8 @@
                      "tests/cases/csa_c5.rec", "tests/cases/csa_c5.gain", "tests/cases/csa_c5.drain"],
             "seconds": 25,
             "plusargs": ["+test=workload", "+test=rate16", "+test=rate5", "+test=registers", "+test=encoder", "+test=rows",
-                         "+test=resets +seed=1", "+test=crossings +seed=2", "+test=random +seed=1", "+test=random +seed=2"]},
+                         "+test=resets +seed=1", "+test=resets +seed=4",
+                         "+test=crossings +seed=2", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]},
   "spec": "doc/interface.rst",
   "model": "model/puli_model.py",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "puli_grid"],
