@@ -25,7 +25,7 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
      - Four-entry output buffer with reads issued against credits. The drain
        starts as soon as its close token arrives, and the merge sends the next
        header with no idle cycle.
-     - grid ``drain``
+     - grid ``workload`` and ``scan5``
        (``drain_beats_per_core_cycle``), csa ``workload``
    * - R2
      - A row always cost 65 beats, so 49 beams per fire reach only 0.90 record
@@ -33,7 +33,7 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
      - high
      - ``COLUMNS`` sets the active column count N. Dispatch drops and counts
        records of other columns, and the drain sends N column beats.
-     - csa ``workload``, ``columns16``, ``columns5``
+     - csa ``workload``, ``rate16``, ``rate5``
    * - R3
      - Records R0 (amplitude 100) and R2 (50) to one cleared cell with R1
        elsewhere. R2 reads 0 because R0 is still in flight, and the maximum is
@@ -42,6 +42,7 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
      - S4 and S5 keep the two previous results, and S2 forwards the nearest
        match among S3 to S5.
      - ``make formal`` (bounded proof of ``grid_rmw``), grid ``forward``
+       and ``near``
    * - R4
      - A fire between rows is written into the position table while the
        dispatch clock is stopped, so the header carries an old position.
@@ -49,7 +50,7 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
      - An ungated holding register takes the fire. Its pending bit wakes the
        dispatch region, which writes the table two edges later. The RTL asserts
        that no transfer into a gated region completes on a closed gate.
-     - csa ``fire`` and the gating assertions in every run
+     - csa ``rows`` and the gating assertions in every run
    * - R5
      - Shifting a 0 through a scan-flop reset synchroniser resets the core in
        the middle of scan shift.
@@ -62,7 +63,7 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
      - high
      - A fire with another grid line into an armed entry is not recorded and
        sets ``STATUS.overrun`` and the header's overrun flag.
-     - csa ``stall``
+     - csa ``rows``
    * - R7
      - With 5% OCV on the unshared latency, 4.4 ns of insertion with 0.6 ns of
        spread reads 1.0 ns of skew across ``clk_core`` (limit 0.8).
@@ -76,7 +77,8 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
      - medium
      - ``rst_fab_n`` is HRESETn, used directly by the slave and timed as a
        ``clk_fab`` input.
-     - csa ``reset`` (AHB write in the first cycle after each reset)
+     - csa ``registers`` (transfers in the first cycle after ``rst_fab_n``)
+       and ``resets``
    * - R9
      - Closing on any change of row tag closed an empty row after reset, split
        rows at a short reversal, and a flush could overtake records in the FIFO.
@@ -90,7 +92,7 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
      - medium
      - An empty cell always takes the record (gate B only with an arrival), and
        only written cells compare.
-     - grid ``update``, model
+     - grid ``rules``, ``model/puli_model.py selftest``
    * - R11
      - SRAM clock-to-output 6.62 ns, 0.30 ns of scan-flop setup and up to 0.4 ns
        of skew leave about 0.2 ns on the read stage, and the SRAM inputs need up
@@ -111,7 +113,8 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
        can clear a write strobe while a core register samples it.
      - medium
      - Another domain's reset reaches core logic only at a core clock edge.
-     - csa ``reset`` (fabric reset in each cycle of a register write)
+     - csa ``resets`` and ``crossings`` (fabric and core reset in each
+       cycle of a register write)
    * - C1
      - N is 64 and a row is draining. Software flushes and writes N = 16, so a
        partition's ``drain_columns`` becomes 0 mid-row, its other cells stay
@@ -119,7 +122,7 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
      - high
      - A write that changes N starts a flush, holds later records, and applies
        the new N everywhere in one cycle once every row has drained.
-     - csa ``columns``
+     - csa ``rows`` (column changes while rows are open)
    * - C2
      - ``rst_fab_n`` falls between the request leaving the synchroniser and the
        register write, clearing the held address and data, so the core writes
@@ -128,7 +131,7 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
      - high
      - Held address, write data and read data are registers without reset,
        loaded only by a new access. Only the handshake bits are reset.
-     - csa ``reset`` (fabric reset in each cycle of a register write)
+     - csa ``resets`` (fabric reset in each cycle of a register write)
    * - C3
      - With the DMA stalled, a row tag that is fired again after its row closed
        overwrites the single table entry, so one of the two accumulations is
@@ -136,7 +139,7 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
      - medium
      - Dispatch takes the entry's positions with the tag when it closes the row
        and frees the entry. A later fire arms it for the next accumulation.
-     - csa ``revisit``
+     - csa ``rows`` (two accumulations of one tag behind a stalled drain)
    * - C4
      - At N = 5 the drain waited for the last write of its row to land, so two
        rows that share a bank take 13 core cycles for 12 cycles of records, and
@@ -144,4 +147,4 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
      - high
      - The drain starts right behind its close token and takes results still in
        the pipeline by the S3 to S5 forwarding.
-     - grid ``fivecolumns``, csa ``columns5``
+     - grid ``scan5``, csa ``rate5``
