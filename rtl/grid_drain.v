@@ -43,7 +43,7 @@ module grid_drain (
     reg          out_valid;
     reg          out_last;
     reg  [63:0]  out_data;
-    reg  [191:0] entry_data;
+    reg  [63:0]  entry_data [0:2];
     reg  [2:0]   entry_last;
     reg  [1:0]   write_slot;
     reg  [1:0]   read_slot;
@@ -87,14 +87,14 @@ module grid_drain (
     // write every drained word behind the output register
     always @(posedge clk_core) begin
         if (word_valid) begin
-            entry_data[write_slot * 64 +: 64] <= word;
+            entry_data[write_slot] <= word;
             entry_last[write_slot] <= word_last;
         end
     end
 
     // fill the output register from the oldest entry, or straight from S2 when none is stored
     wire        fill_valid = (stored != 2'd0) | word_valid;
-    wire [63:0] fill_data = (stored != 2'd0) ? entry_data[read_slot * 64 +: 64] : word;
+    wire [63:0] fill_data = (stored != 2'd0) ? entry_data[read_slot] : word;
     wire        fill_last = (stored != 2'd0) ? entry_last[read_slot] : word_last;
 
     wire [1:0] write_next = (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
