@@ -189,7 +189,9 @@ A front-end record is 64 bits, most significant field first.
      - gate B time, 14'h3FFF when gate B saw no arrival
 
 The front end returns records in fire order. The block accepts one record in
-every ``clk_acq`` cycle while its FIFO has room. The FIFO holds 256 records.
+every ``clk_acq`` cycle while its FIFO has room. The FIFO holds 258 records,
+256 in its SRAMs and two in its read prefetch, and an acquisition reset drops
+all of them.
 
 Gain
 ~~~~

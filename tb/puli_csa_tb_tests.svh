@@ -145,8 +145,11 @@ task automatic wait_quiet(input string what);
 endtask
 
 // Decide which held records reached dispatch, feed the reference and compare
-task automatic resolve_held(input string what, input int before_reset);
+// A record of a dropped column leaves no cell behind, and only the DROPPED count shows that it passed dispatch
+task automatic resolve_held(input string what, input int before_reset, input int at_least = 0, input int at_most = -1,
+                            input int dropped_passed = 0);
   int          reached;
+  int          drops_left;
   int          tag;
   int          beam;
   int          found;
@@ -154,21 +157,37 @@ task automatic resolve_held(input string what, input int before_reset);
   logic [63:0] word;
   parse_rows();
   reached = 0;
+  drops_left = dropped_passed;
   for (int number = 0; number < before_reset; number++) begin
     word = records_held[number];
     tag = int'(word[57:52]);
     beam = int'(word[63:58]);
-    found = -1;
-    for (int row = 0; row < parsed_row_tag.size() && found < 0; row++)
-      if (parsed_row_tag[row] == tag)
-        found = parsed_row_start[row];
-    made = found >= 0 && beats_seen[found + beam][31];
-    if (made && reached != number)
+    if (beam >= model_columns) begin
+      made = drops_left > 0;
+      if (made)
+        drops_left--;
+    end else begin
+      found = -1;
+      for (int row = 0; row < parsed_row_tag.size() && found < 0; row++)
+        if (parsed_row_tag[row] == tag)
+          found = parsed_row_start[row];
+      made = found >= 0 && beats_seen[found + beam][31];
+    end
+    if (made && reached != number && beam >= model_columns)
+      fail($sformatf("%s: record %0d was counted in DROPPED although record %0d before it was lost", what, number, reached));
+    else if (made && reached != number)
       fail($sformatf("%s: record %0d reached the grid although record %0d before it was lost", what, number, reached));
     if (made)
       reached = number + 1;
   end
   $display("[%0.1f ns] %s: %0d of %0d records accepted before the reset reached the grid", $realtime, what, reached, before_reset);
+  if (drops_left > 0)
+    fail($sformatf("%s: DROPPED counts %0d more records than the held ones that passed dispatch", what, drops_left));
+  if (reached < at_least)
+    fail($sformatf("%s: %0d held records passed dispatch, although it had taken %0d before the reset", what, reached, at_least));
+  if (at_most >= 0 && reached > at_most)
+    fail($sformatf("%s: %0d held records passed dispatch, although only the first %0d had left the FIFO before the reset",
+                   what, reached, at_most));
   for (int number = 0; number < reached; number++)
     model_record(records_held[number]);
   for (int number = before_reset; number < records_held.size(); number++)
@@ -922,6 +941,31 @@ task automatic test_rows();
       reg_write(REG_FLUSH, 1);
       wait_drain("row drained twice");
     end
+
+  // Hold two flushes behind a column change, so that both closes of one row reach the partition with three columns
+  // back to back and its second drain reads each cell three cycles after the first cleared it
+  $display("[%0.1f ns] rows: two closes of one row back to back behind a column change", $realtime);
+  for (int partition = 1; partition < 4; partition++) begin
+    reg_write(REG_COLUMNS, 16 * partition + 2);
+    wait_status_idle("COLUMNS");
+    drain_stall_percent = 100;
+    records_to_send.push_back(random_record(0, (row + 32) % 64));
+    send_and_settle();
+    reg_write(REG_COLUMNS, 16 * partition + 3);
+    for (int column = 0; column < 3; column++)
+      records_to_send.push_back(make_record(16 * partition + column, row, 12'hFFF, 14'(column), 12'h800, 14'h10));
+    send_and_settle();
+    reg_write(REG_FLUSH, 1);
+    records_to_send.push_back(random_record(0, row));
+    send_and_settle();
+    reg_write(REG_FLUSH, 1);
+    reg_read(REG_STATUS, status);
+    if (status[1:0] != 2'b11)
+      fail($sformatf("STATUS is %h with a column change and two flushes held behind a stalled drain", status));
+    drain_stall_percent = 0;
+    wait_drain("two closes back to back");
+    row = (row + 1) % 64;
+  end
   reg_write(REG_COLUMNS, 64);
   wait_status_idle("COLUMNS 64");
 
@@ -1173,6 +1217,76 @@ task automatic test_resets();
   reg_check_all("end of the reset run");
 endtask
 
+// Acquisition reset with the whole path behind the FIFO stalled, so that exactly the FIFO's records are lost
+task automatic acq_reset_behind_stall();
+  int          held_off;
+  int          passed;
+  int          before_reset;
+  logic [31:0] value;
+
+  // Drop beams 60 to 63, which mark the stream because DROPPED counts each of them at dispatch
+  reg_write(REG_COLUMNS, 60);
+  wait_status_idle("COLUMNS 60");
+  reg_write(REG_DROPPED, 0);
+
+  // Close a row with every marked record, so that the header queue fills and dispatch holds a close
+  drain_stall_percent = 100;
+  records_held_back = 1;
+  compare_held = 1;
+  for (int pair = 0; pair < 16; pair++) begin
+    records_to_send.push_back(random_record(60 + pair % 4, pair));
+    records_to_send.push_back(random_record((pair * 13) % 60, pair));
+  end
+  for (int number = 0; number < 320; number++)
+    records_to_send.push_back(random_record(number / 40, 16 + number % 40));
+
+  // Wait until the FIFO is full and nothing leaves it
+  held_off = 0;
+  for (int cycle = 0; cycle < 5000 && held_off < 200; cycle++) begin
+    @(negedge clk_acq);
+    held_off = (rec_valid && !rec_ready) ? held_off + 1 : 0;
+  end
+  if (held_off < 200)
+    fail("the front end was never held off behind a stalled dispatch");
+  reg_read(REG_DROPPED, value);
+  passed = int'(value);
+  core_cycles(100);
+  reg_read(REG_DROPPED, value);
+  if (int'(value) != passed)
+    fail($sformatf("DROPPED moved from %0d to %0d with the drain stalled", passed, value));
+  if (passed < 1 || passed >= 16)
+    fail($sformatf("dispatch stalled after %0d marked records, not within the first 16", passed));
+  before_reset = records_held.size();
+  $display("[%0.1f ns] crossings: %0d records accepted, dispatch stalled after %0d marked records", $realtime,
+           before_reset, passed);
+
+  // Reset for the minimum length with the drain still stalled
+  @(posedge clk_acq);
+  #3.1;
+  rst_acq_n = 0;
+  #120;
+  rst_acq_n = 1;
+  if (records_held.size() != before_reset)
+    fail("the FIFO took a record while it was full");
+  records_to_send.delete();
+
+  // Release the drain and send new records behind the reset
+  core_cycles(50);
+  drain_stall_percent = 0;
+  for (int beam = 0; beam < 60; beam += 7)
+    records_to_send.push_back(random_record(beam, 58));
+  send_and_settle();
+  raw_write(REG_FLUSH, 1);
+  wait_quiet("full FIFO behind a stalled dispatch");
+
+  // Expect every record up to the one that dispatch held, and none of the 256 that the full FIFO held
+  reg_read(REG_DROPPED, value);
+  resolve_held("full FIFO behind a stalled dispatch", before_reset, 2 * passed, before_reset - 256, int'(value));
+  reg_check(REG_DROPPED);
+  reg_write(REG_COLUMNS, 64);
+  wait_status_idle("COLUMNS 64");
+endtask
+
 // Resets swept over the cycles of a transfer between clocks
 task automatic test_crossings();
   logic [63:0] first;
@@ -1248,6 +1362,9 @@ task automatic test_crossings();
     wait_quiet("full FIFO and acquisition reset");
     resolve_held("full FIFO and acquisition reset", before_reset);
   end
+
+  $display("[%0.1f ns] crossings: acquisition reset with a full FIFO behind a stalled dispatch", $realtime);
+  acq_reset_behind_stall();
 
   $display("[%0.1f ns] crossings: core reset in each cycle of a FIFO write crossing", $realtime);
   for (int offset = 0; offset < 6; offset++) begin
