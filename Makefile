@@ -4,23 +4,40 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 
 THREADS ?= 6
+SIGNOFF_CORES ?= 8
 STAGES = $(MAKE) --no-print-directory -f flow/stages.mk THREADS=$(THREADS)
+STAGE_NAMES = synth link floorplan scan pdn global-place resize place stitch cts global-route detail-route fill final \
+	gds views views-placed pictures
+GRID_STAGES = $(addsuffix -grid,$(STAGE_NAMES))
+TOP_STAGES = $(addsuffix -csa,$(filter-out views views-placed,$(STAGE_NAMES)))
 
-.PHONY: all place synth-grid floorplan-grid scan-grid pdn-grid global-place-grid resize-grid place-grid views-grid \
-	synth-csa floorplan-csa scan-csa pdn-csa global-place-csa resize-csa place-csa \
-	check-grid check-csa early-grid early-csa cases formal bench bench-grid bench-csa ci signoff clean
+.PHONY: all place route $(GRID_STAGES) $(TOP_STAGES) check-grid check-csa early-grid early-csa cases formal \
+	bench bench-grid bench-csa ci signoff signoff-grid signoff-csa clean
 
-all: place
+all: route
 
 place: place-grid place-csa
 
+route: gds-grid views-grid gds-csa
+
 # partition stages
-synth-grid floorplan-grid scan-grid pdn-grid global-place-grid resize-grid place-grid views-grid:
+$(GRID_STAGES):
 	$(STAGES) LEVEL=puli_grid $(subst -,_,$(@:-grid=))
 
-# top stages, on the views of the placed partition
-synth-csa floorplan-csa scan-csa pdn-csa global-place-csa resize-csa place-csa: views-grid
+# top stages
+# Synthesis needs only the placed partition's ports. The layout takes the routed
+# partition's abstract and timing models, and its stream for the merge.
+synth-csa: views-placed-grid
+	$(STAGES) LEVEL=puli_csa synth
+
+$(filter-out synth-csa gds-csa pictures-csa,$(TOP_STAGES)): views-placed-grid views-grid
 	$(STAGES) LEVEL=puli_csa $(subst -,_,$(@:-csa=))
+
+gds-csa: views-placed-grid views-grid gds-grid
+	$(STAGES) LEVEL=puli_csa gds
+
+pictures-csa:
+	$(STAGES) LEVEL=puli_csa pictures
 
 # floorplan and scan targets of the placed levels
 check-grid: place-grid
@@ -31,10 +48,10 @@ check-csa: place-csa
 
 # constraints and taps before routing
 early-grid: place-grid
-	signoff run signoff/puli_grid.toml --early build/puli_grid/3_3_place.odb
+	signoff run signoff/puli_grid.toml -j $(SIGNOFF_CORES) --early build/puli_grid/3_3_place.odb
 
 early-csa: synth-csa
-	signoff run signoff/puli_csa.toml --early build/puli_csa/1_synth.v
+	signoff run signoff/puli_csa.toml -j $(SIGNOFF_CORES) --early build/puli_csa/1_synth.v
 
 # test cases from the reference model
 cases:
@@ -44,14 +61,14 @@ cases:
 formal:
 	sby -f --prefix build/formal/grid_rmw formal/grid_rmw.sby
 
-# testbenches at both levels
+# testbenches at both levels, each run in a folder of its own
 bench: bench-grid bench-csa
 
 bench-grid:
-	signoff run signoff/puli_grid.toml --only lock,design,bench
+	signoff run signoff/puli_grid.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/puli_grid.bench
 
 bench-csa:
-	signoff run signoff/puli_csa.toml --only lock,design,bench
+	signoff run signoff/puli_csa.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/puli_csa.bench
 
 # landing checks, each run even when an earlier one fails
 CI_CHECKS = bench-grid bench-csa place-grid check-grid early-grid early-csa
@@ -70,10 +87,36 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# full sign-off of both levels
-signoff: place
-	signoff run signoff/puli_grid.toml
-	signoff run signoff/puli_csa.toml
+# full sign-off of both levels, partition first
+# Each level is rebuilt to its stream and judged, the top even when the partition fails,
+# and a level whose scan chains are unstitched fails. The project's own checks follow.
+PROJECT_CHECKS = checks scan-sim
+SIGNOFF_STEPS = signoff-grid signoff-csa $(PROJECT_CHECKS)
+
+signoff-grid: gds-grid views-grid
+	@if [[ -f build/puli_grid/3_4_stitch.unstitched ]]; then echo "puli_grid: scan chains are not stitched"; exit 1; fi
+	signoff run signoff/puli_grid.toml -j $(SIGNOFF_CORES) --out build/signoff/puli_grid
+
+signoff-csa: gds-csa
+	@if [[ -f build/puli_csa/3_4_stitch.unstitched ]]; then echo "puli_csa: scan chains are not stitched"; exit 1; fi
+	signoff run signoff/puli_csa.toml -j $(SIGNOFF_CORES) --out build/signoff/puli_csa
+
+signoff:
+	@failed=0; \
+	for target in $(SIGNOFF_STEPS); do \
+	  echo "== make $$target"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target SCAN_STAGE=6_final; then \
+	    echo "== $$target passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "== $$target failed in $$(( $$(date +%s) - start )) s"; failed=$$(( failed + 1 )); \
+	  fi; \
+	done; \
+	echo "$$failed of $(words $(SIGNOFF_STEPS)) sign-off steps failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf build/puli_grid build/puli_csa build/formal
+
+# project checks beyond the sign-off command, and the scan shift simulation
+-include scripts/checks.mk scripts/scan.mk

@@ -12,6 +12,7 @@ export PROJECT_ROOT PLATFORM_DIR
 export BUILD_DIR = $(PROJECT_ROOT)/$(B)
 
 THREADS ?= 6
+export THREADS
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
@@ -28,39 +29,57 @@ define openroad
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(B)/logs/times.txt
 endef
 
-.PHONY: synth floorplan scan pdn global_place resize place views
-synth: $(B)/1_synth.odb
+.PHONY: synth link floorplan scan pdn global_place resize place stitch cts global_route detail_route fill final \
+	gds views views_placed pictures
+synth: $(B)/1_synth.v
+link: $(B)/1_synth.odb
 floorplan: $(B)/2_1_floorplan.odb
 scan: $(B)/2_2_scan.odb
 pdn: $(B)/2_3_pdn.odb
 global_place: $(B)/3_1_global_place.odb
 resize: $(B)/3_2_resize.odb
 place: $(B)/3_3_place.odb
+stitch: $(B)/3_4_stitch.odb
+cts: $(B)/4_1_cts.odb
+global_route: $(B)/5_1_grt.odb
+detail_route: $(B)/5_2_route.odb
+fill: $(B)/5_3_fill.odb
+final: $(B)/6_final.odb
+gds: $(B)/6_final.gds
 views: $(B)/views/$(DESIGN_NAME).lef
+views_placed: $(B)/views/placed/$(DESIGN_NAME).lef
 
 # synthesis
-# OpenROAD-flow-scripts runs in a clean environment and only through 1_synth.
+# OpenROAD-flow-scripts runs in a clean environment and only through its netlist, so
+# that the macros' LEF is read at the link below and never frozen into synthesis.
 $(B)/1_synth.stamp: $(VERILOG_FILES) $(wildcard rtl/*.vh) $(LIB_FILES) $(CONFIG) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
-$(B)/1_synth.odb: $(B)/1_synth.stamp
+ORFS_RESULTS = $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
+
+$(B)/1_synth.v: $(B)/1_synth.stamp
 	@echo "== $(LEVEL) 1_synth"
 	rm -rf $(B)/orfs
+	@mkdir -p $(B)/logs
 	@start=$$(date +%s); \
 	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$(PDK_ROOT)" \
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(LEVEL)/config.mk \
 	  WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(THREADS) \
-	  VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE=$(abspath $(SDC_FILE)) synth \
-	  > $(B)/1_synth.log 2>&1 || { tail -40 $(B)/1_synth.log; exit 1; }; \
-	mkdir -p $(B)/logs; mv $(B)/1_synth.log $(B)/logs/; \
+	  VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE=$(abspath $(SDC_FILE)) $(ORFS_RESULTS)/1_2_yosys.v \
+	  > $(B)/logs/1_synth.log 2>&1 || { tail -40 $(B)/logs/1_synth.log; exit 1; }; \
 	echo "1_synth $$(( $$(date +%s) - start )) s" | tee -a $(B)/logs/times.txt
-	cp $(B)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v $(B)/1_synth.v
 	mkdir -p $(B)/reports
 	cp $(B)/orfs/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt $(B)/reports/1_synth_stat.txt
 	@awk '/design hierarchy/ { top = 1 } top && / cells$$/ && !total { total = $$1 } top && /sg13g2_buf_/ { buffers += $$1 } \
 	  END { printf "Synthesized cells: %d, buffers %d, without buffers %d\n", total, buffers, total - buffers }' \
 	  $(B)/reports/1_synth_stat.txt | tee $(B)/reports/1_synth_cells.txt
-	cp $(B)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_synth.odb $@
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+$(B)/1_link.stamp: $(B)/1_synth.v $(SDC_FILE) flow/link.tcl flow/load.tcl $(CONFIG) $(LIBRARIES) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(B)/1_synth.odb: $(B)/1_link.stamp
+	$(call openroad,1_link,flow/link.tcl)
 
 # floorplan, scan replacement and power grid
 $(B)/2_1_floorplan.stamp: $(B)/1_synth.odb $(SDC_FILE) flow/$(LEVEL)/floorplan.tcl flow/ties.tcl flow/load.tcl \
@@ -83,34 +102,122 @@ $(B)/2_3_pdn.odb: $(B)/2_3_pdn.stamp
 	$(call openroad,2_3_pdn,$(PDN_TCL))
 
 # placement
-$(B)/3_1_global_place.stamp: $(B)/2_3_pdn.odb $(SDC_FILE) flow/global_place.tcl flow/load.tcl $(CONFIG) FORCE
+$(B)/3_1_global_place.stamp: $(B)/2_3_pdn.odb $(SDC_FILE) flow/global_place.tcl flow/load.tcl $(CONFIG) $(LIBRARIES) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(B)/3_1_global_place.odb: $(B)/3_1_global_place.stamp
 	$(call openroad,3_1_global_place,flow/global_place.tcl)
 
-$(B)/3_2_resize.stamp: $(B)/3_1_global_place.odb $(SDC_FILE) flow/resize.tcl flow/load.tcl $(CONFIG) FORCE
+$(B)/3_2_resize.stamp: $(B)/3_1_global_place.odb $(SDC_FILE) flow/resize.tcl flow/load.tcl $(CONFIG) $(LIBRARIES) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(B)/3_2_resize.odb: $(B)/3_2_resize.stamp
 	$(call openroad,3_2_resize,flow/resize.tcl)
 
-$(B)/3_3_place.stamp: $(B)/3_2_resize.odb $(SDC_FILE) flow/detail_place.tcl flow/load.tcl $(CONFIG) FORCE
+$(B)/3_3_place.stamp: $(B)/3_2_resize.odb $(SDC_FILE) flow/detail_place.tcl flow/load.tcl $(CONFIG) $(LIBRARIES) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(B)/3_3_place.odb: $(B)/3_3_place.stamp
 	$(call openroad,3_3_place,flow/detail_place.tcl)
 
+# scan chains
+# Until the stitching script exists the stage passes the placed design on, and make
+# signoff stops on the marker that it leaves.
+STITCH_SCRIPT = $(wildcard flow/scan_stitch.tcl)
+
+$(B)/3_4_stitch.stamp: $(B)/3_3_place.odb $(SDC_FILE) flow/stitch.tcl $(STITCH_SCRIPT) $(wildcard flow/$(LEVEL)/scan.tcl) flow/load.tcl $(CONFIG) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(B)/3_4_stitch.odb: $(B)/3_4_stitch.stamp
+	$(call openroad,3_4_stitch,flow/stitch.tcl)
+
+# clock trees and post-tree repair
+CLOCK_SCRIPTS = flow/$(LEVEL)/clock.tcl flow/macro_clocks.tcl $(wildcard flow/$(LEVEL)/clock_trunk*.tcl)
+
+$(B)/4_1_cts.stamp: $(B)/3_4_stitch.odb $(SDC_FILE) flow/cts.tcl $(CLOCK_SCRIPTS) flow/report.tcl flow/fanout.tcl flow/load.tcl \
+  $(CONFIG) $(LIBRARIES) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(B)/4_1_cts.odb: $(B)/4_1_cts.stamp
+	$(call openroad,4_1_cts,flow/cts.tcl)
+
+# routing
+$(B)/5_1_grt.stamp: $(B)/4_1_cts.odb $(SDC_FILE) flow/global_route.tcl flow/routing.tcl flow/report.tcl flow/fanout.tcl \
+  $(wildcard flow/$(LEVEL)/antennas.tcl) \
+  flow/load.tcl $(CONFIG) $(LIBRARIES) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(B)/5_1_grt.odb: $(B)/5_1_grt.stamp
+	$(call openroad,5_1_grt,flow/global_route.tcl)
+
+$(B)/5_2_route.stamp: $(B)/5_1_grt.odb flow/detail_route.tcl flow/routing.tcl flow/load.tcl $(CONFIG) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(B)/5_2_route.odb: $(B)/5_2_route.stamp
+	$(call openroad,5_2_route,flow/detail_route.tcl)
+
+$(B)/5_3_fill.stamp: $(B)/5_2_route.odb flow/fill.tcl flow/parasitics.tcl flow/load.tcl $(CONFIG) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(B)/5_3_fill.odb: $(B)/5_3_fill.stamp
+	$(call openroad,5_3_fill,flow/fill.tcl)
+
+# last timing fixes and the final database
+# The ECO round reads extracted parasitics of the filled database and reroutes only what it changes.
+$(B)/6_final.stamp: $(B)/5_3_fill.odb $(SDC_FILE) flow/eco.tcl flow/final.tcl flow/parasitics.tcl flow/routing.tcl flow/report.tcl \
+  flow/fanout.tcl flow/load.tcl $(CONFIG) $(LIBRARIES) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(B)/6_final.odb: $(B)/6_final.stamp
+	$(call openroad,6_eco,flow/eco.tcl)
+	$(call openroad,6_report,flow/final.tcl)
+
+# layout stream
+# KLayout streams the final DEF with the cells' and macros' own GDS, from the scripts of the flow.
+KLAYOUT_TECH = $(B)/objects/klayout.lyt
+GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+
+$(B)/6_final.gds: $(B)/6_final.odb $(GDS_INPUTS)
+	@echo "== $(LEVEL) 6_gds"
+	@mkdir -p $(B)/objects $(B)/logs
+	sed 's/^\( *SITE\)/\1/' $(PLATFORM_DIR)/lef/sg13g2_tech.lef > $(B)/objects/klayout_tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(KLAYOUT_TECH) --lef-files $(abspath $(B)/objects/klayout_tech.lef) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(BUILD_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map
+	@start=$$(date +%s); \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(GDS_INPUTS)" -rd seal_file="" \
+	  -rd out_file=$(BUILD_DIR)/6_final.part.gds -rd tech_file=$(abspath $(KLAYOUT_TECH)) \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(B)/logs/6_gds.log; \
+	echo "6_gds $$(( $$(date +%s) - start )) s" | tee -a $(B)/logs/times.txt
+	@if grep -q "^\[ERROR\]" $(B)/logs/6_gds.log; then echo "stream errors in $(B)/logs/6_gds.log"; exit 1; fi
+	mv $(B)/6_final.part.gds $@
+
 # views for the level above
 # Each corner's timing model is written by an OpenROAD run of its own, since a run
-# with several corners gives every model the slow clock-to-output.
-$(B)/views.stamp: $(B)/3_3_place.odb $(SDC_FILE) flow/views.tcl flow/load.tcl $(CONFIG) $(TYP_LIB_FILES) FORCE
+# with several corners gives every model the slow clock-to-output. The routed views
+# serve the top's layout, the placed ones only its synthesis.
+$(B)/views.stamp: $(B)/6_final.odb $(SDC_FILE) flow/views.tcl flow/parasitics.tcl flow/load.tcl $(CONFIG) $(TYP_LIB_FILES) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(B)/views/$(DESIGN_NAME).lef: $(B)/views.stamp
-	$(call openroad,4_views_fast,flow/views.tcl,CORNERS=fast)
-	$(call openroad,4_views_typ,flow/views.tcl,CORNERS=typ)
-	$(call openroad,4_views_slow,flow/views.tcl,CORNERS=slow)
+	$(call openroad,7_views_fast,flow/views.tcl,CORNERS=fast VIEWS_SOURCE=6_final)
+	$(call openroad,7_views_typ,flow/views.tcl,CORNERS=typ VIEWS_SOURCE=6_final)
+	$(call openroad,7_views_slow,flow/views.tcl,CORNERS=slow VIEWS_SOURCE=6_final)
+
+$(B)/views_placed.stamp: $(B)/3_3_place.odb $(SDC_FILE) flow/views.tcl flow/load.tcl $(CONFIG) $(TYP_LIB_FILES) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(B)/views/placed/$(DESIGN_NAME).lef: $(B)/views_placed.stamp
+	$(call openroad,4_views_slow,flow/views.tcl,CORNERS=slow VIEWS_SOURCE=3_3_place)
+
+# layout pictures for the documents
+pictures:
+	$(call openroad,picture_placed,flow/picture.tcl,PICTURE_DATABASE=$(B)/3_3_place.odb PICTURE_FILE=doc/$(LEVEL)_placed.png)
+	@if [[ -f $(B)/6_final.odb ]]; then \
+	  PICTURE_DATABASE=$(B)/6_final.odb PICTURE_FILE=doc/$(LEVEL).png openroad -no_init -exit flow/picture.tcl \
+	    2>&1 | tee $(B)/logs/picture_final.log; \
+	fi
 
 # hold the level to its floorplan and scan targets
 CHECK_DATABASE ?= $(B)/3_3_place.odb

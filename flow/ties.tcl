@@ -25,7 +25,7 @@ foreach tie $ties {
   for {set first 8} {$first < [llength $loads]} {incr first 8} {
     set name [$tie getName]_[expr {$first / 8}]
     set copy [odb::dbInst_create $block [$tie getMaster] $name]
-    set copy_net [odb::dbNet_create $block $name]
+    set copy_net [odb::dbNet_create $block ${name}_level]
     foreach iterm [$copy getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $copy_net

@@ -1,3 +1,9 @@
 run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 place-q16,2026-12-25,puli_grid,3_3_place,0.305,0.000,,,,816643,25e861f,QUEUE_DEPTH 16; 11825 placed cells; 1461.12 x 979.02 um
 place-q16,2026-12-25,puli_csa,3_3_place,-0.272,-1.962,,,,6560545,25e861f,on placed partition views; 37290 placed cells; 5945.28 x 1251.18 um
+grid-route-1,2026-12-25,puli_grid,5_2_route,0.069,0.000,0.054,0,3,311190,25e861f,stopped at iteration 55; clk_core pin against sram_a_odd; figures at global route
+grid-route-2,2026-12-25,puli_grid,6_eco,0.134,0.000,-0.042,0,0,311153,25e861f,pins 5 um from the banks; ECO stopped by DRT-1010 after extraction in its session; figures of the filled layout
+grid-route-3,2026-12-25,puli_grid,6_final,0.133,0.000,0.043,0,0,311494,25e861f,extraction moved to the fill stage; 2 SRAM inputs over slew (0.703 ns) and 1 SRAM output over load
+grid-route-4,2026-12-25,puli_grid,6_final,0.090,0.000,0.048,0,0,312068,25e861f,30% slew and cap margins; 6 SRAM inputs over slew (0.960 ns); sign-off found tie names, bare scan ports, 4 pins shorted to VDD
+grid-route-5,2026-12-25,puli_grid,6_final,0.137,0.000,0.040,0,0,310555,25e861f,ties renamed, scan ports buffered, north row dropped, slew margin 50%; 3 SRAM inputs over slew after the ECO
+grid-route-6,2026-12-25,puli_grid,6_final,0.313,0.000,0.0065,0,0,310355,25e861f,hold margin 0.1 ns before routing and 0.02 ns in the ECO; no ECO needed; sign-off passes all but mutants

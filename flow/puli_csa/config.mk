@@ -7,7 +7,8 @@ export PLATFORM = ihp-sg13g2
 
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
-GRID = $(PROJECT_ROOT)/build/puli_grid/views/puli_grid
+GRID ?= $(PROJECT_ROOT)/build/puli_grid/views/puli_grid
+GRID_PORTS ?= $(PROJECT_ROOT)/build/puli_grid/views/placed/puli_grid
 
 # sources
 # The partition enters as a macro, so its own sources stay out.
@@ -18,7 +19,7 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/puli_csa_func.sdc
 
 # libraries
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(GRID).lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PROJECT_ROOT)/build/puli_grid/6_final.gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(GRID)_slow.lib
@@ -28,8 +29,10 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(GRID)_typ.lib
 
 # synthesis
-# Map against the slow corner, where the block is timed.
-export LIB_FILES = $(SLOW_LIB_FILES)
+# Map against the slow corner, where the block is timed. The partition is a black box
+# here, so the placed partition's model serves.
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(GRID_PORTS)_slow.lib
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export SYNTH_HIERARCHICAL = 1
@@ -57,3 +60,24 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/puli_csa/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+
+# clock tree
+# Leaves of six sinks leave room for a FIFO bank's clock pin under the fanout limit of eight.
+export CTS_CLUSTER_SIZE = 6
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 300
+
+# timing repair
+# Hold is repaired with 0.1 ns to spare before routing, which routing takes back at the
+# SRAM inputs, so that the ECO seldom adds weak delay cells on long nets there. Slew and
+# capacitance are repaired to 70% of their limits, because the estimates fall short of
+# extraction on long nets to SRAM pins.
+export SETUP_MARGIN = 0.05
+export HOLD_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.02
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
+
+# routing
+export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

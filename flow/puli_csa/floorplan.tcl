@@ -139,6 +139,15 @@ foreach inst $macros {
 # Rows then remain only in the strip, since the margins and channels lie within the halos.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# keep the north row clear of the pins
+# Its rail lies on the die edge, where the via stacks down from the supply straps would
+# short the pins placed over them.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # share tie cells
 source $::env(PROJECT_ROOT)/flow/ties.tcl
 

@@ -48,3 +48,24 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/puli_grid/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+
+# clock tree
+# Leaves of six sinks leave room for a bank's two clock pins under the fanout limit of eight.
+export CTS_CLUSTER_SIZE = 6
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+
+# timing repair
+# Hold is repaired with 0.1 ns to spare before routing, which routing takes back at the
+# SRAM inputs, so that the ECO seldom adds weak delay cells on long nets there. Slew is
+# repaired to half its limit and capacitance to 70% of its limit, because the estimates
+# fall short of extraction on long nets to SRAM pins.
+export SETUP_MARGIN = 0.05
+export HOLD_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.02
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 30
+
+# routing
+export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.15 Metal4 0.15
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

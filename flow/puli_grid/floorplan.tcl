@@ -119,13 +119,25 @@ foreach inst $banks {
 # keep cells off the banks and their halos
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
+# keep the north row clear of the pins
+# Its rail lies on the die edge, where the via stacks down from the supply straps would
+# short the pins placed over them.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # share tie cells
 source $::env(PROJECT_ROOT)/flow/ties.tcl
 
 # place pins in the corridor
 # Every pin sits on the north edge between the two north banks, on the vertical layers.
-set corridor_west [expr {$sram_width}]
-set corridor_east [expr {$width - $sram_width}]
+# Pins keep 5 um from the banks, since a pin at a bank's edge leaves its wire no room
+# beside the bank's Metal2 obstruction.
+set clearance 5.0
+set corridor_west [expr {$sram_width + $clearance}]
+set corridor_east [expr {$width - $sram_width - $clearance}]
 set pins [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]]
 set_io_pin_constraint -region top:$corridor_west-$corridor_east -pin_names $pins
 place_pins -hor_layers Metal3 -ver_layers $::env(PIN_LAYERS) -corner_avoidance 0 -min_distance 1 -min_distance_in_tracks

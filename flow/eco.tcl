@@ -1,0 +1,114 @@
+# Timing ECO on the routed design
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+source $::env(PROJECT_ROOT)/flow/report.tcl
+source $::env(PROJECT_ROOT)/flow/parasitics.tcl
+load_design $::env(BUILD_DIR)/5_3_fill.odb 1
+source $::env(PROJECT_ROOT)/flow/routing.tcl
+
+set block [ord::get_db_block]
+read_extracted $::env(BUILD_DIR)/5_3_fill.spef
+report_stage 5_fill
+
+# count what is left to fix
+# Slack is judged with the case analysis released, as the repairs see it.
+foreach port [all_inputs] {
+  unset_case_analysis $port
+}
+proc misses {} {
+  set count 0
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+      incr count
+    }
+  }
+  return [expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                + [llength [fanout_misses]]}]
+}
+set before [misses]
+puts "ECO: $before corners or electrical checks miss"
+if {$before == 0} {
+  write_db $::env(BUILD_DIR)/6_final.odb
+  exit
+}
+
+# note each net's pins and each cell's master
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+remove_fillers
+set pins_before [net_pins]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair on extracted parasitics
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+split_wide_nets
+
+# legalize new and resized cells only
+# Unchanged cells are locked, so that their wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# drop the wires of every net whose pins changed or moved
+set pins_after [net_pins]
+set changed 0
+dict for {name places} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $places} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "ECO: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/6_eco_congestion.rpt
+
+# route the changes
+set arguments [list -output_drc $::env(BUILD_DIR)/reports/6_eco_drc.rpt \
+  -droute_end_iter 64 -verbose 1]
+detailed_route {*}$arguments
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  detailed_route {*}$arguments
+}
+check_antennas -report_file $::env(BUILD_DIR)/reports/6_eco_antennas.rpt
+if {![design_is_routed]} {
+  error "unrouted nets remain after the ECO"
+}
+
+# fill again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(BUILD_DIR)/6_final.odb

@@ -1,0 +1,74 @@
+# Global routing and antenna repair
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+source $::env(PROJECT_ROOT)/flow/report.tcl
+load_design $::env(BUILD_DIR)/4_1_cts.odb 1
+source $::env(PROJECT_ROOT)/flow/routing.tcl
+
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# protect the level's macro pins
+set script $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/antennas.tcl
+if {[file exists $script]} {
+  source $script
+}
+
+# route
+# A failed route leaves its database and congestion report for a look, and stops the stage.
+pin_access
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose} message]} {
+  write_db $::env(BUILD_DIR)/5_1_grt-failed.odb
+  error $message
+}
+
+# release case analysis
+foreach port [all_inputs] {
+  unset_case_analysis $port
+}
+
+# repair on routed parasitics
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+split_wide_nets
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+
+# repair antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# repair the rerouted nets
+# Incremental routing can take a long way round through a crowded strip, which the
+# earlier repairs never saw.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+detailed_placement
+
+# The incremental router can fail on a trunk net with its wide rule (GRT-0183, heap
+# underflow). The design is then routed again from the start.
+if {[catch {global_route -end_incremental -congestion_report_file $reports/5_1_congestion_final.rpt} message]} {
+  puts "Incremental routing failed ($message), routing every net again"
+  global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_final.rpt -verbose
+}
+check_placement -verbose
+check_antennas -report_file $reports/5_1_antennas.rpt
+
+write_guides $::env(BUILD_DIR)/5_1_route.guide
+write_db $::env(BUILD_DIR)/5_1_grt.odb
+
+# report with the modes' case analysis in force
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -global_routing
+report_stage 5_grt
