@@ -188,7 +188,9 @@ SRAMs over the core, the height is
 
 which is 957 um for 180,000 um2 of cells and 1,103 um for 300,000 um2. The
 aspect ratio stays at or below 1.53, inside the 2:1 limit. The flow computes H
-from the synthesized cell area.
+from the synthesized cell area, counting each flop at the area of its scan
+flop. With ``QUEUE_DEPTH`` at 24 the outline is 1,461.12 x 1,047.06 um, an
+aspect ratio of 1.40.
 
 The gate A grid forms the north SRAM strip (even bank west, odd bank east,
 orientation R0, pins facing south) and the gate B grid the south strip
