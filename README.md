@@ -81,6 +81,13 @@ GDS, and `make` rebuilds every result into `build/`.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make ci` | what `.ci/run` runs on every landing |
 
+## RTL freeze
+
+The RTL is frozen at commit 9698726, the last change to `rtl/`. Both
+testbenches, coverage and mutants pass on it, and the partition was signed off
+from it. A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
+
 ## Closed and open
 
 Closed: the specification, reference model, full RTL of both levels, both
@@ -93,8 +100,7 @@ Open:
 
 - The top level's detailed routing, GDS and its `signoff run`, with flat
   timing, the routed insertion and skew figures, the regional enables' hold,
-  the top's IR drop and its DRC and LVS. The RTL is not frozen until that run
-  asks for no further change.
+  the top's IR drop and its DRC and LVS.
 - Mutants that no legal stimulus shows: at the top, the AHB address phase
   taken outside the idle states (only an interconnect that breaks AHB-Lite
   could show it), a partition clock gate forced open and the dispatch enable
