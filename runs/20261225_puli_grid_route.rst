@@ -4,8 +4,7 @@ Partition routing
 These runs took ``puli_grid`` (``QUEUE_DEPTH`` 24) from the stitched placement
 through the clock tree, global and detailed routing, fill and the ECO stage to GDS and
 the top's views. Each run stopped on one fault, which the next run fixed. The last one
-passes every sign-off check except ``mutants``, whose bench run fails on the RTL before
-any mutant is drawn.
+gives SIGNOFF PASS.
 
 Pin beside a bank
 -----------------
@@ -117,10 +116,18 @@ Results
      - 0.313
      - 0.0065
      - 0
-     - ``mutants`` only
+     - ``mutants`` only, whose bench run failed on the RTL before any mutant was drawn
+   * - 7
+     - sign-off
+     - 0.043
+     - 0.041
+     - 0
+     - none (SIGNOFF PASS)
 
-Run 6 reads 0.3125 ns of setup slack and 0.0065 ns of hold slack at sign-off, with 0.14%
-of static drop, 56.3 mW, 15,937 placed cells (310,355 um2) and 59.7% utilization. The
-clock reaches the registers 1.53 ns after the pin on average at the slow corner, with
-0.157 ns of skew as sign-off reports it. The hold slack at the fast corner is thin, and a
-few picoseconds lost at the top would show only in flat timing.
+Run 7 was built from a changed ``grid_drain`` and with a last pass of design and setup
+repair after the antenna repair. It reads 0.043 ns of setup slack (slow corner) and
+0.041 ns of hold slack (fast corner) at sign-off, with 0.10% of static drop, 56.5 mW,
+15,954 placed cells (311,424 um2) and 59.7% utilization. The clock reaches the registers
+1.53 ns after the pin on average at the slow corner, with 0.146 ns of skew as sign-off
+reports it. Setup slack is thin since the new drain logic, and no margin is left for
+flat timing across the partition's pins.

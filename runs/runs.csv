@@ -7,3 +7,5 @@ grid-route-3,2026-12-25,puli_grid,6_final,0.133,0.000,0.043,0,0,311494,25e861f,e
 grid-route-4,2026-12-25,puli_grid,6_final,0.090,0.000,0.048,0,0,312068,25e861f,30% slew and cap margins; 6 SRAM inputs over slew (0.960 ns); sign-off found tie names, bare scan ports, 4 pins shorted to VDD
 grid-route-5,2026-12-25,puli_grid,6_final,0.137,0.000,0.040,0,0,310555,25e861f,ties renamed, scan ports buffered, north row dropped, slew margin 50%; 3 SRAM inputs over slew after the ECO
 grid-route-6,2026-12-25,puli_grid,6_final,0.313,0.000,0.0065,0,0,310355,25e861f,hold margin 0.1 ns before routing and 0.02 ns in the ECO; no ECO needed; sign-off passes all but mutants
+grid-route-7,2026-12-25,puli_grid,signoff,0.043,0.000,0.041,0,0,311424,b11e004,new grid_drain RTL; final repair pass after the antenna repair; SIGNOFF PASS
+csa-cts-1,2026-12-25,puli_csa,4_1_cts,0.055,0.000,0.098,,,6957076,b11e004,planned trunk and trees on routed partition views; estimated parasitics; global route then ran extra iterations against overflow (Metal2 67% and Metal3 52% of tracks in use); detailed routing not reached
