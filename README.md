@@ -100,7 +100,11 @@ Open:
 
 - The top level's detailed routing, GDS and its `signoff run`, with flat
   timing, the routed insertion and skew figures, the regional enables' hold,
-  the top's IR drop and its DRC and LVS.
+  the top's IR drop and its DRC and LVS. Its global route needs extra
+  iterations against overflow in the top strip, where about 31,000 cells and
+  the 2.3 mm buses to the partitions share Metal2 and Metal3. The partition's
+  abstract blocks Metal5 over its whole outline, so the next step lets the top
+  route across the partitions on Metal5 between their straps.
 - Mutants that no legal stimulus shows: at the top, the AHB address phase
   taken outside the idle states (only an interconnect that breaks AHB-Lite
   could show it), a partition clock gate forced open and the dispatch enable
