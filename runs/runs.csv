@@ -9,3 +9,9 @@ grid-route-5,2026-12-25,puli_grid,6_final,0.137,0.000,0.040,0,0,310555,25e861f,t
 grid-route-6,2026-12-25,puli_grid,6_final,0.313,0.000,0.0065,0,0,310355,25e861f,hold margin 0.1 ns before routing and 0.02 ns in the ECO; no ECO needed; sign-off passes all but mutants
 grid-route-7,2026-12-25,puli_grid,signoff,0.043,0.000,0.041,0,0,311424,b11e004,new grid_drain RTL; final repair pass after the antenna repair; SIGNOFF PASS
 csa-cts-1,2026-12-25,puli_csa,4_1_cts,0.055,0.000,0.098,,,6957076,b11e004,planned trunk and trees on routed partition views; estimated parasitics; global route then ran extra iterations against overflow (Metal2 67% and Metal3 52% of tracks in use); detailed routing not reached
+csa-route-1,2026-12-25,puli_csa,5_1_grt,-0.595,-1.768,0.101,0,,705228,25e861f,routed partition views; DRT-0073 fixed by clipping the abstract; long nets to partition 0 unrepaired after incremental routing
+csa-route-2,2026-12-25,puli_csa,5_1_grt,,,,,,,25e861f,last repair pass after global routing stopped on GRT-0183 twice; full reroute ended in GRT-0116
+csa-route-3,2026-12-25,puli_csa,5_1_grt,-7.156,-22.663,-1.930,0,,,25e861f,pass skipped; trunk rule dropped under congestion; clk_core latency 1.47 to 5.55 ns; Metal5 closed over the partitions
+csa-route-4,2026-12-25,puli_csa,5_1_grt,-7.156,-22.663,-1.930,0,,715004,25e861f,partition abstract open on Metal5 between its own supply shapes; global route unchanged to the picosecond
+csa-route-5,2026-12-25,puli_csa,6_final,-2.627,-5.305,-0.006,0,0,717401,25e861f,detailed route 1683 s with no marker; filled layout -9.234 ns; one ECO round (512 nets) to -2.627 ns; trunk nets released for antenna diodes in the ECO
+csa-signoff-1,2026-12-25,puli_csa,signoff,-2.627,-5.305,-2.197,0,4,717401,25e861f,layout and timing groups only; 2 trunk nets open under the wide rule; shift hold between clock trees; SIGNOFF FAIL

@@ -98,6 +98,9 @@ simulation, and the partition from RTL to a signed-off GDS.
 
 Open:
 
+- A first routed top (recorded in `runs/20261225_puli_csa_route.rst`, from
+  flow changes not yet committed) misses setup by 2.627 ns and shift hold by
+  2.197 ns and has two open trunk nets. The committed flow stops before that.
 - The top level's detailed routing, GDS and its `signoff run`, with flat
   timing, the routed insertion and skew figures, the regional enables' hold,
   the top's IR drop and its DRC and LVS. Its global route needs extra
