@@ -27,9 +27,20 @@ foreach port [all_inputs] {
   unset_case_analysis $port
 }
 
+# cut hold between the functional clocks
+# With scan_en free, the repairs see chains that cross from one functional clock's tree
+# to another's. Only shift times them, on one clock and through lockup latches.
+foreach from [all_clocks] {
+  foreach to [all_clocks] {
+    if {$from ne $to} {
+      set_false_path -hold -from $from -to $to
+    }
+  }
+}
+
 # repair on routed parasitics
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
@@ -37,7 +48,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_de
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -verbose
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 split_wide_nets
 global_route -start_incremental
 detailed_placement
@@ -48,21 +59,19 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 
 # repair the rerouted nets
-# Incremental routing can take a long way round through a crowded strip, which the
-# earlier repairs never saw.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-detailed_placement
-
-# The incremental router can fail on a trunk net with its wide rule (GRT-0183, heap
-# underflow). The design is then routed again from the start.
-if {[catch {global_route -end_incremental -congestion_report_file $reports/5_1_congestion_final.rpt} message]} {
-  puts "Incremental routing failed ($message), routing every net again"
-  global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_final.rpt -verbose
+# Incremental routing can take a long way round through a crowded area, which the
+# repairs before it never saw. A level that holds partitions skips this pass, because
+# incremental routing in its crowded strip stops on GRT-0183 (heap underflow) there, and
+# its ECO repairs those nets on extracted parasitics instead.
+if {![info exists ::env(PARTITION_PATTERN)]} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_final.rpt
+  check_placement -verbose
 }
-check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.rpt
 
 write_guides $::env(BUILD_DIR)/5_1_route.guide

@@ -39,9 +39,42 @@ if {$corner eq "slow"} {
   set channel [open $lef]
   set lines [split [read $channel] "\n"]
   close $channel
+
+  # list the supply shapes on Metal5
+  # The partition routes no signal on Metal5, where it holds only its bank straps and
+  # the via stacks down from its TopMetal1 straps. Those shapes take the place of the
+  # bloated Metal5 obstruction, so that the top can route across the partition between
+  # them instead of round it through the strip.
+  set metal5 {}
+  foreach net [[ord::get_db_block] getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          if {"Metal5" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+        } elseif {[[$box getTechLayer] getName] ne "Metal5"} {
+          continue
+        }
+        set die [[ord::get_db_block] getDieArea]
+        lappend metal5 [format "     RECT %.3f %.3f %.3f %.3f ;" \
+          [ord::dbu_to_microns [expr {max([$box xMin], [$die xMin])}]] \
+          [ord::dbu_to_microns [expr {max([$box yMin], [$die yMin])}]] \
+          [ord::dbu_to_microns [expr {min([$box xMax], [$die xMax])}]] \
+          [ord::dbu_to_microns [expr {min([$box yMax], [$die yMax])}]]]
+      }
+    }
+  }
+
   set inside 0
+  set layer ""
   set clipped {}
   foreach line $lines {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+      set layer $name
+    }
     if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
       set outline [list $width $height]
     }
@@ -49,6 +82,10 @@ if {$corner eq "slow"} {
       set inside 1
     } elseif {[regexp {^\s*END\s*$} $line]} {
       set inside 0
+    }
+    if {$inside && $layer eq "Metal5" && [regexp {^\s*RECT\s} $line]} {
+      lappend clipped {*}$metal5
+      continue
     }
     if {$inside && [regexp {^(\s*RECT)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> head x0 y0 x1 y1]} {
       lassign $outline width height
