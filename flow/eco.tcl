@@ -3,17 +3,34 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/report.tcl
 source $::env(PROJECT_ROOT)/flow/parasitics.tcl
-load_design $::env(BUILD_DIR)/5_3_fill.odb 1
+
+# A level timed in scan shift as well gets a second round on the first one's result,
+# with the shift constraints.
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_3_fill"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "6_final"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "6_eco"}]
+load_design $::env(BUILD_DIR)/$input.odb 1
 source $::env(PROJECT_ROOT)/flow/routing.tcl
 
 set block [ord::get_db_block]
-read_extracted $::env(BUILD_DIR)/5_3_fill.spef
-report_stage 5_fill
+read_extracted $::env(BUILD_DIR)/$input.spef
+report_stage ${eco_stage}_before
 
 # count what is left to fix
 # Slack is judged with the case analysis released, as the repairs see it.
 foreach port [all_inputs] {
   unset_case_analysis $port
+}
+
+# cut hold between the functional clocks
+# With scan_en free, the repairs see chains that cross from one functional clock's tree
+# to another's. Only shift times them, on one clock and through lockup latches.
+foreach from [all_clocks] {
+  foreach to [all_clocks] {
+    if {$from ne $to} {
+      set_false_path -hold -from $from -to $to
+    }
+  }
 }
 proc misses {} {
   set count 0
@@ -29,7 +46,7 @@ proc misses {} {
 set before [misses]
 puts "ECO: $before corners or electrical checks miss"
 if {$before == 0} {
-  write_db $::env(BUILD_DIR)/6_final.odb
+  write_db $::env(BUILD_DIR)/$output.odb
   exit
 }
 
@@ -56,10 +73,10 @@ foreach inst [$block getInsts] {
 
 # repair on extracted parasitics
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -verbose
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 split_wide_nets
 
 # legalize new and resized cells only
@@ -91,17 +108,31 @@ dict for {name places} $pins_after {
   incr changed
 }
 puts "ECO: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/6_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/${eco_stage}_congestion.rpt
 
 # route the changes
-set arguments [list -output_drc $::env(BUILD_DIR)/reports/6_eco_drc.rpt \
+set arguments [list -output_drc $::env(BUILD_DIR)/reports/${eco_stage}_drc.rpt \
   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$arguments
+
+# repair antennas
+# The trunk's nets are untouchable, which stops the diode insertion (ODB-0373), so they
+# are released for it. A diode only adds a little load to a trunk net.
+set held {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held $net
+  }
+}
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -ratio_margin 20
   detailed_route {*}$arguments
 }
-check_antennas -report_file $::env(BUILD_DIR)/reports/6_eco_antennas.rpt
+foreach net $held {
+  $net setDoNotTouch 1
+}
+check_antennas -report_file $::env(BUILD_DIR)/reports/${eco_stage}_antennas.rpt
 if {![design_is_routed]} {
   error "unrouted nets remain after the ECO"
 }
@@ -111,4 +142,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-write_db $::env(BUILD_DIR)/6_final.odb
+write_db $::env(BUILD_DIR)/$output.odb

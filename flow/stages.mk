@@ -125,7 +125,8 @@ $(B)/3_3_place.odb: $(B)/3_3_place.stamp
 # signoff stops on the marker that it leaves.
 STITCH_SCRIPT = $(wildcard flow/scan_stitch.tcl)
 
-$(B)/3_4_stitch.stamp: $(B)/3_3_place.odb $(SDC_FILE) flow/stitch.tcl $(STITCH_SCRIPT) $(wildcard flow/$(LEVEL)/scan.tcl) flow/load.tcl $(CONFIG) FORCE
+$(B)/3_4_stitch.stamp: $(B)/3_3_place.odb $(SDC_FILE) flow/stitch.tcl $(STITCH_SCRIPT) $(wildcard flow/$(LEVEL)/scan.tcl) \
+  flow/load.tcl $(CONFIG) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(B)/3_4_stitch.odb: $(B)/3_4_stitch.stamp
@@ -134,12 +135,19 @@ $(B)/3_4_stitch.odb: $(B)/3_4_stitch.stamp
 # clock trees and post-tree repair
 CLOCK_SCRIPTS = flow/$(LEVEL)/clock.tcl flow/macro_clocks.tcl $(wildcard flow/$(LEVEL)/clock_trunk*.tcl)
 
-$(B)/4_1_cts.stamp: $(B)/3_4_stitch.odb $(SDC_FILE) flow/cts.tcl $(CLOCK_SCRIPTS) flow/report.tcl flow/fanout.tcl flow/load.tcl \
-  $(CONFIG) $(LIBRARIES) FORCE
+# A level with scan shift constraints of its own gets a hold repair in shift after the
+# functional one, since only shift times its trees against each other.
+SHIFT_SDC_FILE ?=
+
+$(B)/4_1_cts.stamp: $(B)/3_4_stitch.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/cts.tcl flow/cts_shift.tcl $(CLOCK_SCRIPTS) \
+  flow/report.tcl flow/fanout.tcl flow/load.tcl $(CONFIG) $(LIBRARIES) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(B)/4_1_cts.odb: $(B)/4_1_cts.stamp
 	$(call openroad,4_1_cts,flow/cts.tcl)
+ifneq ($(SHIFT_SDC_FILE),)
+	$(call openroad,4_2_cts_shift,flow/cts_shift.tcl,SDC_FILE=$(SHIFT_SDC_FILE))
+endif
 
 # routing
 $(B)/5_1_grt.stamp: $(B)/4_1_cts.odb $(SDC_FILE) flow/global_route.tcl flow/routing.tcl flow/report.tcl flow/fanout.tcl \
@@ -164,13 +172,21 @@ $(B)/5_3_fill.odb: $(B)/5_3_fill.stamp
 
 # last timing fixes and the final database
 # The ECO round reads extracted parasitics of the filled database and reroutes only what it changes.
-$(B)/6_final.stamp: $(B)/5_3_fill.odb $(SDC_FILE) flow/eco.tcl flow/final.tcl flow/parasitics.tcl flow/routing.tcl flow/report.tcl \
-  flow/fanout.tcl flow/load.tcl $(CONFIG) $(LIBRARIES) FORCE
+$(B)/6_final.stamp: $(B)/5_3_fill.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl flow/extract.tcl flow/final.tcl \
+  flow/parasitics.tcl flow/routing.tcl flow/report.tcl flow/fanout.tcl flow/load.tcl $(CONFIG) $(LIBRARIES) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
+ifeq ($(SHIFT_SDC_FILE),)
 $(B)/6_final.odb: $(B)/6_final.stamp
 	$(call openroad,6_eco,flow/eco.tcl)
 	$(call openroad,6_report,flow/final.tcl)
+else
+$(B)/6_final.odb: $(B)/6_final.stamp
+	$(call openroad,6_eco,flow/eco.tcl,ECO_OUTPUT=6_1_eco)
+	$(call openroad,6_eco_extract,flow/extract.tcl,EXTRACT_STAGE=6_1_eco)
+	$(call openroad,6_eco_shift,flow/eco.tcl,SDC_FILE=$(SHIFT_SDC_FILE) ECO_INPUT=6_1_eco ECO_STAGE=6_eco_shift)
+	$(call openroad,6_report,flow/final.tcl)
+endif
 
 # layout stream
 # KLayout streams the final DEF with the cells' and macros' own GDS, from the scripts of the flow.
@@ -180,7 +196,7 @@ GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
 $(B)/6_final.gds: $(B)/6_final.odb $(GDS_INPUTS)
 	@echo "== $(LEVEL) 6_gds"
 	@mkdir -p $(B)/objects $(B)/logs
-	sed 's/^\( *SITE\)/\1/' $(PLATFORM_DIR)/lef/sg13g2_tech.lef > $(B)/objects/klayout_tech.lef
+	cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(B)/objects/klayout_tech.lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(KLAYOUT_TECH) --lef-files $(abspath $(B)/objects/klayout_tech.lef) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --reference-dir $(BUILD_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map
@@ -205,7 +221,8 @@ $(B)/views/$(DESIGN_NAME).lef: $(B)/views.stamp
 	$(call openroad,7_views_typ,flow/views.tcl,CORNERS=typ VIEWS_SOURCE=6_final)
 	$(call openroad,7_views_slow,flow/views.tcl,CORNERS=slow VIEWS_SOURCE=6_final)
 
-$(B)/views_placed.stamp: $(B)/3_3_place.odb $(SDC_FILE) flow/views.tcl flow/load.tcl $(CONFIG) $(TYP_LIB_FILES) FORCE
+$(B)/views_placed.stamp: $(B)/3_3_place.odb $(SDC_FILE) flow/views.tcl flow/parasitics.tcl flow/load.tcl $(CONFIG) \
+  $(TYP_LIB_FILES) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(B)/views/placed/$(DESIGN_NAME).lef: $(B)/views_placed.stamp
