@@ -127,6 +127,14 @@ partition gates. After the tree is built below the taps, delay cells balance
 the dispatch and ungated leaves against the partitions' internal latency,
 which the trunk reads from the partition's timing view.
 
+In ``shift`` all three trees run from ``clk_scan``, so every path between them is
+timed for hold and every port register is held to one mean arrival. Delay
+cells at the roots of the ``clk_acq`` and ``clk_fab`` trees therefore make each
+reach its registers as long after its mux as ``clk_core`` does after its own,
+about 2.4 ns at the slow corner. The functional budgets of those clocks count
+from their own mean arrival and are unaffected. A hold repair in ``shift``
+follows the functional one after the tree and again after routing.
+
 .. list-table:: Insertion and skew budget at the slow corner with 5% OCV
    :header-rows: 1
 
@@ -207,11 +215,19 @@ Top
 The four partitions sit in a row, west to east, with 20 um channels, so they
 span 4 x 1,461 + 3 x 20 = 5,904 um. A 20 um margin west of partition 0 carries
 the encoder inputs up from the south edge, which makes the die about 5,950 um
-wide. The top strip along the north side is about 190 um high and holds the two
-FIFO SRAMs (702.83 x 136.97 um) side by side at its west end (R0, pins facing
-south), the encoder and fire logic at the west end, gain and dispatch towards
-the middle, and the drain merge, AHB slave and registers along the north edge
-near the middle. The die is about 5,950 x 1,200 um.
+wide. The top strip along the north side holds the two FIFO SRAMs
+(702.83 x 136.97 um) at its north edge (R0, pins facing south), the encoder and
+fire logic at the west end, gain and dispatch towards the middle, and the drain
+merge, AHB slave and registers along the north edge near the middle.
+
+The strip's rows are sized for 40% of their area in cells, not the 56% of the
+partitions, because every net between the dispatch and the partitions runs east
+and west along it. With 590,000 um2 of cells (scan flops counted) the strip is
+321 um high and the die 5,945 x 1,391 um. The west FIFO bank stands at the die's
+west edge and the east bank just east of partition 0's pin corridor, so that
+the corridor opens straight into the strip. With both banks side by side over
+the corridor, the first routed top crowded every net of partition 0 into the
+band below them.
 
 .. list-table:: Pin edges
    :header-rows: 1

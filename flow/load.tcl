@@ -35,3 +35,11 @@ proc load_design {database {tree_built 0}} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# Return the wire length limit of the level for repair_design, if it sets one.
+proc wire_length_limit {} {
+  if {[info exists ::env(MAX_WIRE_LENGTH)]} {
+    return [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+  }
+  return {}
+}

@@ -12,6 +12,6 @@ foreach port [all_inputs] {
 estimate_parasitics -placement
 
 # repair slew, capacitance and fanout
-repair_design
+repair_design {*}[wire_length_limit]
 
 write_db $::env(BUILD_DIR)/3_2_resize.odb

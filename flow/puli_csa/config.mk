@@ -16,6 +16,7 @@ GRID_FILES := $(shell jq -r '.files[]' $(PROJECT_ROOT)/designs/puli_grid.json)
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(filter-out $(GRID_FILES),$(shell jq -r '.files[]' $(PROJECT_ROOT)/design.json)))
 export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/puli_csa_func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/puli_csa_shift.sdc
 
 # libraries
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(GRID).lef
@@ -45,6 +46,9 @@ export CHANNEL = 20
 export MARGIN = 20
 export STRIP_BAND = 15
 export CORE_UTILIZATION = 56
+# The strip's rows are sized for 40% of their area in cells, because every net between
+# the dispatch and the partitions runs east and west along it.
+export STRIP_UTILIZATION = 40
 export MACRO_HALO = 20
 export REMOVE_ABC_BUFFERS = 1
 export MIN_ROUTING_LAYER = Metal2
@@ -59,13 +63,14 @@ export PINS_SOUTH = enc_*
 export PDN_TCL = $(PROJECT_ROOT)/flow/puli_csa/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
 
 # clock tree
 # Leaves of six sinks leave room for a FIFO bank's clock pin under the fanout limit of eight.
 export CTS_CLUSTER_SIZE = 6
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 300
+export CLOCK_WIRE_LAYERS = Metal4 Metal5
 
 # timing repair
 # Hold is repaired with 0.1 ns to spare before routing, which routing takes back at the
@@ -77,6 +82,9 @@ export HOLD_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.02
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
+# Nets from the dispatch reach partitions up to 2.5 mm away. Repeaters every 700 um keep
+# them fast where a detour at routing lengthens them beyond the placed estimate.
+export MAX_WIRE_LENGTH = 700
 
 # routing
 export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set utilization [expr {$::env(STRIP_UTILIZATION) / 100.0}]
 set fifo_shadow [expr {[llength $banks] * $fifo_width * ($fifo_height - $halo)}]
 set strip_for_banks [expr {$fifo_height + 2 * $halo + $::env(STRIP_BAND)}]
 set strip_for_cells [expr {2 * $halo + ($cell_area / $utilization + $fifo_shadow) / ($width - 2 * $margin_x)}]
@@ -103,15 +103,35 @@ foreach name $partitions {
   set x [expr {$x + $partition_width + $channel}]
 }
 
+# find the pin corridor of the west partition
+set corridor_west ""
+set corridor_east ""
+foreach mterm [$partition getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  set box [$mterm getBBox]
+  set west [expr {$margin_x + [ord::dbu_to_microns [$box xMin]]}]
+  set east [expr {$margin_x + [ord::dbu_to_microns [$box xMax]]}]
+  set corridor_west [expr {$corridor_west eq "" ? $west : min($corridor_west, $west)}]
+  set corridor_east [expr {$corridor_east eq "" ? $east : max($corridor_east, $east)}]
+}
+puts [format "Pins of %s from x %.2f to %.2f um" [lindex $partitions 0] $corridor_west $corridor_east]
+
 # place the FIFO banks
-# Both stand upright at the north edge at the west end of the strip, pins facing south.
-set x $margin_x
-foreach name $banks {
+# Both stand at the north edge, pins facing south, one at the west edge of the die and
+# one east of the west partition's pins. Over those pins they would leave every net of
+# that partition only the band below them, where the first routes were crowded.
+# The west bank needs only half its halo clear of the pins, since their wires leave
+# northwards on the upright layers beside it.
+set bank_x [list 0.0 [snap [expr {$corridor_east + $halo}] $site_width]]
+if {$fifo_width + $halo / 2.0 > $corridor_west} {
+  error [format "the west FIFO bank reaches x %.2f um, within %.1f um of the partition pins at %.2f um" \
+    $fifo_width [expr {$halo / 2.0}] $corridor_west]
+}
+foreach name $banks x $bank_x {
   place_macro -macro_name $name -location [list $x [expr {$height - $fifo_height}]] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
-  set x [snap [expr {$x + $fifo_width}] $site_width]
 }
-set fifo_east [expr {$x - $site_width}]
+set fifo_east [expr {[lindex $bank_x end] + $fifo_width}]
 
 # check the macros
 # Each lies inside the die, on the manufacturing grid and clear of the others.
@@ -158,12 +178,12 @@ place_pin -pin_name clk_core -layer Metal4 -location [list [expr {$width / 2}] $
   -pin_size [list $pin_width [expr {2 * $pin_width}]] -force_to_die_boundary
 
 # place the other pins by edge
-# Record input, fire and the acquisition clock face west within the strip, drain, AHB-Lite,
-# clocks, resets and test pins face north east of the FIFO banks, and the encoders rise
-# from the south edge through the west margin.
+# Record input, fire and the acquisition clock face west within the strip below the west
+# FIFO bank, drain, AHB-Lite, clocks, resets and test pins face north east of the FIFO
+# banks, and the encoders rise from the south edge through the west margin.
 set strip_bottom [expr {$height - $strip}]
 foreach {edge region} [list \
-    WEST left:$strip_bottom-$height \
+    WEST left:$strip_bottom-[expr {$height - $fifo_height - $halo}] \
     NORTH top:[expr {$fifo_east + $halo}]-[expr {$width - $margin_x}] \
     SOUTH bottom:0-$margin_x] {
   set names {}
