@@ -15,7 +15,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # estimate clock wires on the upper layers
 # The tree's upper levels route on Metal4 and Metal5, and the platform's thinner
 # clock wire made the dispatch branch about 1 ns late against the partitions.
-set_wire_rc -clock -layers {Metal4 Metal5}
+set_wire_rc -clock -layers $::env(CLOCK_WIRE_LAYERS)
 
 # find the nets that still need a tree
 # These are the clock nets of registers that the trunk left free: the dispatch and

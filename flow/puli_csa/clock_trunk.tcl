@@ -264,6 +264,24 @@ foreach group $ungated_groups {
   lappend ungated_taps $tap
 }
 
+# protect the trunk inputs
+# A long wide trunk wire breaks the antenna ratio at the gate it ends on. A diode beside
+# every trunk load lets the router leave the trunk alone, since its nets are untouchable
+# by the antenna repair that follows.
+set diode [$db findMaster sg13g2_antennanp]
+set diode_count 0
+foreach net [lrange $trunk_nets 1 end] {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [odb::dbInst_create $block $diode trunk_diode_$diode_count]
+    [$inst findITerm A] connect $net
+    lassign [pin_centre $iterm] x y
+    place_centred $inst $x $y
+    incr diode_count
+  }
+}
+puts "Trunk diodes: $diode_count"
+
 global_connect
 
 # check fanout
@@ -275,8 +293,9 @@ foreach net $trunk_nets {
 }
 
 # set the trunk rule
-# The trunk runs on Metal5 at four times the minimum width, with its drops on Metal4 at
-# twice the width, and keeps double spacing on both.
+# The trunk runs on Metal5 at four times the minimum width with double spacing. Its drops
+# to the cell pins keep the layers' own rules, because the detailed router left two trunk
+# nets open at small Metal1 clock pins when the drops on Metal4 were twice as wide.
 set trunk_layer Metal5
 set trunk_width 0.8
 set widths {}
@@ -285,10 +304,7 @@ foreach layer [[$db getTech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
   set width [ord::dbu_to_microns [$layer getWidth]]
   set spacing [ord::dbu_to_microns [$layer getSpacing]]
-  if {[$layer getName] eq "Metal4"} {
-    set width [expr {2 * $width}]
-    set spacing [expr {2 * $spacing}]
-  } elseif {[$layer getName] eq $trunk_layer} {
+  if {[$layer getName] eq $trunk_layer} {
     set width $trunk_width
     set spacing [expr {2 * $spacing}]
   }

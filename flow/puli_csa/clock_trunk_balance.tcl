@@ -3,11 +3,11 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Return the early and late arrival of the rising clk_core edge at a pin.
-proc balance_arrival {pin scene} {
+# Return the early and late arrival of a clock's rising edge at a pin.
+proc balance_arrival {pin scene {clock clk_core}} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
-  if {![regexp {\(clk_core \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
-    error "no clk_core arrival at $pin in the $scene corner: $text"
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
+    error "no $clock arrival at $pin in the $scene corner: $text"
   }
   return [list $early $late]
 }
@@ -107,11 +107,11 @@ if {[llength $branches] < 2} {
   error "found [llength $branches] branches below the trunk, expected the dispatch gate and the ungated taps"
 }
 
-# Return the mean late arrival over a list of pins at the slow corner.
-proc mean_arrival {pins} {
+# Return the mean late arrival of a clock over a list of pins at the slow corner.
+proc mean_arrival {pins {clock clk_core}} {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [lindex [balance_arrival $pin slow] 1]}]
+    set sum [expr {$sum + [lindex [balance_arrival $pin slow $clock] 1]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -160,45 +160,92 @@ foreach branch $branches {
 }
 estimate_parasitics -placement
 
+# Put delay cells between a subtree's head cell and its root until the mean arrival at its
+# sinks closes a gap, and return their count and the gap left.
+proc pad_subtree {root sinks gap clock} {
+  global pads db
+  set added 0
+  set step [expr {([llength $sinks] + 49) / 50}]
+  set probes {}
+  for {set index 0} {$index < [llength $sinks]} {incr index $step} {
+    lappend probes [lindex $sinks $index]
+  }
+  while {$gap > 0} {
+    set before [mean_arrival $probes $clock]
+    set pad [insert_pad $root [lindex $pads 0]]
+    set chosen ""
+    foreach cell $pads {
+      $pad swapMaster [$db findMaster $cell]
+      set delay [expr {[mean_arrival $probes $clock] - $before}]
+      if {$delay <= $gap || ($cell eq [lindex $pads end] && $delay < 2 * $gap)} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      set net [[$pad findITerm A] getNet]
+      $root disconnect
+      $root connect $net
+      set pad_net [[$pad findITerm X] getNet]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      break
+    }
+    set gap [expr {$gap - $delay}]
+    incr added
+  }
+  return [list $added $gap]
+}
+
 dict for {name subtree} $subtrees {
   lassign $subtree root sinks
   set root_name [lindex $name 1]
   set added 0
   set gap [expr {$target - [mean_arrival $sinks]}]
   if {[lsearch -exact $late_roots $root] < 0} {
+    lassign [pad_subtree $root $sinks $gap clk_core] added gap
     incr added
-    set step [expr {([llength $sinks] + 49) / 50}]
-    set probes {}
-    for {set index 0} {$index < [llength $sinks]} {incr index $step} {
-      lappend probes [lindex $sinks $index]
-    }
-    while {$gap > 0} {
-      set before [mean_arrival $probes]
-      set pad [insert_pad $root [lindex $pads 0]]
-      set chosen ""
-      foreach cell $pads {
-        $pad swapMaster [$db findMaster $cell]
-        set delay [expr {[mean_arrival $probes] - $before}]
-        if {$delay <= $gap || ($cell eq [lindex $pads end] && $delay < 2 * $gap)} {
-          set chosen $cell
-          break
-        }
-      }
-      if {$chosen eq ""} {
-        set net [[$pad findITerm A] getNet]
-        $root disconnect
-        $root connect $net
-        set pad_net [[$pad findITerm X] getNet]
-        odb::dbInst_destroy $pad
-        odb::dbNet_destroy $pad_net
-        break
-      }
-      set gap [expr {$gap - $delay}]
-      incr added
-    }
   }
   puts [format "Subtree at %s: %d sinks, %d delay cells, %+.3f ns from the target" \
     $root_name [llength $sinks] $added [expr {-$gap}]]
+}
+
+# pad the acquisition and fabric trees
+# In shift clk_scan clocks all three trees through their root muxes. Each of these two
+# trees must reach its registers as long after its mux as clk_core does after its own, or
+# every path between the trees misses hold in shift, and their port registers fall outside
+# the window round the mean arrival there. The functional mode leaves them free to be late.
+proc root_mux {port} {
+  set loads [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
+  if {[llength $loads] != 1 || ![string match sg13g2_mux2_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "$port does not drive a root mux alone"
+  }
+  set mux [[lindex $loads 0] getInst]
+  return "[$mux getName]/X"
+}
+set other_trees {}
+set core_offset [expr {$target - [lindex [balance_arrival [root_mux clk_core] slow] 1]}]
+puts [format "clk_core sinks at the slow corner: %.3f ns after the root mux" $core_offset]
+foreach clock {clk_acq clk_fab} {
+  set mux_pin [root_mux $clock]
+  set mux_net [[[ord::get_db_block] findITerm $mux_pin] getNet]
+  foreach root [$mux_net getITerms] {
+    if {![$root isInputSignal]} continue
+    set root_name "[[$root getInst] getName]/[[$root getMTerm] getName]"
+    set sinks [balance_sinks $root]
+    set gap [expr {$core_offset - ([mean_arrival $sinks $clock] - [lindex [balance_arrival $mux_pin slow $clock] 1])}]
+    set added 0
+    if {$gap > 0} {
+      insert_pad $root [lindex $pads end]
+      estimate_parasitics -placement
+      set gap [expr {$core_offset - ([mean_arrival $sinks $clock] - [lindex [balance_arrival $mux_pin slow $clock] 1])}]
+      lassign [pad_subtree $root $sinks $gap $clock] added gap
+      incr added
+    }
+    lappend other_trees [format "%s tree at %s: %d sinks, %d delay cells, %+.3f ns from the clk_core delay after its mux" \
+      $clock $root_name [llength $sinks] $added [expr {-$gap}]]
+    puts [lindex $other_trees end]
+  }
 }
 global_connect
 
@@ -290,6 +337,7 @@ foreach scene {slow fast} {
   append report [format "Insertion %.3f ns (limit 5.1), skew across clk_core %.3f ns (limit 0.8)\n" \
     $latest [expr {$latest - $earliest - ($common_late - $common_early)}]]
 }
+append report "\nTrees that shift clocks beside clk_core, at the slow corner\n[join $other_trees \n]\n"
 puts $report
 file mkdir $::env(BUILD_DIR)/reports
 set channel [open $::env(BUILD_DIR)/reports/4_1_clock_balance.rpt w]
