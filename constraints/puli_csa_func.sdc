@@ -92,12 +92,13 @@ set stage [get_pins -hierarchical {*u_sync_bridge_ack*stage1*/D *u_sync_core_res
 set_max_delay -ignore_clock_latency 5.0 -from [get_clocks clk_core] -to $stage
 set_false_path -hold -from [get_clocks clk_core] -to $stage
 
-# Bound rst_fab_n to 12 ns at the core synchroniser and cut hold. It arrives
-# up to 9 ns after the clk_fab edge, and the bound still lets its release
-# reach the core half ahead of the first request, which leaves the slave no
-# earlier than the next clk_fab edge.
+# Bound rst_fab_n to 15 ns at the core synchroniser and cut hold. It arrives
+# up to 9 ns after the clk_fab edge at the registers, which the clk_fab tree
+# puts about 3 ns after the pin to match clk_core in shift, so the bound
+# leaves 3 ns inside. The release still reaches the core half ahead of the
+# first request, which leaves the slave no earlier than the next clk_fab edge.
 set stage [get_pins -hierarchical *u_sync_fab_reset*stage1*/D]
-set_max_delay -ignore_clock_latency 12.0 -from [get_ports rst_fab_n] -to $stage
+set_max_delay -ignore_clock_latency 15.0 -from [get_ports rst_fab_n] -to $stage
 set_false_path -hold -from [get_ports rst_fab_n] -to $stage
 
 # Bound the held address, strobes and write data to 5 ns and cut hold. They
@@ -114,11 +115,12 @@ set held [get_pins -hierarchical *u_ahb_slave*ahb_hrdata*/D]
 set_max_delay -ignore_clock_latency 5.0 -from [get_clocks clk_core] -to $held
 set_false_path -hold -from [get_clocks clk_core] -to $held
 
-# Cut the scan paths through the lockup latches, because they carry data only
-# in shift, where scan_en selects SCD. In this mode scan_en is held at 0 by the
-# case analysis above, so no functional path uses them. The latches exist only
-# once the chains are stitched.
+# Bound the scan paths through the lockup latches to 8 ns and cut hold. They
+# carry data only in shift, where scan_en selects SCD, and each crosses from one
+# functional clock to another, so in this mode they keep a bound like every
+# other crossing. The latches exist only once the chains are stitched.
 set lockup [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup]} {
-  set_false_path -through $lockup
+  set_max_delay -ignore_clock_latency 8.0 -through $lockup
+  set_false_path -hold -through $lockup
 }

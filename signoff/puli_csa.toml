@@ -29,9 +29,9 @@ sdc = ["constraints/puli_csa_func.sdc"]
 name = "shift"
 sdc = ["constraints/puli_csa_shift.sdc"]
 
-# longest bound on a crossing, the fabric reset's 9 ns budget and 3 ns inside
+# longest bound on a crossing, the fabric reset's 9 ns budget, the clk_fab tree's 3 ns and 3 ns inside
 [timing]
-max_delay_ns = 12.0
+max_delay_ns = 15.0
 
 # scan ports outside shift, and functional ports in shift
 [[timing.port]]
@@ -97,6 +97,12 @@ scheme = "reset"
 from = ["rst_core_n", "rst_acq_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through the reset synchronisers, whose bypass passes the pins in shift while the tester holds them inactive"
+
+# AHB-Lite transfer type
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ and NONSEQ alike and acts on HTRANS[1] alone, so the bit that separates them is not read"
 
 # lockup latches of the top's scan chains
 [[allow]]
