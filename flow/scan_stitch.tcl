@@ -292,6 +292,26 @@ for {set c 0} {$c < $count} {incr c} {
       puts "Warning: chain $c begins on the synchroniser first stage $flop_name([lindex $chain 0])"
     }
   }
+
+  # keep synchroniser first stages off the tree changes
+  # A lockup latch after a first stage would be a second load on it beside the second
+  # stage. Such a stage trades places with an earlier flop of its own tree.
+  for {set k 0} {$k < $last} {incr k} {
+    set id [lindex $chain $k]
+    if {![first_stage $id] || $flop_tree($id) eq $flop_tree([lindex $chain [expr {$k + 1}]])} continue
+    set swapped 0
+    for {set j [expr {$k - 1}]} {$j >= 0 && $flop_tree([lindex $chain $j]) eq $flop_tree($id)} {incr j -1} {
+      if {![first_stage [lindex $chain $j]]} {
+        lset chain $k [lindex $chain $j]
+        lset chain $j $id
+        set swapped 1
+        break
+      }
+    }
+    if {!$swapped} {
+      error "chain $c leaves its tree on the synchroniser first stage $flop_name($id)"
+    }
+  }
   lappend chains $chain
 }
 if {$edge_start != [llength $edge] || $other_start != [llength $other_order]} {
