@@ -80,6 +80,8 @@ export CLOCK_WIRE_LAYERS = Metal4 Metal5
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.02
+# The ECO's own reroute took 0.18 ns back from its estimate on the top's long nets.
+export ECO_SETUP_MARGIN = 0.2
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
 # Nets from the dispatch reach partitions up to 2.5 mm away. Repeaters every 700 um keep
