@@ -32,18 +32,24 @@ TOP_VIEWS ?= $(CHECKS_DIR)/placed/puli_csa
 GRID_VIEWS ?= $(CHECKS_DIR)/placed/puli_grid
 TOP_ODB ?= build/puli_csa/3_3_place.odb
 GRID_ODB ?= build/puli_grid/3_3_place.odb
+TOP_NETLIST ?= $(TOP_VIEWS)/layout/final.v
+GRID_NETLIST ?= $(GRID_VIEWS)/layout/final.v
 CLOCK_TREE_BUILT = 0
 else
+# The routed levels are read as the flow wrote their netlists, with the parasitics that
+# sign-off extracted from their layouts.
 TOP_VIEWS ?= build/signoff/puli_csa
 GRID_VIEWS ?= build/signoff/puli_grid
 TOP_ODB ?= build/puli_csa/6_final.odb
 GRID_ODB ?= build/puli_grid/6_final.odb
+TOP_NETLIST ?= build/puli_csa/6_final.v
+GRID_NETLIST ?= build/puli_grid/6_final.v
 CLOCK_TREE_BUILT = 1
 endif
 FLOORPLAN_BUILD ?= build
 TOP_GDS ?= build/puli_csa/6_final.gds
 GRID_GDS ?= build/puli_grid/6_final.gds
-CHECK_VIEWS = $(GRID_VIEWS)/layout/final.v $(TOP_VIEWS)/layout/final.v
+CHECK_VIEWS = $(GRID_NETLIST) $(TOP_NETLIST)
 
 # settings that the scripts read
 $(CHECK_TARGETS) $(CHECK_VIEWS): export PROJECT_ROOT := $(CURDIR)
@@ -51,6 +57,8 @@ $(CHECK_TARGETS) $(CHECK_VIEWS): export PLATFORM_DIR := $(CHECK_PLATFORM)
 $(CHECK_TARGETS) $(CHECK_VIEWS): export CHECK_OUT := $(abspath $(CHECKS_DIR))
 $(CHECK_TARGETS) $(CHECK_VIEWS): export TOP_VIEWS := $(TOP_VIEWS)
 $(CHECK_TARGETS) $(CHECK_VIEWS): export GRID_VIEWS := $(GRID_VIEWS)
+$(CHECK_TARGETS) $(CHECK_VIEWS): export TOP_NETLIST := $(abspath $(TOP_NETLIST))
+$(CHECK_TARGETS) $(CHECK_VIEWS): export GRID_NETLIST := $(abspath $(GRID_NETLIST))
 $(CHECK_TARGETS) $(CHECK_VIEWS): export CLOCK_TREE_BUILT := $(CLOCK_TREE_BUILT)
 $(CHECK_TARGETS) $(CHECK_VIEWS): export LIBS_$(SLOW) := $(CHECK_LIBS_SLOW)
 $(CHECK_TARGETS) $(CHECK_VIEWS): export LIBS_$(FAST) := $(CHECK_LIBS_FAST)
@@ -59,11 +67,11 @@ $(CHECK_TARGETS) $(CHECK_VIEWS): export GRID_LIB_$(FAST) := $(abspath $(GRID_LIB
 
 # write the placed views
 ifeq ($(CHECKS_STAGE),placed)
-$(GRID_VIEWS)/layout/final.v: $(GRID_ODB)
+$(GRID_NETLIST): $(GRID_ODB)
 	VIEWS_LEVEL=puli_grid VIEWS_DATABASE=$< VIEWS_OUT=$(GRID_VIEWS) VIEWS_CORNERS="$(SLOW) $(FAST)" \
 	  timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads 4 -exit scripts/level_views.tcl
 
-$(TOP_VIEWS)/layout/final.v: $(TOP_ODB) $(GRID_LIBERTY)/puli_grid_slow.lib $(GRID_LIBERTY)/puli_grid_fast.lib
+$(TOP_NETLIST): $(TOP_ODB) $(GRID_LIBERTY)/puli_grid_slow.lib $(GRID_LIBERTY)/puli_grid_fast.lib
 	VIEWS_LEVEL=puli_csa VIEWS_DATABASE=$< VIEWS_OUT=$(TOP_VIEWS) VIEWS_CORNERS="$(SLOW) $(FAST)" \
 	  timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads 4 -exit scripts/level_views.tcl
 endif
@@ -148,9 +156,9 @@ four-state: $(CHECK_VIEWS)
 	  if [ $$design = rtl ]; then \
 	    sources="-I rtl $(CHECK_RTL)"; \
 	  else \
-	    for view in $(GRID_VIEWS) $(TOP_VIEWS); do \
-	      sed -E 's/^( *sg13g2_tie(hi|lo) +)(\\[^ ]+|[^ ]+)( +\()/\1\3_cell\4/' $$view/layout/final.v \
-	        > $(FOUR_STATE)/$$(basename $$view).v || failed=1; \
+	    for level in puli_grid:$(GRID_NETLIST) puli_csa:$(TOP_NETLIST); do \
+	      sed -E 's/^( *sg13g2_tie(hi|lo) +)(\\[^ ]+|[^ ]+)( +\()/\1\3_cell\4/' $${level#*:} \
+	        > $(FOUR_STATE)/$${level%%:*}.v || failed=1; \
 	    done; \
 	    sources="$(FOUR_STATE)/puli_grid.v $(FOUR_STATE)/puli_csa.v"; \
 	  fi; \

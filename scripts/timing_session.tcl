@@ -24,10 +24,10 @@ if {$scope eq "top"} {
   read_liberty $::env(GRID_LIB_$corner)
 }
 if {$scope in {grid flat}} {
-  read_verilog $::env(GRID_VIEWS)/layout/final.v
+  read_verilog $::env(GRID_NETLIST)
 }
 if {$scope in {top flat}} {
-  read_verilog $::env(TOP_VIEWS)/layout/final.v
+  read_verilog $::env(TOP_NETLIST)
 }
 link_design $design
 
