@@ -32,13 +32,21 @@ foreach from [all_clocks] {
     }
   }
 }
+
+# A round with the shift constraints repairs hold alone. Shift sees neither the
+# functional setup nor its pressure, so its repeaters came out weak and cost a
+# functional path 0.8 ns after a first functional round had met setup.
+set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
 proc misses {} {
   set count 0
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
-    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+    if {[sta::worst_slack_scene $scene min] < 0 || (!$::hold_only && [sta::worst_slack_scene $scene max] < 0)} {
       incr count
     }
+  }
+  if {$::hold_only} {
+    return $count
   }
   return [expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
                 + [llength [fanout_misses]]}]
@@ -73,12 +81,16 @@ foreach inst [$block getInsts] {
 
 # repair on extracted parasitics
 global_route -start_incremental
-repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $::env(SETUP_MARGIN)}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin -verbose
-repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-split_wide_nets
+if {$hold_only} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin -verbose
+} else {
+  repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin -verbose
+  repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  split_wide_nets
+}
 
 # legalize new and resized cells only
 # Unchanged cells are locked, so that their wires stay valid.

@@ -184,7 +184,7 @@ else
 $(B)/6_final.odb: $(B)/6_final.stamp
 	$(call openroad,6_eco,flow/eco.tcl,ECO_OUTPUT=6_1_eco)
 	$(call openroad,6_eco_extract,flow/extract.tcl,EXTRACT_STAGE=6_1_eco)
-	$(call openroad,6_eco_shift,flow/eco.tcl,SDC_FILE=$(SHIFT_SDC_FILE) ECO_INPUT=6_1_eco ECO_STAGE=6_eco_shift)
+	$(call openroad,6_eco_shift,flow/eco.tcl,SDC_FILE=$(SHIFT_SDC_FILE) ECO_INPUT=6_1_eco ECO_STAGE=6_eco_shift ECO_HOLD_ONLY=1)
 	$(call openroad,6_report,flow/final.tcl)
 endif
 
