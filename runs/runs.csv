@@ -15,3 +15,7 @@ csa-route-3,2026-12-25,puli_csa,5_1_grt,-7.156,-22.663,-1.930,0,,,25e861f,pass s
 csa-route-4,2026-12-25,puli_csa,5_1_grt,-7.156,-22.663,-1.930,0,,715004,25e861f,partition abstract open on Metal5 between its own supply shapes; global route unchanged to the picosecond
 csa-route-5,2026-12-25,puli_csa,6_final,-2.627,-5.305,-0.006,0,0,717401,25e861f,detailed route 1683 s with no marker; filled layout -9.234 ns; one ECO round (512 nets) to -2.627 ns; trunk nets released for antenna diodes in the ECO
 csa-signoff-1,2026-12-25,puli_csa,signoff,-2.627,-5.305,-2.197,0,4,717401,25e861f,layout and timing groups only; 2 trunk nets open under the wide rule; shift hold between clock trees; SIGNOFF FAIL
+csa-route-6,2026-12-25,puli_csa,5_1_grt,-0.372,-0.372,0.100,0,,744356,d75718f,FIFO banks off partition 0's corridor; strip 321 um at 40%; clk_acq and clk_fab padded for shift; only miss the 12 ns fabric reset bound (now 15 ns)
+csa-route-7,2026-12-25,puli_csa,6_final,-0.120,-0.736,0.039,0,0,744617,d75718f,run (A); functional ECO round only; shift round stopped by DRT-0206 on clk_trunk_west_2
+csa-signoff-2,2026-12-25,puli_csa,signoff,-0.120,-0.736,0.039,0,,744617,d75718f,run (A); full run; shift hold, port skew, clock slew and func crossings pass; fails on 2 synchroniser stages before lockups, 1 open trunk net, 1 SRAM slew, setup
+csa-route-8,2026-12-25,puli_csa,6_final,-0.745,-2.194,0.043,0,,744679,d75718f,Metal5-only trunk rule; both ECO rounds routed with no connectivity error; the shift round's repair_design put sg13g2_buf_1 repeaters on functional paths

@@ -1,0 +1,81 @@
+Top level routing, second pass
+==============================
+
+These runs took ``puli_csa`` through routing again after the faults of the first routed
+top. The partition was rebuilt with the same flow first and came out identical: same
+abstract and timing views, and SIGNOFF PASS with the same figures.
+
+Crowded strip
+-------------
+
+Both FIFO banks stood side by side over partition 0's pin corridor, so every net of that
+partition shared the band below them with the record inputs and the encoders. Global
+routing took long detours there, and a two-pin net of 650 um came out with 1,192 fF::
+
+   fifo_data[10] driver u_rec_fifo/_0895_ (505, 1149) load u_gain/_17247_ (1155, 1149)
+
+The west bank now stands at the die's west edge and the east bank east of the corridor.
+The strip's rows are sized for 40% of their area in cells, which makes the strip 321 um
+high and the die 5,945 x 1,391 um. The top places at a density of 0.5 and puts a
+repeater every 700 um.
+
+.. list-table:: Global route of the top
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Second pass
+   * - Metal3 in use
+     - 61%
+     - 53%
+   * - Metal5 in use
+     - 48%
+     - 33%
+   * - Trunk rule dropped against congestion
+     - yes (GRT-0273)
+     - no
+   * - Worst setup after global route, slow (ns)
+     - -7.156
+     - +0.133 (one port bound aside, see below)
+
+Shift
+-----
+
+In ``shift`` the three trees run from ``clk_scan``. The ``clk_fab`` and ``clk_acq`` trees
+reached their registers about 0.6 ns after their muxes and ``clk_core`` about 3 ns after
+its own, so every path between them missed hold and the port registers of ``shift``
+spread over 2.55 ns. Delay cells at the two roots now match them to ``clk_core`` (2.448 ns
+after the mux at the slow corner, both within 0.014 ns). A hold repair with the shift
+constraints follows the functional one after the tree::
+
+   hold   slow  worst   -1.031 ns, total   -43.306 ns     (shift, before)
+   [INFO RSZ-0032] Inserted 265 hold buffers.
+   hold   slow  worst    0.327 ns, total     0.000 ns     (shift, after)
+
+The longer ``clk_fab`` tree moved the fabric reset's arrival: its 9 ns budget counts from
+the registers' mean arrival, which now lies 2.9 ns after the pin, and the 12 ns bound at
+the core synchroniser failed by 0.372 ns at global route. The bound is now 15 ns.
+
+Sign-off of the first layout
+----------------------------
+
+The first layout of this pass (ECO in ``func`` only) was judged by a full sign-off run.
+Shift hold, output hold, port skew in both modes, the clock-pin slew, the crossing bounds
+in ``func`` and the unread ``ahb_htrans[0]`` all passed. It failed on::
+
+   fail synchroniser/u_ahb_slave.request: ... stage 1 of 2 (u_ahb_slave.u_sync_core_reset.stage1)
+       must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_8_3, ...
+   fail slow_1p08V_125C: 1 of 41172 loaded nets have no or partial parasitics: clk_trunk_west_2
+   fail slew/func/slow_1p08V_125C: u_rec_fifo/u_sram_low/u_macro/B_ADDR[6] 0.8465 ns (at most 0.5952)
+   fail setup/func/slow_1p08V_125C: -0.12012 ns ... 10 of 11762 endpoints miss, by 0.736 ns in all
+
+The stitching put a lockup latch right after two synchroniser first stages, so such a
+stage now trades places with an earlier flop of its own tree. The second ECO round, with
+the shift constraints, stopped in the router on the same trunk net::
+
+   Error: checkConnectivity break, net clk_trunk_west_2
+   [ERROR DRT-0206] checkConnectivity error.
+
+The trunk rule now widens Metal5 alone and leaves the drops to the cell pins at the
+layers' own rules. The ECO aims at 0.2 ns of setup, since its own reroute took 0.18 ns
+back from its estimate.

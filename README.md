@@ -13,9 +13,14 @@ regional clock gates).
 ![puli_grid routed](doc/puli_grid.png)
 
 **Status: not signed off.** The partition `puli_grid` gives SIGNOFF PASS on its
-routed layout. The top level `puli_csa` is placed, scan-stitched and has its
-clock trunk and trees; its routing, GDS and sign-off run are open. Figures
-below come from commit b11e004 unless the row says otherwise.
+routed layout. The top level `puli_csa` is routed and streamed to GDS, and its
+latest full `signoff run` fails on the items in `signoff/pending`: two
+synchroniser first stages that feed a lockup latch, one open trunk net, one SRAM
+input slew and 0.120 ns of setup. The flow has since been changed for each of
+them (see Open). Partition figures come from a sign-off run of the partition
+rebuilt with the flow of commit aa80238 and later, which reproduced the layout of
+b11e004 exactly. Top figures name their run; `routed (A)` is the layout recorded
+in `runs/20261225_puli_csa_route2.rst` (flow of d75718f, ECO in `func` only).
 
 ## Targets and results
 
@@ -27,20 +32,25 @@ below come from commit b11e004 unless the row says otherwise.
 | Partition static IR drop | 2.0% of the 3% | 0.10% | same |
 | Insertion, partition pin to sink | 2.7 ns | 1.527 ns | same (`clock_latency_ns`) |
 | Skew within a partition | 0.6 ns | 0.146 ns | same (`clock_skew_ns`) |
-| Insertion, block pin to any core sink | 5.1 ns | not measured routed; 3.46 ns estimated after a trial tree | `flow/puli_csa/clock_trunk.tcl` trial, estimated parasitics |
-| Skew across `clk_core` | 0.8 ns | not measured routed; 0.47 ns estimated | same |
-| Skew among partition clock pins | 0.25 ns | 0.061 ns estimated (trunk, slow, OCV) | `build/puli_csa/reports/4_1_trunk_latency.rpt` |
+| Top setup, slow corner, 5% OCV | met | -0.120 ns, 10 of 11,762 endpoints | `signoff run signoff/puli_csa.toml`, routed (A) |
+| Top hold in `func` and `shift`, both corners | met | met in both modes | same |
+| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | met in both modes | same |
+| Top clock-pin slew, typical corner | 150 ps | met | same |
+| Top DRC, LVS | clean | one open trunk net (LVS, routing); DRC not finished at this writing | same |
+| Top static IR drop | 1.0% of the 3% | passed | same |
+| Insertion, block pin to any core sink | 5.1 ns | 3.16 ns estimated after the tree; routed not measured | `build/puli_csa/reports/4_1_clock_balance.rpt`, routed (A) |
+| Skew across `clk_core` | 0.8 ns | 0.604 ns estimated after the tree; routed not measured | same |
+| Skew among partition clock pins | 0.25 ns | 0.080 ns with OCV on the wide Metal5 estimate, 0.139 ns on the platform's clock wire; routed not measured | `build/puli_csa/reports/4_1_trunk_latency.rpt`, routed (A) |
 | `clk_core` flops behind a regional gate | 85% | 98.9% (15,994 of 16,176) | `make clock-gating` on the placed levels |
-| Regional enables in one cycle, no exception | met | no exception covers them; setup 5.6 to 6.2 ns; hold not yet measured after the trunk | `make gate-enables` on the placed top |
-| Top static IR drop | 1.0% of the 3% | not measured | open |
-| Top placed setup | within 5% of the period (-0.42 ns) | +0.208 ns placed, +0.055 ns after the tree (estimated) | `make place-csa`, `cts-csa` |
+| Regional enables in one cycle, no exception | met | no exception covers them; routed not measured | `make gate-enables` |
 | `records_per_acq_cycle` | 1.0 | 1.000 at 64, 16 and 5 active columns | `make bench` (csa `workload`, `rate16`, `rate5`) |
 | `records_per_core_cycle` | 1.0 | 1.0 | `make bench` (grid) |
 | `drain_beats_per_core_cycle` | 1.0 | 1.0 | `make bench` (grid) |
 | Encoder edge to fire | filter length + 8 cycles | filter length + 5 by design; 16 cycles at length 12 in the bench | csa `encoder` |
 | Partition cells | about 16,000 | 15,954 placed, 13,275 synthesized (`QUEUE_DEPTH` 24) | `signoff run signoff/puli_grid.toml` |
-| Top cells | about 14,000 | 37,411 placed, 30,737 synthesized without buffers | `make place-csa` |
+| Top cells | about 14,000 | 38,519 placed, 31,016 of them not buffers | `make place-csa`, routed (A) |
 | Partition utilization and outline | 56%, aspect at most 2:1 | 56.1% at the floorplan, 1461.12 x 1047.06 um, aspect 1.40 | `make check-grid` |
+| Top outline | partitions in a row | 5,945.28 x 1,391.04 um, strip 321 um | `flow/puli_csa/floorplan.tcl`, routed (A) |
 | Channels between partitions | at most 25 um | 20.16 um | `make partition-floorplan` |
 | Mutants caught | 26 of 30, 14 of 20 control | grid 30 of 30 and 17 of 20; top 27 of 30 and 20 of 20 | `make bench` |
 | Coverage | 90% lines and branches | grid 100% and 100%, top 100% and 99.7% | `make bench` |
@@ -92,22 +102,31 @@ test, named in its commit.
 
 Closed: the specification, reference model, full RTL of both levels, both
 testbenches (mutants and coverage included), the forwarding proof,
-constraints for both modes, the flow through placement at both levels with
-placed timing inside 5% of the period, scan stitching with its shift
-simulation, and the partition from RTL to a signed-off GDS.
+constraints for both modes, scan stitching with its shift simulation, the
+partition from RTL to a signed-off GDS, and the top from RTL to a routed GDS
+whose sign-off run passes timing in both modes apart from 0.120 ns of setup,
+and passes port skew, clock slew, crossings in `func`, IR drop, power, the
+bench on its netlist and equivalence.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- A first routed top (recorded in `runs/20261225_puli_csa_route.rst`, from
-  flow changes not yet committed) misses setup by 2.627 ns and shift hold by
-  2.197 ns and has two open trunk nets. The committed flow stops before that.
-- The top level's detailed routing, GDS and its `signoff run`, with flat
-  timing, the routed insertion and skew figures, the regional enables' hold,
-  the top's IR drop and its DRC and LVS. Its global route needs extra
-  iterations against overflow in the top strip, where about 31,000 cells and
-  the 2.3 mm buses to the partitions share Metal2 and Metal3. The partition's
-  abstract blocks Metal5 over its whole outline, so the next step lets the top
-  route across the partitions on Metal5 between their straps.
+- Two synchroniser first stages fed a lockup latch beside their second stage.
+  The stitching now keeps first stages off the points where a chain changes
+  tree; no routed top has been judged with it yet.
+- One trunk net (`clk_trunk_west_2`) is open at a regional gate's clock pin,
+  under a trunk rule that also widened the Metal4 drops. The rule now widens
+  Metal5 alone; a layout built with it routed and passed its ECO rounds, but
+  has not been judged by sign-off yet.
+- Setup misses by 0.120 ns on dispatch paths to partition 3 after the ECO's
+  own reroute. The ECO now aims at 0.2 ns, and its second round, with the
+  shift constraints, repairs hold alone: with repair_design as well it had put
+  weak repeaters on functional paths and lost 0.8 ns.
+- One FIFO SRAM address input has 0.8465 ns of slew against 0.5952 ns.
+- The routed insertion, skew and regional-enable figures, flat timing and the
+  clock-path slew check have not run to completion on a routed top: they stop,
+  as they must, on the open trunk net.
+- The hold cut through the lockup latches in `func` rests on `scan_en` being
+  held at 0 there; no proof or bench assertion stands behind it.
 - Mutants that no legal stimulus shows: at the top, the AHB address phase
   taken outside the idle states (only an interconnect that breaks AHB-Lite
   could show it), a partition clock gate forced open and the dispatch enable
@@ -119,5 +138,3 @@ Open:
   synthesis restructures `drain_ready` into two to four levels. The port budget
   is met at sign-off.
 - The TopMetal2 spacing check (TM2.bR) has run only on test layouts so far.
-- The lockup-latch paths are cut in `func` by a false path whose reason is that
-  `scan_en` is held at 0 there; no bench assertion stands behind it.
