@@ -3,7 +3,8 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 
-CHECK_TARGETS = clock-tree clock-gating gate-enables clock-slew topmetal2 partition-floorplan four-state flat-timing
+CHECK_TARGETS = clock-tree clock-gating gate-enables clock-slew topmetal2 partition-floorplan four-state flat-timing \
+	lockup-paths
 .PHONY: checks $(CHECK_TARGETS)
 
 CHECKS_STAGE ?= final
@@ -103,6 +104,10 @@ clock-gating: $(CHECK_VIEWS)
 # regional gate enables in one cycle, with no exception in any mode
 gate-enables: $(CHECK_VIEWS)
 	$(call sessions,scripts/check_gate_enables.tcl,flat:func:$(SLOW) flat:func:$(FAST) flat:shift:$(SLOW))
+
+# lockup latch paths, whose hold the functional constraints cut
+lockup-paths: $(CHECK_VIEWS)
+	$(call sessions,scripts/check_lockup_paths.tcl,top:func:$(SLOW),CHECK_PARASITICS=none)
 
 # clock-path slew wherever a level's constraints limit it
 clock-slew: $(CHECK_VIEWS)
