@@ -52,6 +52,7 @@ in `runs/20261225_puli_csa_route2.rst` (flow of d75718f, ECO in `func` only).
 | Partition utilization and outline | 56%, aspect at most 2:1 | 56.1% at the floorplan, 1461.12 x 1047.06 um, aspect 1.40 | `make check-grid` |
 | Top outline | partitions in a row | 5,945.28 x 1,391.04 um, strip 321 um | `flow/puli_csa/floorplan.tcl`, routed (A) |
 | Channels between partitions | at most 25 um | 20.16 um | `make partition-floorplan` |
+| Lockup latch paths, whose hold `func` cuts | only scan data pins enabled by `scan_en` | 10 latches reach 10 such pins | `make lockup-paths`, routed (A) |
 | Mutants caught | 26 of 30, 14 of 20 control | grid 30 of 30 and 17 of 20; top 27 of 30 and 20 of 20 | `make bench` |
 | Coverage | 90% lines and branches | grid 100% and 100%, top 100% and 99.7% | `make bench` |
 
@@ -125,8 +126,6 @@ Open, each with its figure in `signoff/pending`:
 - The routed insertion, skew and regional-enable figures, flat timing and the
   clock-path slew check have not run to completion on a routed top: they stop,
   as they must, on the open trunk net.
-- The hold cut through the lockup latches in `func` rests on `scan_en` being
-  held at 0 there; no proof or bench assertion stands behind it.
 - Mutants that no legal stimulus shows: at the top, the AHB address phase
   taken outside the idle states (only an interconnect that breaks AHB-Lite
   could show it), a partition clock gate forced open and the dispatch enable
