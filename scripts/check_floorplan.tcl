@@ -233,18 +233,46 @@ set signal_top [dict get $target signal_top]
 set top_layer [[[ord::get_db] getTech] findLayer $signal_top]
 judge routing-layer [expr {$::env(MAX_ROUTING_LAYER) eq $signal_top}] \
   "flow routes signals up to $::env(MAX_ROUTING_LAYER), target $signal_top"
-set high 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getGeometry] {
-    if {[[$shape getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} {
-      incr high
-    }
+
+# count routed signal segments above the top signal layer
+# The database gives no wire shapes to Tcl, so a routed level is read back from a DEF of
+# its signal nets. A placed level has no wires and writes none.
+set above {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [$top_layer getRoutingLevel]} {
+    lappend above [$layer getName]
   }
 }
-judge signal-wires [expr {$high == 0}] "$high signal shapes above $signal_top"
+set high 0
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set def [file join [file dirname $::env(CHECK_DATABASE)] check_floorplan_nets.def]
+  write_def $def
+  set channel [open $def]
+  set inside 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS\s} $line]} {
+      set inside 1
+    } elseif {[regexp {^END NETS} $line]} {
+      set inside 0
+    } elseif {$inside} {
+      foreach layer $above {
+        if {[regexp "(ROUTED|NEW)\\s+$layer\\s" $line]} {
+          incr high
+        }
+      }
+    }
+  }
+  close $channel
+  file delete $def
+}
+judge signal-wires [expr {$high == 0}] "$high signal segments above $signal_top"
 
 # scan flops
 # Every flop is a scan flop whose scan enable is connected.
