@@ -9,11 +9,13 @@
 proc walk_clock_tree {clock} {
   global tree
   array unset tree
+  set tree(clock) $clock
   set tree(sources) [get_property [get_clocks $clock] sources]
   set tree(order) $tree(sources)
   foreach source $tree(sources) {
     set tree(kind,$source) source
     set tree(invert,$source) 0
+    set tree(parity,$source) 0
   }
   if {![llength $tree(sources)]} {
     error "clock $clock has no source pin"
@@ -54,6 +56,7 @@ proc walk_clock_tree {clock} {
         }
         set tree(kind,$next) node
         set tree(invert,$next) [expr {$sense eq "negative_unate"}]
+        set tree(parity,$next) [expr {$tree(parity,$pin) ^ $tree(invert,$next)}]
         lappend tree(children,$pin) $next
         lappend tree(order) $next
       }
@@ -99,12 +102,21 @@ proc arrival {pin side edge} {
   return $value
 }
 
+# Read the latency of a pin's edge: its arrival less the time of the source edge that
+# it follows. A lockup latch opens on the falling edge, which leaves the source half a
+# period after the rising one, and only the delay of the tree counts.
+proc latency {pin side edge} {
+  global tree
+  set source_edge [expr {$tree(parity,$pin) ? [dict get {rise fall fall rise} $edge] : $edge}]
+  return [expr {[arrival $pin $side $edge] - [sta::time_sta_ui [[sta::find_clock $tree(clock)] time $source_edge]]}]
+}
+
 # Largest insertion delay from the clock's source pin to a sink: {ns pin}
 proc tree_insertion {sinks} {
   global tree
   set worst {-1e30 ""}
   foreach pin $sinks {
-    set late [arrival $pin max $tree(edge,$pin)]
+    set late [latency $pin max $tree(edge,$pin)]
     if {$late > [lindex $worst 0]} {
       set worst [list $late $pin]
     }
@@ -129,7 +141,7 @@ proc tree_skew {sinks} {
     set below($pin) {}
     if {[dict exists $member $pin]} {
       set edge $tree(edge,$pin)
-      set below($pin) [dict create $edge [list [arrival $pin max $edge] $pin [arrival $pin min $edge] $pin]]
+      set below($pin) [dict create $edge [list [latency $pin max $edge] $pin [latency $pin min $edge] $pin]]
       continue
     }
     set merged {}

@@ -210,6 +210,46 @@ dict for {name subtree} $subtrees {
     $root_name [llength $sinks] $added [expr {-$gap}]]
 }
 
+# speed up late branches
+# A branch that is late on its own, such as the dispatch region's deep tree, gets a
+# stronger last trunk buffer ahead of its gate or tap, whichever brings the mean of its
+# sinks nearest the target. The routed top missed the skew target across clk_core by
+# 0.05 ns between the dispatch region and the encoders with the weakest one there.
+foreach root $late_roots {
+  set head [[[$root getNet] getFirstOutput] getInst]
+  set input [$head findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [$head findITerm A]
+  }
+  set pad [[[$input getNet] getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$pad getMaster] getName]]} continue
+  set sinks ""
+  dict for {name subtree} $subtrees {
+    if {[lindex $subtree 0] eq $root} {
+      set sinks [lindex $subtree 1]
+    }
+  }
+  set step [expr {([llength $sinks] + 49) / 50}]
+  set probes {}
+  for {set index 0} {$index < [llength $sinks]} {incr index $step} {
+    lappend probes [lindex $sinks $index]
+  }
+  set best ""
+  foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    $pad swapMaster [$db findMaster $cell]
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival $probes] - $target}]
+    if {$best eq "" || abs($gap) < abs($best_gap)} {
+      set best $cell
+      set best_gap $gap
+    }
+  }
+  $pad swapMaster [$db findMaster $best]
+  puts [format "Trunk buffer %s of the late branch at %s set to %s, %+.3f ns from the target" \
+    [$pad getName] [[$root getInst] getName] $best $best_gap]
+}
+estimate_parasitics -placement
+
 # pad the acquisition and fabric trees
 # In shift clk_scan clocks all three trees through their root muxes. Each of these two
 # trees must reach its registers as long after its mux as clk_core does after its own, or

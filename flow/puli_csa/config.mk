@@ -84,9 +84,12 @@ export ECO_HOLD_MARGIN = 0.02
 export ECO_SETUP_MARGIN = 0.2
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
-# Nets from the dispatch reach partitions up to 2.5 mm away. Repeaters every 700 um keep
-# them fast where a detour at routing lengthens them beyond the placed estimate.
-export MAX_WIRE_LENGTH = 700
+# Nets from the dispatch reach partitions up to 2.5 mm away. Repeaters every 1,000 um
+# keep them fast where a detour at routing lengthens them beyond the placed estimate.
+# The weakest buffer is left out, since on such a span it gave 0.7 ns stages and an
+# SRAM input 0.85 ns of slew.
+export MAX_WIRE_LENGTH = 1000
+export DONT_USE_CELLS = sg13g2_buf_1
 
 # routing
 export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
