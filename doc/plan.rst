@@ -125,7 +125,15 @@ logic at the west end, the enables and synchronisers near the middle). The last
 buffer of the dispatch and ungated paths is sized so that they arrive with the
 partition gates. After the tree is built below the taps, delay cells balance
 the dispatch and ungated leaves against the partitions' internal latency,
-which the trunk reads from the partition's timing view.
+which the trunk reads from the partition's timing view. A branch whose own tree
+is deeper than the partitions', such as the dispatch region's, gets instead the
+last trunk buffer that brings the mean of its sinks nearest that latency.
+
+The trunk's Metal5 is 0.8 um wide with double spacing. Its drops to the cell
+pins keep the layers' own width and spacing, since wider Metal4 drops left the
+router unable to reach small Metal1 clock pins. A diode stands beside every
+trunk load, because a long wide wire into one gate breaks the antenna ratio and
+the trunk's nets are closed to the router's antenna repair.
 
 In ``shift`` all three trees run from ``clk_scan``, so every path between them is
 timed for hold and every port register is held to one mean arrival. Delay
