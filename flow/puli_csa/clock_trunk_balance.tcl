@@ -235,6 +235,7 @@ foreach root $late_roots {
     lappend probes [lindex $sinks $index]
   }
   set best ""
+  $pad setDoNotTouch 0
   foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
     $pad swapMaster [$db findMaster $cell]
     estimate_parasitics -placement
@@ -245,6 +246,7 @@ foreach root $late_roots {
     }
   }
   $pad swapMaster [$db findMaster $best]
+  $pad setDoNotTouch 1
   puts [format "Trunk buffer %s of the late branch at %s set to %s, %+.3f ns from the target" \
     [$pad getName] [[$root getInst] getName] $best $best_gap]
 }
