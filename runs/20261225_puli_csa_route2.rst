@@ -79,3 +79,33 @@ the shift constraints, stopped in the router on the same trunk net::
 The trunk rule now widens Metal5 alone and leaves the drops to the cell pins at the
 layers' own rules. The ECO aims at 0.2 ns of setup, since its own reroute took 0.18 ns
 back from its estimate.
+
+Trunk rule and the shift round
+------------------------------
+
+With the Metal5-only trunk rule, both ECO rounds routed with no connectivity error,
+and a routing, DRC-deck and LVS check of that layout (run C) found no open net and no
+Metal5 area marker. Its setup fell to -0.745 ns, though, after a functional round that
+had reached +0.078 ns: the shift round's repair_design had met the 700 um wire limit
+with ``sg13g2_buf_1`` repeaters (0.6 to 0.7 ns a stage), which the 40 ns shift period
+never questioned. The shift round now repairs hold alone.
+
+The next layout (run D) passed crossings, routing, parasitics, clocks and hold and
+missed only setup, by 0.008 ns on one dispatch path to partition 3, and the slew of one
+FIFO address input (0.9395 ns against 0.5952 ns), both behind ``sg13g2_buf_1``
+repeaters. The project's checks on its netlist and extraction measured::
+
+   PASS insertion from the block clock pin: 3.605 ns, at most 5.10 ns
+   FAIL skew across clk_core: 0.860 ns, at most 0.80 ns (late u_drain_merge/g_table[24]
+        .line_entry[7]$_DFFE_PN0P_/CLK, early u_encoder_index/g_position.count[3]$_DFFE_PN0P_/CLK)
+   PASS skew among the partition clock pins: 0.133 ns, at most 0.25 ns
+   FAIL func slow_1p08V_125C setup: WNS -0.022 ns, TNS -0.045 ns      (flat timing)
+
+The clock-tree check had first read 7.547 ns of insertion at a lockup latch, whose
+falling-edge arrival it took at its absolute time; it now measures every sink from the
+source edge that it follows. The top now leaves ``sg13g2_buf_1`` out and repeats every
+1,000 um, and the dispatch branch, which is 0.218 ns later than the partitions on its
+own, gets the trunk buffer ahead of its gate that brings it nearest them
+(``sg13g2_buf_16``, +0.052 ns). After the tree the estimated skew across ``clk_core``
+fell from 0.604 to 0.534 ns, and the worst setup after global routing rose from +0.052
+to +0.255 ns (run E).
