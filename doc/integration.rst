@@ -57,7 +57,11 @@ Interfaces
 
 Budgets are external delays counted from the mean clock arrival at the port
 registers. Every input is assumed driven by ``sg13g2_buf_2`` and every output
-to drive 15 fF.
+to drive 15 fF. At the slow corner the port registers see their clock about
+3.1 ns (``clk_core``), 2.8 ns (``clk_acq``) and 2.6 ns (``clk_fab``) after the
+block's clock pin, which the SoC's own clock balancing must allow for. The
+``clk_acq`` and ``clk_fab`` trees are padded to the ``clk_core`` delay so that
+scan shift, which runs all three from ``clk_scan``, sees one balanced tree.
 
 The DMA must accept ``drain_valid`` beats as a plain valid/ready stream. Keep
 ``drain_ready`` high for the full record rate. A stalled DMA backs up the

@@ -109,3 +109,58 @@ own, gets the trunk buffer ahead of its gate that brings it nearest them
 (``sg13g2_buf_16``, +0.052 ns). After the tree the estimated skew across ``clk_core``
 fell from 0.604 to 0.534 ns, and the worst setup after global routing rose from +0.052
 to +0.255 ns (run E).
+
+Closed layout
+-------------
+
+Run E routed with no marker and needed one ECO round of 55 nets in ``func``; the shift
+round found nothing to repair. The flow's own figures of the final layout::
+
+   setup  slow  worst    0.223 ns, total     0.000 ns
+   hold   slow  worst    0.029 ns, total     0.000 ns
+   hold   fast  worst    0.015 ns, total     0.000 ns
+
+.. list-table:: Top level from the first to the last routed run
+   :header-rows: 1
+
+   * - Figure
+     - First routed top
+     - Run A
+     - Run D
+     - Run E
+   * - Setup, slow (ns)
+     - -2.627
+     - -0.120
+     - -0.008
+     - +0.223
+   * - Hold in shift, slow (ns)
+     - -2.197
+     - met
+     - met
+     - met
+   * - Open trunk nets
+     - 2
+     - 1
+     - 0
+     - 0
+   * - SRAM input slew over the limit
+     - yes
+     - 1 pin
+     - 1 pin
+     - none
+   * - Skew across ``clk_core`` (ns, limit 0.8)
+     - not measured
+     - not measured
+     - 0.860
+     - 0.743
+
+The trunk report after the tree estimated the partition pins at 1.378 ns (late, slow
+corner) on the wide Metal5. Extracted from the routed layout they arrive at::
+
+   u_grid0/clk_core: late 1.820 ns, early 1.645 ns
+   u_grid1/clk_core: late 1.832 ns, early 1.657 ns
+   u_grid2/clk_core: late 1.840 ns, early 1.664 ns
+   u_grid3/clk_core: late 1.805 ns, early 1.632 ns
+
+so the estimate fell 0.44 ns short but spread the taps evenly: 0.138 ns of skew among
+them with OCV, against the 0.25 ns limit.

@@ -19,3 +19,7 @@ csa-route-6,2026-12-25,puli_csa,5_1_grt,-0.372,-0.372,0.100,0,,744356,d75718f,FI
 csa-route-7,2026-12-25,puli_csa,6_final,-0.120,-0.736,0.039,0,0,744617,d75718f,run (A); functional ECO round only; shift round stopped by DRT-0206 on clk_trunk_west_2
 csa-signoff-2,2026-12-25,puli_csa,signoff,-0.120,-0.736,0.039,0,,744617,d75718f,run (A); full run; shift hold, port skew, clock slew and func crossings pass; fails on 2 synchroniser stages before lockups, 1 open trunk net, 1 SRAM slew, setup
 csa-route-8,2026-12-25,puli_csa,6_final,-0.745,-2.194,0.043,0,,744679,d75718f,Metal5-only trunk rule; both ECO rounds routed with no connectivity error; the shift round's repair_design put sg13g2_buf_1 repeaters on functional paths
+csa-route-9,2026-12-25,puli_csa,6_final,-0.008,-0.008,0.046,0,,744706,9b1a3e6,run (D); synchroniser stages kept off tree changes; both ECO rounds; 1 SRAM input over slew behind sg13g2_buf_1
+csa-signoff-3,2026-12-25,puli_csa,signoff,-0.008,-0.008,0.046,0,,744706,9b1a3e6,run (D); crossings, routing, LVS and parasitics pass; setup and 1 SRAM slew miss; DRC decks killed for memory at -j 6
+csa-route-10,2026-12-25,puli_csa,6_final,0.223,0.000,0.015,0,0,752938,e591633,run (E); no sg13g2_buf_1, repeaters every 1000 um, dispatch trunk buffer sg13g2_buf_16
+csa-signoff-4,2026-12-25,puli_csa,signoff,0.223,0.000,0.015,0,0,752938,e591633,run (E); SIGNOFF PASS; DRC 0 markers at -j 3; make checks 9 passed; scan shift 12 chains pass

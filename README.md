@@ -10,17 +10,19 @@ finished rows to the DMA. It is built as one hardened grid partition
 FIFO SRAMs, three asynchronous clocks, a planned `clk_core` trunk with five
 regional clock gates).
 
-![puli_grid routed](doc/puli_grid.png)
+![puli_csa routed, with the four partitions below the top strip](doc/puli_csa.png)
 
-**Status: not signed off.** The partition `puli_grid` gives SIGNOFF PASS on its
-routed layout. The top level `puli_csa` is routed and streamed to GDS, and its
-latest full `signoff run` fails on the items in `signoff/pending`: two
-synchroniser first stages that feed a lockup latch, one open trunk net, one SRAM
-input slew and 0.120 ns of setup. The flow has since been changed for each of
-them (see Open). Partition figures come from a sign-off run of the partition
-rebuilt with the flow of commit aa80238 and later, which reproduced the layout of
-b11e004 exactly. Top figures name their run; `routed (A)` is the layout recorded
-in `runs/20261225_puli_csa_route2.rst` (flow of d75718f, ECO in `func` only).
+**Status: both levels give SIGNOFF PASS, and the project's own checks pass.**
+Both layouts were built by the stages of `make`, run one at a time. The
+partition `puli_grid` was rebuilt with this repository's flow before its last
+ECO changes (the shift round and the ECO's own setup margin, which do not act
+on a partition whose ECO finds nothing to repair), gave the same views, bit for
+bit, as its build before, and was signed off again. The top level `puli_csa` was
+built from commit e591633, whose flow and constraints are those of this commit,
+and signed off on that layout (run E in `runs/20261225_puli_csa_route2.rst`).
+The release run, `make signoff` from a clean checkout in one go, has not been
+run. Figures below come from those two sign-off runs and from `make checks` and
+`make scan-sim` on the same layouts.
 
 ## Targets and results
 
@@ -32,27 +34,32 @@ in `runs/20261225_puli_csa_route2.rst` (flow of d75718f, ECO in `func` only).
 | Partition static IR drop | 2.0% of the 3% | 0.10% | same |
 | Insertion, partition pin to sink | 2.7 ns | 1.527 ns | same (`clock_latency_ns`) |
 | Skew within a partition | 0.6 ns | 0.146 ns | same (`clock_skew_ns`) |
-| Top setup, slow corner, 5% OCV | met | -0.120 ns, 10 of 11,762 endpoints | `signoff run signoff/puli_csa.toml`, routed (A) |
-| Top hold in `func` and `shift`, both corners | met | met in both modes | same |
-| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | met in both modes | same |
+| Top setup, slow corner, 5% OCV | met | +0.223 ns (func), +15.35 ns (shift) | `signoff run signoff/puli_csa.toml` (run E) |
+| Top hold, fast corner | met | +0.015 ns (func), +0.032 ns (shift) | same |
+| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | 0.309 ns (`clk_core`), 0.584 ns (`clk_scan`) | same |
 | Top clock-pin slew, typical corner | 150 ps | met | same |
-| Top DRC, LVS | clean | one open trunk net (LVS, routing); DRC not finished at this writing | same |
-| Top static IR drop | 1.0% of the 3% | passed | same |
-| Insertion, block pin to any core sink | 5.1 ns | 3.16 ns estimated after the tree; routed not measured | `build/puli_csa/reports/4_1_clock_balance.rpt`, routed (A) |
-| Skew across `clk_core` | 0.8 ns | 0.604 ns estimated after the tree; routed not measured | same |
-| Skew among partition clock pins | 0.25 ns | 0.080 ns with OCV on the wide Metal5 estimate, 0.139 ns on the platform's clock wire; routed not measured | `build/puli_csa/reports/4_1_trunk_latency.rpt`, routed (A) |
-| `clk_core` flops behind a regional gate | 85% | 98.9% (15,994 of 16,176) | `make clock-gating` on the placed levels |
-| Regional enables in one cycle, no exception | met | no exception covers them; routed not measured | `make gate-enables` |
+| Top DRC, LVS, antennas, routing | clean | 0 markers over 862 rules, LVS clean, no open net | same |
+| Top static IR drop | 1.0% of the 3% | 0.140% VDD, 0.118% VSS | same |
+| Top power, typical corner, full-rate workload | | 306 mW | same (`power_mw`) |
+| Flat timing, both modes, slow and fast | met | func +0.036 / +0.015 ns (setup slow / hold fast), shift +15.35 / +0.032 ns | `make flat-timing` |
+| Insertion, block pin to any core sink | 5.1 ns | 3.455 ns | `make clock-tree` |
+| Skew across `clk_core` | 0.8 ns | 0.743 ns | same |
+| Skew among partition clock pins | 0.25 ns | 0.138 ns | same |
+| Insertion and skew within a partition | 2.7 ns and 0.6 ns | 1.638 ns and 0.262 ns (partition pin to sink, SRAM clock pins included) | same |
+| `clk_core` flops behind a regional gate | 85% | 98.9% (16,007 of 16,192) | `make clock-gating` |
+| Regional enables in one cycle, no exception | met | no exception covers them; setup slack 3.38 to 5.09 ns at slow, hold 0.90 to 1.49 ns at fast | `make gate-enables` |
+| Scan shift through every chain | 0s and 1s at every position | 12 chains (8 of the partitions, 4 of the top), 0 mismatches on the final netlists | `make scan-sim SCAN_STAGE=6_final` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 places at both levels | `make topmetal2` |
 | `records_per_acq_cycle` | 1.0 | 1.000 at 64, 16 and 5 active columns | `make bench` (csa `workload`, `rate16`, `rate5`) |
 | `records_per_core_cycle` | 1.0 | 1.0 | `make bench` (grid) |
 | `drain_beats_per_core_cycle` | 1.0 | 1.0 | `make bench` (grid) |
 | Encoder edge to fire | filter length + 8 cycles | filter length + 5 by design; 16 cycles at length 12 in the bench | csa `encoder` |
 | Partition cells | about 16,000 | 15,954 placed, 13,275 synthesized (`QUEUE_DEPTH` 24) | `signoff run signoff/puli_grid.toml` |
-| Top cells | about 14,000 | 38,519 placed, 31,016 of them not buffers | `make place-csa`, routed (A) |
+| Top cells | about 14,000 | 37,935 placed (31,016 not buffers), 40,824 routed | run E |
 | Partition utilization and outline | 56%, aspect at most 2:1 | 56.1% at the floorplan, 1461.12 x 1047.06 um, aspect 1.40 | `make check-grid` |
-| Top outline | partitions in a row | 5,945.28 x 1,391.04 um, strip 321 um | `flow/puli_csa/floorplan.tcl`, routed (A) |
+| Top outline | partitions in a row | 5,945.28 x 1,391.04 um, strip 321 um | `flow/puli_csa/floorplan.tcl` |
 | Channels between partitions | at most 25 um | 20.16 um | `make partition-floorplan` |
-| Lockup latch paths, whose hold `func` cuts | only scan data pins enabled by `scan_en` | 10 latches reach 10 such pins | `make lockup-paths`, routed (A) |
+| Lockup latch paths, whose hold `func` cuts | only scan data pins enabled by `scan_en` | every latch reaches only such pins | `make lockup-paths` |
 | Mutants caught | 26 of 30, 14 of 20 control | grid 30 of 30 and 17 of 20; top 27 of 30 and 20 of 20 | `make bench` |
 | Coverage | 90% lines and branches | grid 100% and 100%, top 100% and 99.7% | `make bench` |
 
@@ -103,29 +110,16 @@ test, named in its commit.
 
 Closed: the specification, reference model, full RTL of both levels, both
 testbenches (mutants and coverage included), the forwarding proof,
-constraints for both modes, scan stitching with its shift simulation, the
-partition from RTL to a signed-off GDS, and the top from RTL to a routed GDS
-whose sign-off run passes timing in both modes apart from 0.120 ns of setup,
-and passes port skew, clock slew, crossings in `func`, IR drop, power, the
-bench on its netlist and equivalence.
+constraints for both modes, scan stitching with its shift simulation, both
+levels from RTL to a signed-off GDS with their abstract and timing views, the
+trunk latency report (`build/puli_csa/reports/4_1_trunk_latency.rpt`), and the
+project's checks of the targets that `signoff` does not measure.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- Two synchroniser first stages fed a lockup latch beside their second stage.
-  The stitching now keeps first stages off the points where a chain changes
-  tree; no routed top has been judged with it yet.
-- One trunk net (`clk_trunk_west_2`) is open at a regional gate's clock pin,
-  under a trunk rule that also widened the Metal4 drops. The rule now widens
-  Metal5 alone; a layout built with it routed and passed its ECO rounds, but
-  has not been judged by sign-off yet.
-- Setup misses by 0.120 ns on dispatch paths to partition 3 after the ECO's
-  own reroute. The ECO now aims at 0.2 ns, and its second round, with the
-  shift constraints, repairs hold alone: with repair_design as well it had put
-  weak repeaters on functional paths and lost 0.8 ns.
-- One FIFO SRAM address input has 0.8465 ns of slew against 0.5952 ns.
-- The routed insertion, skew and regional-enable figures, flat timing and the
-  clock-path slew check have not run to completion on a routed top: they stop,
-  as they must, on the open trunk net.
+- The release run: `make signoff` from a clean checkout, in one go, to confirm
+  that it rebuilds the signed-off layouts. The partition's rebuild in this
+  repository's flow gave the same views, bit for bit, as the one before it.
 - Mutants that no legal stimulus shows: at the top, the AHB address phase
   taken outside the idle states (only an interconnect that breaks AHB-Lite
   could show it), a partition clock gate forced open and the dispatch enable
@@ -136,4 +130,6 @@ Open, each with its figure in `signoff/pending`:
 - The partition's inputs were written to reach a flop through one gate, but
   synthesis restructures `drain_ready` into two to four levels. The port budget
   is met at sign-off.
-- The TopMetal2 spacing check (TM2.bR) has run only on test layouts so far.
+- The top holds 2.2 times its cell estimate (see above), and its die is 1,391 um
+  high against the plan's 1,200 um, because the strip's rows were sized for 40%
+  to give its long east-west nets room.
