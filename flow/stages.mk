@@ -11,8 +11,10 @@ B = build/$(LEVEL)
 export PROJECT_ROOT PLATFORM_DIR
 export BUILD_DIR = $(PROJECT_ROOT)/$(B)
 
+# Each level runs on the thread count that its config pins, because the detailed router's
+# result depends on it. THREADS serves only a level that pins none.
 THREADS ?= 6
-export THREADS
+RUN_THREADS = $(or $(LEVEL_THREADS),$(THREADS))
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
@@ -25,7 +27,7 @@ define openroad
 	@mkdir -p $(B)/logs
 	@echo "== $(LEVEL) $(1)"
 	@start=$$(date +%s); \
-	$(3) openroad -no_init -threads $(THREADS) -exit $(2) 2>&1 | tee $(B)/logs/$(1).log && \
+	$(3) openroad -no_init -threads $(RUN_THREADS) -exit $(2) 2>&1 | tee $(B)/logs/$(1).log && \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(B)/logs/times.txt
 endef
 
@@ -64,7 +66,7 @@ $(B)/1_synth.v: $(B)/1_synth.stamp
 	@start=$$(date +%s); \
 	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$(PDK_ROOT)" \
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(LEVEL)/config.mk \
-	  WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(THREADS) \
+	  WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(RUN_THREADS) \
 	  VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE=$(abspath $(SDC_FILE)) $(ORFS_RESULTS)/1_2_yosys.v \
 	  > $(B)/logs/1_synth.log 2>&1 || { tail -40 $(B)/logs/1_synth.log; exit 1; }; \
 	echo "1_synth $$(( $$(date +%s) - start )) s" | tee -a $(B)/logs/times.txt
@@ -247,6 +249,6 @@ check:
 # Run a script of your own with the level's settings (make -f flow/stages.mk tcl SCRIPT=...).
 .PHONY: tcl
 tcl:
-	openroad -no_init -threads $(THREADS) -exit $(SCRIPT)
+	openroad -no_init -threads $(RUN_THREADS) -exit $(SCRIPT)
 
 FORCE:

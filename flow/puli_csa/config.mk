@@ -5,6 +5,9 @@ PROJECT_ROOT := $(or $(PROJECT_ROOT),$(abspath $(dir $(lastword $(MAKEFILE_LIST)
 export DESIGN_NAME = puli_csa
 export PLATFORM = ihp-sg13g2
 
+# threads of every OpenROAD stage, on which the routed result depends
+LEVEL_THREADS = 8
+
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 GRID ?= $(PROJECT_ROOT)/build/puli_grid/views/puli_grid

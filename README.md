@@ -18,8 +18,9 @@ partition `puli_grid` was rebuilt with this repository's flow before its last
 ECO changes (the shift round and the ECO's own setup margin, which do not act
 on a partition whose ECO finds nothing to repair), gave the same views, bit for
 bit, as its build before, and was signed off again. The top level `puli_csa` was
-built from commit e591633, whose flow and constraints are those of this commit,
-and signed off on that layout (run E in `runs/20261225_puli_csa_route2.rst`).
+built from commit e591633, whose flow and constraints differ from this commit's
+only in that the levels' configs now pin the thread counts those runs used (6
+for the partition, 8 for the top), and signed off on that layout (run E in `runs/20261225_puli_csa_route2.rst`).
 The release run, `make signoff` from a clean checkout in one go, has not been
 run. Figures below come from those two sign-off runs and from `make checks` and
 `make scan-sim` on the same layouts.
