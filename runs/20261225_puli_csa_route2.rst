@@ -164,3 +164,15 @@ corner) on the wide Metal5. Extracted from the routed layout they arrive at::
 
 so the estimate fell 0.44 ns short but spread the taps evenly: 0.138 ns of skew among
 them with OCV, against the 0.25 ns limit.
+
+Sign-off of run E
+-----------------
+
+A full sign-off run on run E, at three jobs so that the DRC decks fit in memory (at six
+they were killed for memory on run D), ended::
+
+   PASS  drc          3 of 3 items passed, 3340 s
+   SIGNOFF PASS puli_csa: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``make checks`` on the same layout and its sign-off extraction passed all nine checks,
+and ``make scan-sim SCAN_STAGE=6_final`` passed all 12 chains with no mismatch.
