@@ -22,7 +22,9 @@ built from commit e591633, whose flow and constraints differ from this commit's
 only in that the levels' configs now pin the thread counts those runs used (6
 for the partition, 8 for the top), and signed off on that layout (run E in `runs/20261225_puli_csa_route2.rst`).
 The release run, `make signoff` from a clean checkout in one go, has not been
-run. Figures below come from those two sign-off runs and from `make checks` and
+run. `make route` in a clean clone of commit a99d252 (49 minutes) rebuilt both
+layouts: the partition's views, netlist and DEF byte for byte, and the top's
+netlist and DEF apart from one net whose Yosys name carries the checkout's path. Figures below come from those two sign-off runs and from `make checks` and
 `make scan-sim` on the same layouts.
 
 ## Targets and results
@@ -118,9 +120,14 @@ project's checks of the targets that `signoff` does not measure.
 
 Open:
 
-- The release run: `make signoff` from a clean checkout, in one go, to confirm
-  that it rebuilds the signed-off layouts. The partition's rebuild in this
-  repository's flow gave the same views, bit for bit, as the one before it.
+- The release run: `make signoff` from a clean checkout, in one go. A clean
+  `make route` already rebuilds the signed-off layouts (see Status).
+- The top's DRC at sign-off needs at most three jobs on a 47 GB machine: at six
+  the KLayout decks were killed for memory. `make signoff` passes
+  `SIGNOFF_CORES` (8 by default), so set it to 3 there.
+- One top net is named by Yosys after the path of the checkout
+  (`u_rec_fifo/gray_to_binary$func$.../rtl/csa_rec_fifo.v:184...`), so netlists
+  from two checkouts differ in that name alone.
 - Mutants that no legal stimulus shows: at the top, the AHB address phase
   taken outside the idle states (only an interconnect that breaks AHB-Lite
   could show it), a partition clock gate forced open and the dispatch enable
