@@ -97,9 +97,12 @@ signoff-grid: gds-grid views-grid
 	@if [[ -f build/puli_grid/3_4_stitch.unstitched ]]; then echo "puli_grid: scan chains are not stitched"; exit 1; fi
 	signoff run signoff/puli_grid.toml -j $(SIGNOFF_CORES) --out build/signoff/puli_grid
 
+# The top's DRC decks take up to 13 GB each, and six at once ran out of 47 GB.
+TOP_SIGNOFF_CORES ?= 3
+
 signoff-csa: gds-csa
 	@if [[ -f build/puli_csa/3_4_stitch.unstitched ]]; then echo "puli_csa: scan chains are not stitched"; exit 1; fi
-	signoff run signoff/puli_csa.toml -j $(SIGNOFF_CORES) --out build/signoff/puli_csa
+	signoff run signoff/puli_csa.toml -j $(TOP_SIGNOFF_CORES) --out build/signoff/puli_csa
 
 signoff:
 	@failed=0; \

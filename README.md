@@ -123,8 +123,8 @@ Open:
 - The release run: `make signoff` from a clean checkout, in one go. A clean
   `make route` already rebuilds the signed-off layouts (see Status).
 - The top's DRC at sign-off needs at most three jobs on a 47 GB machine: at six
-  the KLayout decks were killed for memory. `make signoff` passes
-  `SIGNOFF_CORES` (8 by default), so set it to 3 there.
+  the KLayout decks were killed for memory. `make signoff-csa` therefore runs
+  with `TOP_SIGNOFF_CORES` (3 by default).
 - One top net is named by Yosys after the path of the checkout
   (`u_rec_fifo/gray_to_binary$func$.../rtl/csa_rec_fifo.v:184...`), so netlists
   from two checkouts differ in that name alone.
