@@ -121,5 +121,17 @@ signoff:
 clean:
 	rm -rf build/puli_grid build/puli_csa build/formal
 
+# hand-off files of both levels, from their routed layouts
+# HANDOFF_LEVELS names the targets that build the layouts first. Left empty, it writes
+# the hand-off of layouts that stand already and starts no flow stage.
+HANDOFF_LEVELS ?= gds-grid views-grid gds-csa
+HANDOFF_LIST = $(MAKE) --no-print-directory -s -f flow/handoff.mk files
+
+.PHONY: handoff
+handoff: $(HANDOFF_LEVELS)
+	$(MAKE) --no-print-directory -f flow/handoff.mk LEVEL=puli_grid
+	$(MAKE) --no-print-directory -f flow/handoff.mk LEVEL=puli_csa
+	scripts/handoff_manifest build/handoff $$($(HANDOFF_LIST) LEVEL=puli_grid) $$($(HANDOFF_LIST) LEVEL=puli_csa)
+
 # project checks beyond the sign-off command, and the scan shift simulation
 -include scripts/checks.mk scripts/scan.mk
