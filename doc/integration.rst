@@ -1,99 +1,465 @@
 Integration notes
 =================
 
-Puli-CSA is delivered as one hard block, ``puli_csa``, with the grid partition
-``puli_grid`` placed four times inside it. You connect it to the acquisition
-front end, the pulser, the DMA, the AHB-Lite fabric and the two encoders, and
-clock it from the SoC PLL, the front end's ADC clock and the fabric clock.
+Puli-CSA is delivered as one hard block, ``puli_csa``, of 5,945.28 x 1,391.04 um
+in IHP SG13G2. It holds the grid partition ``puli_grid`` four times, two FIFO
+SRAMs and the top logic, routes signals on Metal2 to Metal5 and takes its
+supply on TopMetal2. You connect it to the acquisition front end, the pulser,
+the DMA, the AHB-Lite fabric and the two encoders, and clock it from the SoC
+PLL, the front end's ADC clock and the fabric clock. Ports, formats and
+registers are specified in ``interface.rst``.
 
-Clocks and resets
------------------
+The figures on this page were measured on the layouts that ``make route``
+built in a clean clone of commit a99d252, whose flow and constraints are those
+of this commit, and were read by ``make handoff`` unless another command is
+named. The top's DEF and netlist differ from those signed off in run E
+(``runs/20261225_puli_csa_route2.rst``) only in the name of one net, and the
+partition's are identical. The release run (``make signoff`` and then
+``make handoff`` in a clean checkout) will regenerate every figure into the
+same tables.
 
-Drive ``clk_core`` at 120 MHz, ``clk_acq`` at up to 100 MHz and ``clk_fab`` at
-up to 50 MHz. The three are asynchronous to each other and the block makes no
-assumption on their phase. ``clk_scan`` is used only in scan shift and can be
-tied low in the SoC's functional configuration.
-
-Hold each reset low for at least 120 ns. ``rst_core_n`` and ``rst_acq_n`` can
-be asserted at any time, because the block releases them through its own
-synchronisers. ``rst_fab_n`` is the fabric's HRESETn and must rise in step with
-``clk_fab``. After ``rst_core_n`` rises the partitions clear their SRAMs for 512
-core cycles (4.3 us). Records sent meanwhile wait in the FIFO.
-
-Interfaces
-----------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Clock
-     - Budget at the port
-     - Edge
-   * - record input
-     - ``clk_acq``
-     - 4.5 ns in, 5.0 ns out
-     - west
-   * - fire trigger
-     - ``clk_core``
-     - 3.3 ns out
-     - west
-   * - drain stream
-     - ``clk_core``
-     - 4.2 ns each way
-     - north
-   * - AHB-Lite slave, ``rst_fab_n``
-     - ``clk_fab``
-     - 9 ns each way
-     - north
-   * - encoders
+   * - Pin
+     - Frequency
+     - Source
+     - Edge, layer
+     - Mode
+   * - ``clk_core``
+     - 120 MHz
+     - SoC PLL
+     - north, middle, Metal4
+     - ``func``
+   * - ``clk_acq``
+     - up to 100 MHz
+     - front-end ADC clock
+     - west, Metal3
+     - ``func``
+   * - ``clk_fab``
+     - up to 50 MHz
+     - AHB-Lite fabric clock
+     - north, Metal2
+     - ``func``
+   * - ``clk_scan``
+     - up to 25 MHz
+     - tester
+     - north, Metal2
+     - ``shift``
+
+The three functional clocks are asynchronous to each other, and the block makes
+no assumption on their phase. Each passes a clock mux at its root that selects
+``clk_scan`` when ``test_mode`` is 1. In the functional configuration you can
+tie ``clk_scan`` low.
+
+``clk_core`` runs as a trunk on wide Metal5 to five regional clock gates, one
+for the dispatch region and one for each partition, and to an ungated branch
+for the encoders, the fire logic and the gate enables. The block opens and
+closes the gates itself, so the SoC sees one clock pin.
+
+Latency to balance against
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's registers take each clock some nanoseconds after its pin. Balance
+your tree so that the clock reaches the block's pin earlier than your own
+registers by the latency below. The port budgets further down then count from
+your registers' clock edge. The Liberty models carry this latency as a range,
+the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin,
+which your STA applies when it times the block as a cell.
+
+.. list-table:: Clock latency from the block pin in ns, 5% early and late derates
+   :header-rows: 1
+
+   * - Clock pin
+     - Mean at the top's registers, slow
+     - Mean at the top's registers, fast
+     - Liberty min / max, slow
+     - Liberty min / max, typical
+     - Liberty min / max, fast
+   * - ``clk_core``
+     - 3.099
+     - 1.315
+     - 2.752 / 3.254
+     - 1.716 / 2.081
+     - 1.144 / 1.423
+   * - ``clk_acq``
+     - 2.809
+     - 1.179
+     - 2.554 / 2.634
+     - 1.611 / 1.671
+     - 1.098 / 1.145
+   * - ``clk_fab``
+     - 2.635
+     - 1.117
+     - 2.543 / 2.563
+     - 1.597 / 1.616
+     - 1.085 / 1.099
+   * - ``clk_scan`` (``shift``)
+     - 3.642
+     - 1.492
+     - not modelled
+     - not modelled
+     - not modelled
+
+The means come from the trunk latency report and cover the top's own
+registers, not those inside the partitions or the SRAMs. The Liberty values
+are the rising edge in ``puli_csa_{slow,typ,fast}.lib``.
+
+Trunk taps
+~~~~~~~~~~
+
+The trunk report (``puli_csa_trunk_latency.rpt``) gives, for every tap, the
+latency of the rising edge from the clock pin to the tap's input, early and
+late. Partition taps are named after the partition that their gate drives.
+The ungated branch leaves the trunk at two taps, ``ungated_0`` at the west end
+(encoders and fire logic) and ``ungated_1`` near the middle (enables and
+synchronisers).
+
+.. list-table:: Source to tap input in ns, early / late
+   :header-rows: 1
+
+   * - Tap
+     - ``func``, slow
+     - ``func``, fast
+     - ``shift``, slow
+     - ``shift``, fast
+   * - ``u_grid0``
+     - 1.152 / 1.274
+     - 0.518 / 0.573
+     - 1.665 / 1.842
+     - 0.685 / 0.758
+   * - ``u_grid1``
+     - 1.158 / 1.281
+     - 0.523 / 0.579
+     - 1.672 / 1.849
+     - 0.690 / 0.764
+   * - ``u_grid2``
+     - 1.153 / 1.275
+     - 0.518 / 0.574
+     - 1.667 / 1.843
+     - 0.686 / 0.759
+   * - ``u_grid3``
+     - 1.138 / 1.259
+     - 0.507 / 0.562
+     - 1.652 / 1.827
+     - 0.675 / 0.747
+   * - ``dispatch``
+     - 0.862 / 0.953
+     - 0.347 / 0.384
+     - 1.375 / 1.521
+     - 0.515 / 0.570
+   * - ``ungated_0``
+     - 1.176 / 1.301
+     - 0.553 / 0.612
+     - 1.690 / 1.869
+     - 0.721 / 0.798
+   * - ``ungated_1``
+     - 0.916 / 1.013
+     - 0.362 / 0.401
+     - 1.430 / 1.581
+     - 0.530 / 0.587
+
+.. list-table:: Arrival at the partition clock pins in ns, early / late
+   :header-rows: 1
+
+   * - Pin
+     - ``func``, slow
+     - ``func``, fast
+     - ``shift``, slow
+     - ``shift``, fast
+   * - ``u_grid0/clk_core``
+     - 1.645 / 1.820
+     - 0.704 / 0.779
+     - 2.159 / 2.388
+     - 0.872 / 0.964
+   * - ``u_grid1/clk_core``
+     - 1.657 / 1.832
+     - 0.712 / 0.788
+     - 2.170 / 2.400
+     - 0.879 / 0.973
+   * - ``u_grid2/clk_core``
+     - 1.664 / 1.840
+     - 0.714 / 0.790
+     - 2.178 / 2.408
+     - 0.882 / 0.976
+   * - ``u_grid3/clk_core``
+     - 1.632 / 1.805
+     - 0.696 / 0.770
+     - 2.146 / 2.373
+     - 0.863 / 0.955
+
+In ``shift`` the times count from the ``clk_scan`` pin. Inside each partition
+the clock takes at most 1.64 ns more to its registers and SRAMs at the slow
+corner (``make clock-tree``).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Minimum low time
+     - Assertion
+     - Release
+   * - ``rst_core_n``
+     - 120 ns
      - asynchronous
-     - synchronised inside
-     - south
-   * - scan
-     - ``clk_scan``
-     - 10 ns each way in shift
-     - north
+     - any time, synchronised inside to ``clk_core`` and, for the FIFO's write
+       side, to ``clk_acq``
+   * - ``rst_acq_n``
+     - 120 ns
+     - asynchronous
+     - any time, synchronised inside to ``clk_acq`` and ``clk_core``
+   * - ``rst_fab_n``
+     - 120 ns
+     - asynchronous
+     - in step with ``clk_fab`` (AHB-Lite HRESETn), 9 ns budget
 
-Budgets are external delays counted from the mean clock arrival at the port
-registers. Every input is assumed driven by ``sg13g2_buf_2`` and every output
-to drive 15 fF. At the slow corner the port registers see their clock about
-3.1 ns (``clk_core``), 2.8 ns (``clk_acq``) and 2.6 ns (``clk_fab``) after the
-block's clock pin, which the SoC's own clock balancing must allow for. The
-``clk_acq`` and ``clk_fab`` trees are padded to the ``clk_core`` delay so that
-scan shift, which runs all three from ``clk_scan``, sees one balanced tree.
+Keep all three functional clocks running while any reset is low. Each reset
+clears the halves of the crossings that face it in the other domains through
+synchronisers, and 120 ns covers the slowest of them (three ``clk_fab``
+cycles) with margin. The resets need no order, alone or together, because no
+port accepts a transfer while the logic behind it is in reset: ``rec_ready``
+stays low until both FIFO halves are out of reset, ``drain_valid`` and
+``fire_pulse`` stay low while the core is in reset, and an AHB access to a
+register during a core reset ends with an ERROR response. The core and
+acquisition logic leave reset two to three clock edges after their pin rises.
 
-The DMA must accept ``drain_valid`` beats as a plain valid/ready stream. Keep
-``drain_ready`` high for the full record rate. A stalled DMA backs up the
+After ``rst_core_n`` rises the partitions clear their SRAMs for 512 core cycles
+(4.3 us). Records sent meanwhile wait in the FIFO. What a reset of one domain
+alone does to traffic in flight is given in ``interface.rst``.
+
+In ``shift`` every reset synchroniser passes its pin straight through. Hold
+the three reset pins high for the whole shift.
+
+Programming
+-----------
+
+1. Release the resets and wait 4.3 us for the partitions to clear. Read ``ID``
+   (0x000, 0x5055_4C49) to check the bus path.
+2. Write ``GAIN[0]`` to ``GAIN[63]`` (0x100 to 0x1FC), ``PITCH``, ``BACKLASH``
+   and ``FILTER``.
+3. Write ``COLUMNS`` with the number of beams in use and ``DISTANCE`` with the
+   close distance. Bit 0 of ``DISTANCE`` always reads 1.
+4. Start the scan. Rows drain on their own as the scan moves away from them.
+5. At the end of a scan line write ``FLUSH``, wait for ``STATUS.flush_busy`` to
+   fall, and then for the last row to arrive at the DMA.
+6. Read ``STATUS`` for ``overrun`` and the encoder errors, and ``DROPPED``,
+   and clear them.
+
+Change ``COLUMNS`` only between scans. The block flushes and holds records
+while it applies a new value, so a change during a scan costs throughput but
+loses no data. Every register access crosses into ``clk_core``, so the slave
+adds wait states to each transfer.
+
+Keep ``drain_ready`` high for the full record rate. A stalled DMA backs up the
 partitions, then dispatch, then the FIFO, and finally ``rec_ready``. Fires go
 on during a stall, and a stall long enough for the row tag to wrap is reported
 by ``STATUS.overrun`` and the header's overrun flag.
 
-Software sequence
------------------
+Port budgets
+------------
 
-1. Write ``GAIN[0]`` to ``GAIN[63]``, ``PITCH``, ``BACKLASH`` and ``FILTER``.
-2. Write ``COLUMNS`` with the number of beams in use and ``DISTANCE`` with the
-   close distance.
-3. Start the scan. Rows drain as the scan moves away from them.
-4. At the end of a scan line write ``FLUSH`` and wait for
-   ``STATUS.flush_busy`` to fall, then for the last row to arrive at the DMA.
+A budget is the external delay that the constraints allow at a port, counted
+from the mean clock arrival at the block's port registers (the latency table
+above). On an input it is the time your side may take from its clock edge to
+the block's pin, and on an output the time your side needs from the pin,
+setup included. The block keeps the rest of the period less the clock's setup
+uncertainty. Hold is budgeted at 0 ns both ways: your inputs must not change
+before the block's registers take the edge, and the block's outputs do not
+change before it.
 
-Change ``COLUMNS`` only between scans. The block flushes and holds records
-while it applies a new value, so a change during a scan costs throughput but
-loses no data.
+.. list-table:: Port budgets in ``func`` (``puli_csa_func.sdc``, ``signoff/puli_csa.limits.toml``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Direction
+     - Your side
+     - Block side
+   * - ``rec_valid``, ``rec_data[63:0]``
+     - ``clk_acq``
+     - in
+     - 4.5 ns
+     - 5.2 ns
+   * - ``rec_ready``
+     - ``clk_acq``
+     - out
+     - 5.0 ns
+     - 4.7 ns
+   * - ``fire_pulse``, ``fire_row[5:0]``
+     - ``clk_core``
+     - out
+     - 3.3 ns
+     - 4.783 ns
+   * - ``drain_valid``, ``drain_data[63:0]``, ``drain_last``
+     - ``clk_core``
+     - out
+     - 4.2 ns
+     - 3.883 ns
+   * - ``drain_ready``
+     - ``clk_core``
+     - in
+     - 4.2 ns
+     - 3.883 ns
+   * - ``ahb_*`` inputs, ``rst_fab_n``
+     - ``clk_fab``
+     - in
+     - 9.0 ns
+     - 10.4 ns
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - ``clk_fab``
+     - out
+     - 9.0 ns
+     - 10.4 ns
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - ``clk_core``
+     - in, out
+     - 2.0 ns
+     - 6.083 ns
+   * - ``enc_*``, ``rst_core_n``, ``rst_acq_n``
+     - asynchronous
+     - in
+     - none
+     - 8 ns to the first synchroniser stage
+
+.. list-table:: Port budgets in ``shift`` (``puli_csa_shift.sdc``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Direction
+     - Your side
+     - Block side
+   * - ``scan_in[11:0]``
+     - ``clk_scan``
+     - in
+     - 10.0 ns
+     - 28.8 ns
+   * - ``scan_out[11:0]``
+     - ``clk_scan``
+     - out
+     - 10.0 ns
+     - 28.8 ns
+
+In ``shift`` the other functional pins are driven and strobed on ``clk_scan``
+with 10 ns each way, and no output is observed. The constraints take every
+input as driven by ``sg13g2_buf_2`` and every output as loaded by 15 fF. All
+budgets were met at sign-off (run E, ``signoff run signoff/puli_csa.toml``).
+
+Timing models
+-------------
+
+``puli_csa_{slow,typ,fast}.lib`` were each written in an OpenROAD session that
+loaded only that corner's libraries and parasitics, from the routed top with
+the functional constraints (``flow/block_views.tcl``). They give setup and hold
+arcs of every input, clock-to-output arcs of every output and the clock tree
+latency of each clock pin. They leave out:
+
+- every path inside the block, which the block's own sign-off covers, and the
+  paths inside the partitions, which the top sees only through the partition
+  models (``puli_grid_*.lib``, built the same way),
+- the driving cell. The arcs start at the pin with the slew that your STA
+  computes there, and your driver's delay is your own,
+- ``shift``. ``clk_scan`` is a bare input in the models, and the scan ports
+  are timed against ``clk_core`` with the functional 2.0 ns. Time scan shift at
+  the SoC with the netlist, the parasitics and ``puli_csa_shift.sdc``,
+- the asynchronous pins. The 8 ns bound on ``enc_*``, ``rst_core_n`` and
+  ``rst_acq_n`` appears as setup arcs against ``clk_core`` and ``clk_acq``, and
+  you can cut them in your constraints.
+
+The models were written with the constraints' 5% early and late derates set.
+The SPEF of each corner is one extraction of the routed layout with the
+capacitance scaled to the kit's spread (``*C_UNIT`` 1.12 pF at the slow corner,
+0.88 pF at the fast one). Its divider is ``|``, because the netlist is flat and
+its names keep the ``/`` of the RTL hierarchy.
+
+The SDC files are those that the flow and sign-off read. They source
+``/opt/signoff/sdc.tcl``, which ships with the sign-off command, to take each
+budget from a register near the mean clock arrival
+(``set_input_delay -reference_pin``). Read them where that file is installed,
+or replace each reference pin with the latency from the table above.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the files below into ``build/handoff/`` and lists them
+in ``build/handoff/MANIFEST`` with their size, their SHA-256 and the commit
+they were built from, marked dirty when the working tree was. It fails when a
+file is missing or empty, or when the folder holds a file that it does not
+list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``puli_csa/puli_csa.gds``, ``puli_grid/puli_grid.gds``
+     - layout of each level. The top's stream holds the partition, the SRAMs
+       and the standard cells as well.
+     - ``make route``
+   * - ``puli_csa/puli_csa.v``, ``puli_grid/puli_grid.v``
+     - final netlist of each level, without fill cells
+     - ``make route``
+   * - ``puli_csa/puli_csa_{slow,typ,fast}.spef``, ``puli_grid/puli_grid_{slow,typ,fast}.spef``
+     - extracted parasitics of each level per corner
+     - ``make route``
+   * - ``puli_csa/puli_csa_{func,shift}.sdc``, ``puli_grid/puli_grid_{func,shift}.sdc``
+     - constraints of each mode
+     - ``constraints/``
+   * - ``puli_grid/puli_grid.lef``, ``puli_grid/puli_grid_{slow,typ,fast}.lib``
+     - the partition's abstract and timing models, those the top was built
+       and signed off with
+     - ``make route`` (``flow/views.tcl``)
+   * - ``puli_csa/puli_csa.lef``, ``puli_csa/puli_csa_{slow,typ,fast}.lib``
+     - the block's abstract and timing models for the SoC
+     - ``make handoff`` (``flow/block_views.tcl``)
+   * - ``puli_csa/puli_csa_trunk_latency.rpt``
+     - trunk latency per tap, partition pin arrivals and mean register
+       latency, per mode at the slow and fast corners
+     - ``make handoff`` (``scripts/trunk_latency.tcl``)
+
+The block's abstract is a full obstruction of Metal1 to TopMetal2 over the
+outline, with the signal pins on the edges and the ``VDD`` and ``VSS`` pins on
+its TopMetal2 straps.
+
+To rebuild them, run ``make signoff`` and then ``make handoff`` in a clean
+checkout. ``make handoff`` depends on the routed levels as ``make signoff``
+does, so after a sign-off it starts no flow stage, and in a checkout without
+layouts it builds them first. ``make handoff HANDOFF_LEVELS=`` leaves that
+dependency out and only reads layouts that stand. On this build ``make -j3
+handoff HANDOFF_LEVELS=`` took 54 s, and ``make route`` takes about 49 minutes.
 
 Test
 ----
 
 In scan shift set ``test_mode`` and ``scan_en`` to 1 and clock ``clk_scan``.
 The block has twelve chains: ``scan_in[2k+1:2k]`` and ``scan_out[2k+1:2k]`` are
-the two chains of partition k, and bits 8 to 11 are the top's chains. Hold the
-reset pins inactive during shift.
+the two chains of partition k, and bits 8 to 11 are the top's chains. Every
+chain shifts on the rising edge. ``make scan-sim SCAN_STAGE=6_final`` shifts
+0s and 1s through every chain of the final netlists.
 
-Views
------
+Known limits
+------------
 
-``make views`` writes the hand-off views of both levels into ``build/``: GDS,
-LEF, Liberty per corner, the netlist, SPEF and the SDC of each mode. They are
-built from the committed sources and are not kept in the repository.
+- These layouts are not from the release run, which has not been run.
+- The partition model gives the partition's internal clock latency as one
+  value, taken with a sharp edge at its clock pin. The routed top drives each
+  partition clock pin with 0.48 to 0.49 ns of slew at the slow corner (trunk
+  report). Flat timing (``make flat-timing``) gave +0.036 ns of setup slack in
+  ``func`` at the slow corner, where the top with partition models gave
+  +0.223 ns, so use the flat figures for paths across a partition boundary.
+- Hold margins at the fast corner are small: +0.015 ns at the top and
+  +0.041 ns in the partition in ``func`` at sign-off.
+- One net of the record FIFO (``u_rec_fifo/gray_to_binary$func$...``) is named
+  by Yosys after the path of the checkout that built it. The SPEF reader does
+  not find it, so it stays without parasitics in every session (22 warnings
+  STA-1650 per corner), and netlists from two checkouts differ in that name.
+- The die is 1,391 um high, 8.27 mm2, against a plan of 1,200 um, because the
+  top strip's rows were sized for 40% utilization.
+- The SDC files need ``/opt/signoff/sdc.tcl`` (see Timing models).
