@@ -429,10 +429,17 @@ always @(posedge clk_fab or negedge rst_fab_n)
 assign ahb_hready = fab_owner_ours ? ahb_hreadyout : (other_wait_left == 0);
 
 // AHB-Lite response monitor
+int ahb_held_off = 0;
+
 initial begin : ahb_monitor
   logic error_first;
+  logic ready_before;
+  logic taken_before;
+  logic held_off;
   int   reset_edges;
   error_first = 0;
+  ready_before = 1;
+  taken_before = 0;
   reset_edges = 0;
   forever begin
     @(negedge clk_fab);
@@ -440,6 +447,8 @@ initial begin : ahb_monitor
       if (reset_edges > 0 && (!ahb_hreadyout || ahb_hresp))
         fail("the slave does not hold hreadyout high and hresp low during rst_fab_n");
       error_first = 0;
+      ready_before = 1;
+      taken_before = 0;
     end else begin
       if (reset_done && $isunknown({ahb_hreadyout, ahb_hresp}))
         fail("hreadyout or hresp is unknown");
@@ -448,6 +457,15 @@ initial begin : ahb_monitor
       if (ahb_hresp && ahb_hreadyout && !error_first)
         fail("an ERROR response ended without its first cycle");
       error_first = ahb_hresp && !ahb_hreadyout;
+
+      // A slave starts wait states only for an address phase that it took, with hready high
+      if (ready_before && !taken_before && !ahb_hreadyout)
+        fail("the slave inserted a wait state without taking an address phase");
+      ready_before = ahb_hreadyout;
+      taken_before = ahb_hsel && ahb_htrans[1] && ahb_hready;
+      held_off = ahb_hsel && ahb_htrans[1] && !ahb_hready && !fab_owner_ours;
+      if (held_off)
+        ahb_held_off++;
     end
     @(posedge clk_fab);
     reset_edges = rst_fab_n ? 0 : reset_edges + 1;

@@ -351,6 +351,7 @@ endtask
 task automatic test_registers();
   logic        response;
   logic [31:0] value;
+  int          held_before;
 
   $display("[%0.1f ns] registers: reset values", $realtime);
   reg_check_all("reset values");
@@ -467,7 +468,8 @@ task automatic test_registers();
   bus_run("IDLE, BUSY and SEQ transfers");
 
   $display("[%0.1f ns] registers: another slave holds the bus", $realtime);
-  for (int waits = 0; waits < 4; waits += 3) begin
+  held_before = ahb_held_off;
+  for (int waits = 0; waits < 4; waits++) begin
     other_wait_states = waits;
     bus_clear();
     bus_add(BUS_OTHER, REG_GAIN + 24, 1, 3'd2, 32'h0BAD);
@@ -476,9 +478,22 @@ task automatic test_registers();
     bus_add(BUS_OTHER, REG_GAIN + 28, 1, 3'd2, 32'h0BAD);
     bus_add(BUS_NONSEQ, REG_GAIN + 24, 0, 3'd2, 0);
     bus_add(BUS_NONSEQ, REG_GAIN + 28, 0, 3'd2, 0);
+    bus_add(BUS_OTHER, REG_GAIN + 24, 1, 3'd2, 32'h0BAD);
+    bus_add(BUS_NONSEQ, 12'h200, 1, 3'd2, 32'h0BAD);
+    bus_add(BUS_OTHER, REG_GAIN + 24, 0, 3'd2, 0);
+    bus_add(BUS_NONSEQ, REG_GAIN + 28, 1, 3'd1, 32'h0000_0A00 + waits);
+    bus_add(BUS_OTHER, REG_GAIN + 28, 0, 3'd2, 0);
+    bus_add(BUS_OTHER, REG_GAIN + 28, 0, 3'd2, 0);
+    bus_add(BUS_NONSEQ, REG_GAIN + 28, 0, 3'd0, 0);
     bus_run("another slave on the bus");
   end
   other_wait_states = 2;
+
+  // Each address phase above that met the other slave's wait states must have been left alone
+  $display("[%0.1f ns] registers: %0d address phases presented while another slave held hready low",
+           $realtime, ahb_held_off - held_before);
+  if (ahb_held_off - held_before < 12)
+    fail($sformatf("only %0d address phases met another slave's wait states", ahb_held_off - held_before));
 
   $display("[%0.1f ns] registers: back-to-back transfers", $realtime);
   bus_clear();
