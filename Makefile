@@ -71,7 +71,7 @@ bench-csa:
 	signoff run signoff/puli_csa.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/puli_csa.bench
 
 # landing checks, each run even when an earlier one fails
-CI_CHECKS = bench-grid bench-csa place-grid check-grid early-grid early-csa
+CI_CHECKS = bench-grid bench-csa four-state-rtl place-grid check-grid early-grid early-csa
 
 ci:
 	@passed=0; failed=0; \

@@ -5,7 +5,7 @@ SHELL = /bin/bash
 
 CHECK_TARGETS = clock-tree clock-gating gate-enables clock-slew topmetal2 partition-floorplan four-state flat-timing \
 	lockup-paths
-.PHONY: checks $(CHECK_TARGETS)
+.PHONY: checks four-state-rtl $(CHECK_TARGETS)
 
 CHECKS_STAGE ?= final
 CHECKS_DIR ?= build/checks
@@ -154,27 +154,38 @@ CHECK_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_std
 CHECK_RTL = $(shell jq -r '.files[]' design.json)
 FOUR_STATE = $(CHECKS_DIR)/four_state
 
-four-state: $(CHECK_VIEWS)
+# Simulate each named design (rtl, netlist), the netlists with their own names for the gate cells
+define four_state
 	@mkdir -p $(FOUR_STATE)
 	@{ failed=0; \
-	for design in rtl netlist; do \
+	for design in $(1); do \
 	  if [ $$design = rtl ]; then \
 	    sources="-I rtl $(CHECK_RTL)"; \
+	    defines=""; \
 	  else \
 	    for level in puli_grid:$(GRID_NETLIST) puli_csa:$(TOP_NETLIST); do \
 	      sed -E 's/^( *sg13g2_tie(hi|lo) +)(\\[^ ]+|[^ ]+)( +\()/\1\3_cell\4/' $${level#*:} \
 	        > $(FOUR_STATE)/$${level%%:*}.v || failed=1; \
 	    done; \
 	    sources="$(FOUR_STATE)/puli_grid.v $(FOUR_STATE)/puli_csa.v"; \
+	    defines="-DNETLIST"; \
 	  fi; \
 	  echo "== $@: $$design"; \
 	  rm -f $(FOUR_STATE)/$$design.vvp; \
-	  iverilog -g2012 -DFUNCTIONAL -o $(FOUR_STATE)/$$design.vvp -s four_state_tb $(CHECK_MODELS) $$sources \
+	  iverilog -g2012 -DFUNCTIONAL $$defines -o $(FOUR_STATE)/$$design.vvp -s four_state_tb $(CHECK_MODELS) $$sources \
 	    scripts/four_state_tb.v 2>&1 | { grep -v 'sorry: ifnone' || true; }; \
 	  [ -f $(FOUR_STATE)/$$design.vvp ] && timeout $(CHECK_TIMEOUT) vvp -n $(FOUR_STATE)/$$design.vvp || failed=1; \
 	  rm -f $(FOUR_STATE)/$$design.vvp; \
 	done; \
 	[ $$failed -eq 0 ]; } 2>&1 | tee $(CHECKS_DIR)/$@.log
+endef
+
+four-state: $(CHECK_VIEWS)
+	$(call four_state,rtl netlist)
+
+# the RTL alone, which needs no layout
+four-state-rtl:
+	$(call four_state,rtl)
 
 # all checks, each run even when an earlier one fails
 checks:

@@ -124,6 +124,110 @@ module four_state_tb;
         if (checking)
             judge(rec_ready, "rec_ready");
 
+    // regional gates, dispatch in bit 0 and partition k in bit k+1
+    // Synthesis flattens the top, so the netlist names each gate cell by its RTL path.
+    wire [4:0] gate_enable;
+    wire [4:0] gate_clock;
+
+`ifdef NETLIST
+    assign gate_enable = {dut.\u_gate_grid3/u_cell .GATE, dut.\u_gate_grid2/u_cell .GATE,
+                          dut.\u_gate_grid1/u_cell .GATE, dut.\u_gate_grid0/u_cell .GATE,
+                          dut.\u_gate_dispatch/u_cell .GATE};
+    assign gate_clock = {dut.\u_gate_grid3/u_cell .GCLK, dut.\u_gate_grid2/u_cell .GCLK,
+                         dut.\u_gate_grid1/u_cell .GCLK, dut.\u_gate_grid0/u_cell .GCLK,
+                         dut.\u_gate_dispatch/u_cell .GCLK};
+`else
+    assign gate_enable = {dut.u_gate_grid3.u_cell.GATE, dut.u_gate_grid2.u_cell.GATE,
+                          dut.u_gate_grid1.u_cell.GATE, dut.u_gate_grid0.u_cell.GATE,
+                          dut.u_gate_dispatch.u_cell.GATE};
+    assign gate_clock = {dut.u_gate_grid3.u_cell.GCLK, dut.u_gate_grid2.u_cell.GCLK,
+                         dut.u_gate_grid1.u_cell.GCLK, dut.u_gate_grid0.u_cell.GCLK,
+                         dut.u_gate_dispatch.u_cell.GCLK};
+`endif
+
+    // Every gate must stand open through a core reset, so count the edges in reset with one closed
+    integer reset_edges = 0;
+    integer reset_closed = 0;
+
+    always @(posedge clk_core) begin
+        if (checking && !rst_core_n) begin
+            reset_edges = reset_edges + 1;
+            if (gate_enable !== 5'b11111) begin
+                reset_closed = reset_closed + 1;
+                if (reset_closed <= 3)
+                    $display("[%0.1f ns] gate enables %b in reset", $realtime, gate_enable);
+            end
+        end
+    end
+
+    // judge each enable at the edge and each gated clock in the high phase that follows
+    always @(posedge clk_core) begin
+        if (checking) begin
+            judge(gate_enable[0], "enable_dispatch");
+            judge(gate_enable[1], "enable_grid[0]");
+            judge(gate_enable[2], "enable_grid[1]");
+            judge(gate_enable[3], "enable_grid[2]");
+            judge(gate_enable[4], "enable_grid[3]");
+            #1;
+            judge(gate_clock[0], "clk_dispatch");
+            judge(gate_clock[1], "clk_grid[0]");
+            judge(gate_clock[2], "clk_grid[1]");
+            judge(gate_clock[3], "clk_grid[2]");
+            judge(gate_clock[4], "clk_grid[3]");
+        end
+    end
+
+    // Take each enable in the low phase, as the gate's latch does, and count the edges
+    // that still pass a closed gate. With scan_en low, none may.
+    reg [4:0] gate_held = 5'b11111;
+
+    always @(negedge clk_core)
+        gate_held <= gate_enable;
+
+    genvar gate;
+    generate
+        for (gate = 0; gate < 5; gate = gate + 1) begin : g_gate
+            integer closed_cycles = 0;
+            integer passed_edges = 0;
+
+            always @(posedge clk_core)
+                if (checking && gate_held[gate] === 1'b0)
+                    closed_cycles = closed_cycles + 1;
+
+            always @(posedge gate_clock[gate])
+                if (checking && gate_held[gate] === 1'b0) begin
+                    passed_edges = passed_edges + 1;
+                    if (passed_edges <= 3)
+                        $display("[%0.1f ns] gate %0d passes an edge with its enable low", $realtime, gate);
+                end
+        end
+    endgenerate
+
+    // judge every gate once it has been closed for a while
+    integer gate_faults;
+
+    task judge_gates;
+        begin
+            gate_faults = 0;
+            $display("core reset: %0d edges, %0d of them with a gate closed", reset_edges, reset_closed);
+            if (reset_edges == 0 || reset_closed != 0)
+                gate_faults = gate_faults + 1;
+            report_gate("u_gate_dispatch", g_gate[0].closed_cycles, g_gate[0].passed_edges);
+            report_gate("u_gate_grid0", g_gate[1].closed_cycles, g_gate[1].passed_edges);
+            report_gate("u_gate_grid1", g_gate[2].closed_cycles, g_gate[2].passed_edges);
+            report_gate("u_gate_grid2", g_gate[3].closed_cycles, g_gate[3].passed_edges);
+            report_gate("u_gate_grid3", g_gate[4].closed_cycles, g_gate[4].passed_edges);
+        end
+    endtask
+
+    task report_gate(input [8*16-1:0] name, input integer closed, input integer passed);
+        begin
+            $display("%0s: closed for %0d cycles, %0d edges passed while closed", name, closed, passed);
+            if (closed < 100 || passed != 0)
+                gate_faults = gate_faults + 1;
+        end
+    endtask
+
     always @(posedge clk_fab) begin
         if (checking) begin
             judge(ahb_hreadyout, "ahb_hreadyout");
@@ -214,7 +318,11 @@ module four_state_tb;
         repeat (20) @(posedge clk_core);
         $display("[%0.1f ns] %0d drain beats in %0d rows, %0d unknown of %0d samples",
                  $realtime, beats, rows, unknowns, samples);
-        if (unknowns == 0 && rows == 1 && beats == 65 && fires > 0) begin
+
+        // idle, so that every gate stays closed for a while
+        repeat (200) @(posedge clk_core);
+        judge_gates;
+        if (unknowns == 0 && rows == 1 && beats == 65 && fires > 0 && gate_faults == 0) begin
             $display("FOUR-STATE PASS");
             $finish;
         end
