@@ -304,3 +304,55 @@ The interface page is the specification. A Python reference model
 The partition and top testbenches are written from the specification and check
 every drain beat, the protocol at each port and the throughput figures. Each
 finding of the design review has a test or run, listed in the review page.
+
+Mutants
+~~~~~~~
+
+``make bench`` draws 30 mutants over all modules and 20 more in control logic
+at each level, and both benches must catch them. The sign-off benches run on
+Verilator, which has two states, and may not look inside the design, so a fault
+whose only effect is inside the block is caught, where at all, by the
+four-state simulation (``make four-state-rtl``). That simulation counts every
+edge that passes a closed regional gate, checks that every gate stands open
+through a core reset, and judges the enables and gated clocks for unknowns. Its
+verdicts do not enter the sign-off's mutant figures. The survivors of the
+default draw are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Outcome
+   * - top 9, ``address_phase`` of ``u_ahb_slave`` taken in every state
+     - No legal stimulus shows it. The slave drives ``ahb_hreadyout`` low in
+       its wait and first error states, and AHB-Lite gives the slave that owns
+       the data phase its own HREADYOUT as ``ahb_hready``, so no address phase
+       reaches it in those states. The ``registers`` run presents 30 address
+       phases while another slave holds ``ahb_hready`` low, and the bench fails
+       when the slave starts wait states without an address phase that it
+       took. That catches a slave that ignores ``ahb_hready``, not this mutant.
+   * - top 19, SCE of ``u_gate_grid0`` stuck at 1
+     - No port changes in any cycle, because a partition whose enable is low
+       holds nothing. ``make four-state-rtl`` fails on it, with 266 edges
+       passing the closed gate.
+   * - top 21, ``enable_dispatch_flop`` without reset
+     - No port changes. The flop takes the dispatch demand, which the reset
+       clears, at every ``clk_core`` edge of a reset at least 120 ns long, so
+       it is known after reset in four states too. The dispatch clock then
+       stops during a core reset, while the interface page says every gate is
+       open. ``make four-state-rtl`` fails on it, with a gate closed at 7 of
+       the 7 edges in reset.
+   * - grid 94, port A of ``sram_a_odd`` reading in every cycle
+     - No legal stimulus shows it. The extra reads fall in cycles in which
+       neither a record nor the drain reads that bank, and S2 takes only the
+       word read for its own operation two edges earlier.
+   * - grid 97, port A of ``sram_b_even`` reading whenever the queue head names its bank
+     - No legal stimulus shows it, for the reason given for grid 94.
+   * - grid 95, the S2 term of the row-drain hold stuck at 0
+     - No legal stimulus changes a drained word or an update. A record of the
+       drained row issues two cycles earlier, before the last clear of the
+       row is written, and S1 forwarding already gives zero for a cell whose
+       clear is still in flight. Only the cycles in which the queue frees an
+       entry move, and with them ``rec_ready`` behind a full queue and
+       ``busy``. The interface page leaves those cycles free.

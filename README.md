@@ -63,7 +63,7 @@ netlist and DEF apart from one net whose Yosys name carries the checkout's path.
 | Top outline | partitions in a row | 5,945.28 x 1,391.04 um, strip 321 um | `flow/puli_csa/floorplan.tcl` |
 | Channels between partitions | at most 25 um | 20.16 um | `make partition-floorplan` |
 | Lockup latch paths, whose hold `func` cuts | only scan data pins enabled by `scan_en` | every latch reaches only such pins | `make lockup-paths` |
-| Mutants caught | 26 of 30, 14 of 20 control | grid 30 of 30 and 17 of 20; top 27 of 30 and 20 of 20 | `make bench` |
+| Mutants caught | 26 of 30, 14 of 20 control | grid 30 of 30 and 17 of 20; top 27 of 30 and 20 of 20, and two of the top's three survivors fail the four-state simulation | `make bench`, `make four-state-rtl` |
 | Coverage | 90% lines and branches | grid 100% and 100%, top 100% and 99.7% | `make bench` |
 
 The top level is about 2.2 times its cell estimate. Most of it is the
@@ -128,11 +128,13 @@ Open:
 - One top net is named by Yosys after the path of the checkout
   (`u_rec_fifo/gray_to_binary$func$.../rtl/csa_rec_fifo.v:184...`), so netlists
   from two checkouts differ in that name alone.
-- Mutants that no legal stimulus shows: at the top, the AHB address phase
-  taken outside the idle states (only an interconnect that breaks AHB-Lite
-  could show it), a partition clock gate forced open and the dispatch enable
-  flop without reset (both change power only); in the partition, extra SRAM
-  reads while idle and a wait term that forwarding makes redundant.
+- Mutants that the sign-off benches cannot catch, each with its reason in the
+  plan: at the top, the AHB address phase taken outside the idle states (only
+  an interconnect that breaks AHB-Lite could show it), a partition clock gate
+  forced open and the dispatch enable flop without reset (no port changes, and
+  both fail `make four-state-rtl`, which the sign-off's mutant figures do not
+  count); in the partition, two SRAM read enables stuck on and a wait term
+  that forwarding makes redundant (no drained word or update changes).
 - The forwarding proof is bounded (depth 10) on a harness with four cells per
   bank and narrowed fields.
 - The partition's inputs were written to reach a flop through one gate, but
