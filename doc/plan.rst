@@ -334,15 +334,17 @@ default draw are listed below.
        took. That catches a slave that ignores ``ahb_hready``, not this mutant.
    * - top 19, SCE of ``u_gate_grid0`` stuck at 1
      - No port changes in any cycle, because a partition whose enable is low
-       holds nothing. ``make four-state-rtl`` fails on it, with 266 edges
-       passing the closed gate.
+       holds nothing. The gate count of ``make four-state-rtl`` catches it.
+       That run was seen to fail once with the gate's test input forced
+       high.
    * - top 21, ``enable_dispatch_flop`` without reset
      - No port changes. The flop takes the dispatch demand, which the reset
        clears, at every ``clk_core`` edge of a reset at least 120 ns long, so
        it is known after reset in four states too. The dispatch clock then
        stops during a core reset, while the interface page says every gate is
-       open. ``make four-state-rtl`` fails on it, with a gate closed at 7 of
-       the 7 edges in reset.
+       open. The reset check of ``make four-state-rtl`` catches it. That run
+       was seen to fail once on a copy of the RTL with the flop's reset
+       removed.
    * - grid 94, port A of ``sram_a_odd`` reading in every cycle
      - No legal stimulus shows it. The extra reads fall in cycles in which
        neither a record nor the drain reads that bank, and S2 takes only the
