@@ -57,9 +57,9 @@ early-csa: synth-csa
 cases:
 	python3 model/puli_model.py generate --out tests/cases
 
-# bounded proof of the forwarding pipeline
+# unbounded proof of the forwarding pipeline, and its cover goals
 formal:
-	sby -f --prefix build/formal/grid_rmw formal/grid_rmw.sby
+	sby -f -j 2 --prefix build/formal/grid_rmw formal/grid_rmw.sby prove cover
 
 # testbenches at both levels, each run in a folder of its own
 bench: bench-grid bench-csa

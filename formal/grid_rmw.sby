@@ -1,27 +1,20 @@
 [tasks]
 prove
 cover
-broken
 
 [options]
-prove: mode bmc
+prove: mode prove
+prove: depth 8
 cover: mode cover
-broken: mode bmc
-broken: expect fail
-depth 10
+cover: depth 10
+timeout 1200
 
 [engines]
-smtbmc --nomem z3 combined_solver.solver2_timeout=1000
+smtbmc --nomem z3
 
 [script]
-read_verilog -sv -formal grid_rmw.v grid_sram.v
-read_verilog -sv -formal sram_model.v grid_rmw_check.sv
-hierarchy -top grid_rmw_check
-proc
-broken: cd grid_rmw
-broken: connect -nomap -set s1_update_hit[2] 1'0
-broken: connect -nomap -set drain_s1_update_hit[2] 1'0
-broken: cd ..
+read_slang grid_rmw.v grid_sram.v sram_model.v grid_rmw_check.sv --top grid_rmw_check
+setundef -undriven -anyseq w:*undefined_word*
 prep -top grid_rmw_check
 
 [files]

@@ -164,11 +164,11 @@ module grid_rmw_check (
     // taken from the checked write of that op. Every op reaches S3 after the op ahead of it, so
     // at S3 the memory holds exactly what the op must have read.
     reg  [63:0] plain [0:7];
-    integer     cell;
+    integer     index;
 
     initial begin
-        for (cell = 0; cell < 8; cell = cell + 1) begin
-            plain[cell] = 64'd0;
+        for (index = 0; index < 8; index = index + 1) begin
+            plain[index] = 64'd0;
         end
     end
 
@@ -236,6 +236,21 @@ module grid_rmw_check (
             end
         end
     end
+
+    // Hold every stored SRAM word equal to the plain memory. Induction needs this, since a step
+    // from an arbitrary state could otherwise start with the two memories apart.
+    genvar word;
+
+    generate
+        for (word = 0; word < 4; word = word + 1) begin : stored
+            always @(*) begin
+                assert (sram_a_even.memory.words[word] == plain[word][31:0]);
+                assert (sram_b_even.memory.words[word] == plain[word][63:32]);
+                assert (sram_a_odd.memory.words[word] == plain[word + 4][31:0]);
+                assert (sram_b_odd.memory.words[word] == plain[word + 4][63:32]);
+            end
+        end
+    endgenerate
 
     // track recent issues for the cover goals
     reg [3:0] record_history = 4'd0;

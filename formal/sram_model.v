@@ -41,7 +41,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     // The array starts cleared, as grid_init leaves it.
     reg  [31:0] words [0:3];
     reg  [31:0] read_word;
-    wire [31:0] undefined_word = $anyseq;
+    wire [31:0] undefined_word;
     integer     index;
 
     initial begin
