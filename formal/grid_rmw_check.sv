@@ -116,21 +116,15 @@ module grid_rmw_check (
         .read_data (read_b_odd)
     );
 
-    // keep every cell inside the memory model, rows 0 to 3 and columns 0 and 1
-    always @(*) begin
-        assume (record_data[71:68] == 4'd0);
-        assume (record_data[65:63] == 3'd0);
-        assume (drain_address[8:5] == 4'd0);
-        assume (drain_address[3:1] == 3'd0);
-    end
+    // Pick one cell, any of the 1,024, and hold it for the whole run. Every SRAM model stores
+    // only this cell's word, and the plain memory below is kept for this cell alone.
+    wire [9:0] tracked_key;
 
-    // Narrow the record fields to keep the solver fast. Two amplitude bits and two time bits
-    // still give every outcome of both compares, including ties and a missing gate B arrival.
     always @(*) begin
-        assume (record_data[60:48] == 13'd0);
-        assume (record_data[46:33] == 14'd0);
-        assume (record_data[29:18] == 12'd0 || record_data[29:16] == 14'h3FFF);
-        assume (record_data[15:1] == 15'd0);
+        assume (sram_a_even.memory.tracked_address == tracked_key[8:0]);
+        assume (sram_a_odd.memory.tracked_address == tracked_key[8:0]);
+        assume (sram_b_even.memory.tracked_address == tracked_key[8:0]);
+        assume (sram_b_odd.memory.tracked_address == tracked_key[8:0]);
     end
 
     // issue nothing during reset
@@ -160,17 +154,10 @@ module grid_rmw_check (
         end
     endfunction
 
-    // The plain read-modify-write memory holds the word that the last op on each cell left,
-    // taken from the checked write of that op. Every op reaches S3 after the op ahead of it, so
-    // at S3 the memory holds exactly what the op must have read.
-    reg  [63:0] plain [0:7];
-    integer     index;
-
-    initial begin
-        for (index = 0; index < 8; index = index + 1) begin
-            plain[index] = 64'd0;
-        end
-    end
+    // The plain read-modify-write memory holds the word that the last op on the tracked cell
+    // left, taken from the checked write of that op. Every op reaches S3 after the op ahead of
+    // it, so at S3 the memory holds exactly what the op must have read.
+    reg [63:0] plain_word = 64'd0;
 
     wire [9:0] record_key = {record_data[66], record_data[71:67], record_data[65:62]};
     wire [9:0] drain_key = {drain_bank, drain_address};
@@ -202,33 +189,37 @@ module grid_rmw_check (
     end
 
     wire [9:0]  update_key = record_expect_key[3];
-    wire [2:0]  update_index = {update_key[9], update_key[4], update_key[0]};
-    wire [63:0] update_expect = apply_record(plain[update_index], record_expect_data[3]);
+    wire        update_tracked = update_key == tracked_key;
+    wire [63:0] update_expect = apply_record(plain_word, record_expect_data[3]);
     wire [9:0]  clear_key = drain_expect_key[3];
-    wire [2:0]  clear_index = {clear_key[9], clear_key[4], clear_key[0]};
+    wire        clear_tracked = clear_key == tracked_key;
 
     always @(posedge clk) begin
-        if (update_write) begin
-            plain[update_index] <= update_write_data;
+        if (update_write && update_tracked) begin
+            plain_word <= update_write_data;
         end
-        if (clear_write) begin
-            plain[clear_index] <= 64'd0;
+        if (clear_write && clear_tracked) begin
+            plain_word <= 64'd0;
         end
     end
 
-    // compare every write and every drained word with the plain memory
+    // check every write address, and the data of every write and drained word on the tracked cell
     always @(*) begin
         if (rst_n) begin
             assert (!(record_issue && drain_issue && record_key[9] == drain_key[9]));
             assert (update_write == record_expect_valid[2]);
             if (update_write) begin
                 assert ({update_write_bank, update_write_address} == update_key);
+            end
+            if (update_write && update_tracked) begin
                 assert (update_write_data == update_expect);
             end
             assert (clear_write == drain_expect_valid[2]);
             if (clear_write) begin
                 assert ({clear_write_bank, clear_write_address} == clear_key);
-                assert (drain_word_s3 == plain[clear_index]);
+            end
+            if (clear_write && clear_tracked) begin
+                assert (drain_word_s3 == plain_word);
             end
             assert (drain_word_valid == drain_expect_valid[1]);
             if (drain_word_valid) begin
@@ -237,20 +228,17 @@ module grid_rmw_check (
         end
     end
 
-    // Hold every stored SRAM word equal to the plain memory. Induction needs this, since a step
-    // from an arbitrary state could otherwise start with the two memories apart.
-    genvar word;
-
-    generate
-        for (word = 0; word < 4; word = word + 1) begin : stored
-            always @(*) begin
-                assert (sram_a_even.memory.words[word] == plain[word][31:0]);
-                assert (sram_b_even.memory.words[word] == plain[word][63:32]);
-                assert (sram_a_odd.memory.words[word] == plain[word + 4][31:0]);
-                assert (sram_b_odd.memory.words[word] == plain[word + 4][63:32]);
-            end
+    // Hold the stored word of the tracked cell equal to the plain memory. Induction needs this,
+    // since a step from an arbitrary state could otherwise start with the two words apart.
+    always @(*) begin
+        if (tracked_key[9]) begin
+            assert (sram_a_odd.memory.tracked_word == plain_word[31:0]);
+            assert (sram_b_odd.memory.tracked_word == plain_word[63:32]);
+        end else begin
+            assert (sram_a_even.memory.tracked_word == plain_word[31:0]);
+            assert (sram_b_even.memory.tracked_word == plain_word[63:32]);
         end
-    endgenerate
+    end
 
     // track recent issues for the cover goals
     reg [3:0] record_history = 4'd0;

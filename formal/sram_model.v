@@ -37,57 +37,47 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     input  wire [31:0] B_BIST_BM
 );
 
-    // Only address bits 4 and 0 are stored, since the harness keeps every other bit at zero.
-    // The array starts cleared, as grid_init leaves it.
-    reg  [31:0] words [0:3];
+    // Store the word at tracked_address alone and return an arbitrary word for every other
+    // read, so the proof holds whatever the other cells contain. The script leaves
+    // tracked_address free but constant and other_word free in every cycle. The word starts
+    // cleared, as grid_init leaves it.
+    wire [8:0]  tracked_address;
+    wire [31:0] other_word;
+    reg  [31:0] tracked_word = 32'd0;
     reg  [31:0] read_word;
-    wire [31:0] undefined_word;
-    integer     index;
 
-    initial begin
-        for (index = 0; index < 4; index = index + 1) begin
-            words[index] = 32'd0;
-        end
-    end
-
-    wire       read = A_MEN & A_REN;
-    wire       write = B_MEN & B_WEN;
-    wire [1:0] read_index = {A_ADDR[4], A_ADDR[0]};
-    wire [1:0] write_index = {B_ADDR[4], B_ADDR[0]};
+    wire read = A_MEN & A_REN;
+    wire write = B_MEN & B_WEN;
+    wire read_tracked = A_ADDR == tracked_address;
+    wire write_tracked = B_ADDR == tracked_address;
 
     // return an arbitrary word for a read that meets a write to its address
     always @(posedge A_CLK) begin
         if (read) begin
-            if (write && A_ADDR == B_ADDR) begin
-                read_word <= undefined_word;
+            if (read_tracked && !(write && write_tracked)) begin
+                read_word <= tracked_word;
             end else begin
-                read_word <= words[read_index];
+                read_word <= other_word;
             end
         end
     end
 
     always @(posedge B_CLK) begin
-        if (write) begin
-            words[write_index] <= B_DIN;
+        if (write && write_tracked) begin
+            tracked_word <= B_DIN;
         end
     end
 
     assign A_DOUT = read_word;
     assign B_DOUT = 32'd0;
 
-    // check the wrapper ties and the address window
+    // check the wrapper ties
     always @(*) begin
         assert (!A_WEN);
         assert (!B_REN);
         assert (A_DLY && B_DLY);
         assert (&A_BM && &B_BM);
         assert (!A_BIST_EN && !B_BIST_EN);
-        if (read) begin
-            assert (A_ADDR[8:5] == 4'd0 && A_ADDR[3:1] == 3'd0);
-        end
-        if (write) begin
-            assert (B_ADDR[8:5] == 4'd0 && B_ADDR[3:1] == 3'd0);
-        end
     end
 
 endmodule
