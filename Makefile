@@ -11,7 +11,7 @@ STAGE_NAMES = synth link floorplan scan pdn global-place resize place stitch cts
 GRID_STAGES = $(addsuffix -grid,$(STAGE_NAMES))
 TOP_STAGES = $(addsuffix -csa,$(filter-out views views-placed,$(STAGE_NAMES)))
 
-.PHONY: all place route $(GRID_STAGES) $(TOP_STAGES) check-grid check-csa early-grid early-csa cases formal \
+.PHONY: all place route $(GRID_STAGES) $(TOP_STAGES) check-grid check-csa early-grid early-csa cases formal formal-fault \
 	bench bench-grid bench-csa ci signoff signoff-grid signoff-csa clean
 
 all: route
@@ -57,9 +57,13 @@ early-csa: synth-csa
 cases:
 	python3 model/puli_model.py generate --out tests/cases
 
-# unbounded proof of the forwarding pipeline, and its cover goals
+# unbounded proof of the forwarding pipeline by k-induction, and its cover goals
 formal:
 	sby -f -j 2 --prefix build/formal/grid_rmw formal/grid_rmw.sby prove cover
+
+# the same proof on patched copies of grid_rmw, passes only if every fault fails it
+formal-fault:
+	sh formal/check_faults.sh
 
 # testbenches at both levels, each run in a folder of its own
 bench: bench-grid bench-csa
