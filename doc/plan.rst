@@ -74,10 +74,114 @@ A read misses the writes of the three records ahead of it, because the third
 write lands on the same clock edge as the read. S2 therefore takes the nearest
 of S3, S4 and S5 whose bank and address match. The drain uses the same stage
 offsets on the bank of its row, so the update and the drain meet only when both
-issue to one bank in one cycle. The forwarding logic is proved against a plain
-read-modify-write memory by bounded model checking with SBY (``make formal``),
-as the slides "Formal Verification with Yosys-SMTBMC" describe in their
-section "Bounded Model Checking".
+issue to one bank in one cycle.
+
+Forwarding proof
+~~~~~~~~~~~~~~~~
+
+The forwarding logic is proved with SBY against a plain read-modify-write
+memory that applies every record and every drain clear in issue order. You run
+it with ``make formal``, which fails on any failed, unknown or timed-out task.
+The harness (``formal/grid_rmw_check.sv``) contains ``grid_rmw``, its four
+``grid_sram`` wrappers and a model of the SRAM macro (``formal/sram_model.v``).
+Records and drain reads are free inputs in every cycle. The harness checks
+that the two lanes never issue to one bank in one cycle, that every update
+write and clear leaves S3 with its own bank and address, that every drained
+word leaves S2 with its own last flag, and that the 64-bit data of every update
+write and drained word on the tracked cell match the plain memory.
+
+.. list-table:: Harness against the partition
+   :header-rows: 1
+
+   * - Item
+     - Partition
+     - Harness
+   * - Cells
+     - 1,024 per grid, two banks of 512
+     - one tracked cell, any of the 1,024, chosen by the solver and held for
+       the run. Every other SRAM read returns an arbitrary word.
+   * - Record fields
+     - 72 bits
+     - 72 bits, unconstrained
+   * - Drain inputs
+     - addresses of the closed row from ``grid_drain``
+     - bank, address, ``drain_last``, ``drain_active`` and ``drain_row`` free
+       and unrelated
+   * - SRAM read of a word written on the same edge
+     - never used, S5 forwards instead
+     - an arbitrary word
+   * - Start
+     - reset, then ``grid_init`` clears every word
+     - one reset cycle, every word cleared, no issue during reset
+
+``grid_queue``, ``grid_init`` and ``grid_drain`` are not in the harness,
+``scan_en`` is held low, and reset in mid-traffic is not covered.
+
+The reduction keeps every forwarding hazard. The tracked cell is free, so the
+proof holds for each cell. Ops on other cells still issue and fill S3 to S5,
+and their full 10-bit keys are compared, so a wrong forward from another cell
+brings an arbitrary word to the tracked cell and fails the check. Because
+every input is free in every cycle, the traces include a second op on one cell
+at distance 1, 2 and 3 (forwarded from S3, S4 and S5) and at 4 or more (read
+from the SRAM), runs of back-to-back ops on one cell, drains after records and
+after drains, and ops on other cells of the same bank in between. Note that a
+record waits at least four cycles behind a clear of its row (``row_draining``),
+so clears reach records only from the SRAM. The pipeline never stalls after
+issue. A hold at S0 (bank conflict, row draining) only leaves a bubble, and the
+free ``record_valid`` gives every pattern of bubbles.
+
+The proof is the temporal induction of the slides "Formal Verification with
+Yosys-SMTBMC" (section "Temporal Induction"), run with smtbmc and Z3 at depth
+8. It consists of a bounded check of the first eight cycles from reset and an
+induction step of eight cycles from any state that meets the assertions.
+Induction needs one added assertion, which is itself proved: the tracked word
+in each SRAM model equals the plain memory's word, since otherwise an induction
+trace could start with the two apart. The step closes at length 6. At depth 5
+it fails on the drained word and the result is UNKNOWN, which fails
+``make formal``.
+
+.. list-table:: Proof results (``make formal``, ``make formal-fault``, two cores)
+   :header-rows: 1
+
+   * - Task
+     - Method
+     - Result
+     - Run time
+   * - ``prove``
+     - k-induction, ``smtbmc --nomem z3``, depth 8
+     - PASS, induction closes at length 6
+     - 7 s
+   * - ``cover``
+     - ``smtbmc --nomem z3``, depth 10
+     - 6 of 6 goals reached
+     - under 1 s
+   * - ``fault``
+     - as ``prove``, on each patched copy
+     - 4 of 4 faults caught
+     - 7 s
+
+``make formal-fault`` copies ``rtl/grid_rmw.v`` to ``build/formal/fault``,
+applies each patch in ``tests/cases/forwarding_faults`` and runs the proof with
+``expect fail``. It passes only when every copy fails the proof.
+
+.. list-table:: Fault patches
+   :header-rows: 1
+
+   * - Patch
+     - Fault
+     - Counterexample from reset
+   * - ``distance3``
+     - no forward from S5, both lanes
+     - update data, step 7
+   * - ``drain_distance1``
+     - the drain misses the record in S3
+     - drained word, step 5
+   * - ``key_width``
+     - the record lane compares keys without address bit 8
+     - update data, step 5
+   * - ``priority``
+     - S4 is taken over S3 when both match
+     - drained word, step 6
 
 Clocking
 --------

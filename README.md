@@ -98,7 +98,8 @@ GDS, and `make` rebuilds every result into `build/`.
 | `make route` | both levels to GDS, with the partition's views for the top |
 | `make signoff` | both levels to GDS, `signoff run` at each level, the project's own checks and the scan shift simulation |
 | `make checks` | the project's own checks of the targets that `signoff` does not measure |
-| `make formal` | bounded proof of the partition's forwarding pipeline (SBY, smtbmc with Z3, depth 10) |
+| `make formal` | unbounded proof of the partition's forwarding pipeline (SBY, k-induction with smtbmc and Z3) |
+| `make formal-fault` | the same proof on four broken copies of `grid_rmw`, passes only if each one fails |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make ci` | what `.ci/run` runs on every landing |
 
@@ -133,8 +134,9 @@ Open:
   could show it), a partition clock gate forced open and the dispatch enable
   flop without reset (both change power only); in the partition, extra SRAM
   reads while idle and a wait term that forwarding makes redundant.
-- The forwarding proof is bounded (depth 10) on a harness with four cells per
-  bank and narrowed fields.
+- The forwarding proof covers `grid_rmw` and its SRAM wrappers from one reset
+  with `scan_en` low. The queue, the drain sequencer and a reset in
+  mid-traffic are not in it.
 - The partition's inputs were written to reach a flop through one gate, but
   synthesis restructures `drain_ready` into two to four levels. The port budget
   is met at sign-off.
