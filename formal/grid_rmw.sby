@@ -1,6 +1,6 @@
 [tasks]
-prove
-cover
+prove default
+cover default
 fault
 
 [options]
