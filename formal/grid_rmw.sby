@@ -1,31 +1,29 @@
 [tasks]
-prove
-cover
-broken
+prove default
+cover default
+fault
 
 [options]
-prove: mode bmc
+prove: mode prove
+fault: mode prove
+fault: expect fail
+~cover: depth 8
 cover: mode cover
-broken: mode bmc
-broken: expect fail
-depth 10
+cover: depth 10
+timeout 1200
 
 [engines]
-smtbmc --nomem z3 combined_solver.solver2_timeout=1000
+smtbmc --nomem z3
 
 [script]
-read_verilog -sv -formal grid_rmw.v grid_sram.v
-read_verilog -sv -formal sram_model.v grid_rmw_check.sv
-hierarchy -top grid_rmw_check
-proc
-broken: cd grid_rmw
-broken: connect -nomap -set s1_update_hit[2] 1'0
-broken: connect -nomap -set drain_s1_update_hit[2] 1'0
-broken: cd ..
+read_slang grid_rmw.v grid_sram.v sram_model.v grid_rmw_check.sv --top grid_rmw_check
+setundef -undriven -anyconst w:*tracked_key w:*tracked_address
+setundef -undriven -anyseq w:*other_word
 prep -top grid_rmw_check
 
 [files]
-rtl/grid_rmw.v
+~fault: rtl/grid_rmw.v
+fault: build/formal/fault/grid_rmw.v
 rtl/grid_sram.v
 formal/sram_model.v
 formal/grid_rmw_check.sv
