@@ -97,16 +97,20 @@ ci:
 PROJECT_CHECKS = checks scan-sim
 SIGNOFF_STEPS = signoff-grid signoff-csa $(PROJECT_CHECKS)
 
+# The release bars apply, so that nothing may stand open. Add --record to renew
+# runs/signoff.csv from a run whose figures move.
+SIGNOFF_FLAGS ?= --release
+
 signoff-grid: gds-grid views-grid
 	@if [[ -f build/puli_grid/3_4_stitch.unstitched ]]; then echo "puli_grid: scan chains are not stitched"; exit 1; fi
-	signoff run signoff/puli_grid.toml -j $(SIGNOFF_CORES) --out build/signoff/puli_grid
+	signoff run signoff/puli_grid.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/puli_grid
 
 # The top's DRC decks take up to 13 GB each, and six at once ran out of 47 GB.
 TOP_SIGNOFF_CORES ?= 3
 
 signoff-csa: gds-csa
 	@if [[ -f build/puli_csa/3_4_stitch.unstitched ]]; then echo "puli_csa: scan chains are not stitched"; exit 1; fi
-	signoff run signoff/puli_csa.toml -j $(TOP_SIGNOFF_CORES) --out build/signoff/puli_csa
+	signoff run signoff/puli_csa.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/puli_csa
 
 signoff:
 	@failed=0; \
@@ -123,7 +127,7 @@ signoff:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf build/puli_grid build/puli_csa build/formal
+	rm -rf build/puli_grid build/puli_csa build/formal build/handoff build/handoff_work
 
 # hand-off files of both levels, from their routed layouts
 # HANDOFF_LEVELS names the targets that build the layouts first. Left empty, it writes

@@ -41,7 +41,7 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
      - high
      - S4 and S5 keep the two previous results, and S2 forwards the nearest
        match among S3 to S5.
-     - ``make formal`` (bounded proof of ``grid_rmw``), grid ``forward``
+     - ``make formal`` (unbounded proof of ``grid_rmw``), grid ``forward``
        and ``near``
    * - R4
      - A fire between rows is written into the position table while the

@@ -627,7 +627,7 @@ Every output comes from a register.
      - 0
 
 ``rec_close`` high marks a close token. Entries pass the queue
-(``QUEUE_DEPTH`` = 16) in order. After reset the partition clears its four SRAM
+(``QUEUE_DEPTH`` = 24) in order. After reset the partition clears its four SRAM
 banks for 512 cycles with ``rec_ready`` low. Then it retires one record per core
 cycle, including back-to-back records on one cell.
 

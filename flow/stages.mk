@@ -59,6 +59,8 @@ $(B)/1_synth.stamp: $(VERILOG_FILES) $(wildcard rtl/*.vh) $(LIB_FILES) $(CONFIG)
 
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
+# Yosys names source attributes and the wires of inlined functions after each file's full
+# path. The checkout's path is cut from them, so that every checkout gives one netlist.
 $(B)/1_synth.v: $(B)/1_synth.stamp
 	@echo "== $(LEVEL) 1_synth"
 	rm -rf $(B)/orfs
@@ -75,7 +77,9 @@ $(B)/1_synth.v: $(B)/1_synth.stamp
 	@awk '/design hierarchy/ { top = 1 } top && / cells$$/ && !total { total = $$1 } top && /sg13g2_buf_/ { buffers += $$1 } \
 	  END { printf "Synthesized cells: %d, buffers %d, without buffers %d\n", total, buffers, total - buffers }' \
 	  $(B)/reports/1_synth_stat.txt | tee $(B)/reports/1_synth_cells.txt
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	sed 's|$(PROJECT_ROOT)/||g' $(ORFS_RESULTS)/1_2_yosys.v > $@.paths
+	@if grep -qF '$(PROJECT_ROOT)' $@.paths; then echo "$@ still names $(PROJECT_ROOT)"; exit 1; fi
+	mv $@.paths $@
 
 $(B)/1_link.stamp: $(B)/1_synth.v $(SDC_FILE) flow/link.tcl flow/load.tcl $(CONFIG) $(LIBRARIES) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
@@ -231,11 +235,15 @@ $(B)/views/placed/$(DESIGN_NAME).lef: $(B)/views_placed.stamp
 	$(call openroad,4_views_slow,flow/views.tcl,CORNERS=slow VIEWS_SOURCE=3_3_place)
 
 # layout pictures for the documents
+# The display controls and highlights need the GUI, which draws off screen here.
 pictures:
-	$(call openroad,picture_placed,flow/picture.tcl,PICTURE_DATABASE=$(B)/3_3_place.odb PICTURE_FILE=doc/$(LEVEL)_placed.png)
+	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(B)/3_3_place.odb PICTURE_FILE=doc/$(LEVEL)_placed.png \
+	  PICTURE_UNITS=$(B)/2_1_floorplan.units \
+	  openroad -gui -no_init -exit flow/picture.tcl 2>&1 | tee $(B)/logs/picture_placed.log
 	@if [[ -f $(B)/6_final.odb ]]; then \
-	  PICTURE_DATABASE=$(B)/6_final.odb PICTURE_FILE=doc/$(LEVEL).png openroad -no_init -exit flow/picture.tcl \
-	    2>&1 | tee $(B)/logs/picture_final.log; \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(B)/6_final.odb PICTURE_FILE=doc/$(LEVEL).png \
+	    PICTURE_UNITS=$(B)/2_1_floorplan.units \
+	    openroad -gui -no_init -exit flow/picture.tcl 2>&1 | tee $(B)/logs/picture_final.log; \
 	fi
 
 # hold the level to its floorplan and scan targets

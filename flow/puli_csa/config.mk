@@ -49,9 +49,11 @@ export CHANNEL = 20
 export MARGIN = 20
 export STRIP_BAND = 15
 export CORE_UTILIZATION = 56
-# The strip's rows are sized for 40% of their area in cells, because every net between
-# the dispatch and the partitions runs east and west along it.
-export STRIP_UTILIZATION = 40
+export STRIP_UTILIZATION = 56
+# The floorplan gives each unit of the strip an area, which orders the pins. A partition's
+# output area stands at the foot of the strip over its pin corridor.
+export OUTPUT_AREA_HEIGHT = 40
+export AREA_GAP = 20
 export MACRO_HALO = 20
 export REMOVE_ABC_BUFFERS = 1
 export MIN_ROUTING_LAYER = Metal2
@@ -59,7 +61,9 @@ export MAX_ROUTING_LAYER = Metal5
 export PIN_LAYERS = Metal2 Metal4
 export PIN_LAYERS_HORIZONTAL = Metal3
 export PINS_WEST = rec_* fire_* clk_acq rst_acq_n
-export PINS_NORTH = drain_* ahb_* clk_fab clk_scan rst_core_n rst_fab_n test_mode scan_*
+export PINS_NORTH = clk_scan rst_core_n test_mode scan_*
+export PINS_DRAIN = drain_*
+export PINS_AHB = ahb_* clk_fab rst_fab_n
 export PINS_SOUTH = enc_*
 
 # power grid

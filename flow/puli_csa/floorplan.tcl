@@ -64,15 +64,19 @@ set margin_y [snap $::env(MARGIN) $row_height]
 set halo $::env(MACRO_HALO)
 set width [expr {2 * $margin_x + 4 * $partition_width + 3 * $channel}]
 
-set cell_area 0.0
-foreach inst [$block getInsts] {
+# Flops count at their scan flops' area, which they take before placement.
+proc placed_area {inst} {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
   set scan [[ord::get_db] findMaster [regsub {^sg13g2_d} [$master getName] sg13g2_sd]]
   if {[$master isSequential] && $scan ne "NULL"} {
     set master $scan
   }
-  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set cell_area [expr {$cell_area + [placed_area $inst]}]
 }
 set utilization [expr {$::env(STRIP_UTILIZATION) / 100.0}]
 set fifo_shadow [expr {[llength $banks] * $fifo_width * ($fifo_height - $halo)}]
@@ -168,6 +172,199 @@ foreach row [$block getRows] {
   }
 }
 
+# find the strip's rows
+# Under the FIFO banks the rows end below the banks' halo.
+set strip_south ""
+set strip_north ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set south [ord::dbu_to_microns [$box yMin]]
+  set north [ord::dbu_to_microns [$box yMax]]
+  set strip_south [expr {$strip_south eq "" ? $south : min($strip_south, $south)}]
+  set strip_north [expr {$strip_north eq "" ? $north : max($strip_north, $north)}]
+}
+set bank_south [expr {$height - $fifo_height - $halo}]
+set bank_zone_east [expr {$fifo_east + $halo}]
+
+# collect the strip's units
+# Each unit of the strip gets an area in the order of its data. The areas order the drain
+# and AHB-Lite pins and name each cell's unit in the layout pictures, but they are not
+# fences. With any fence, group or fixed cell in the strip, the timing-driven placer
+# stopped in its buffering (RSZ-2008), the legalizer's fence mode moved cells up to
+# 1.3 mm, and without timing-driven placement the gain's ready chain missed by 5.6 ns.
+# Each partition's dispatch outputs take the output registers, the logic that feeds
+# only them, and the drain merge's first gates on that partition's drain outputs. The
+# database keeps the brackets of generate blocks escaped in instance names.
+proc in_unit {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+array set unit_patterns {
+  encoders {u_encoder_* u_fire/*}
+  record {u_rec_fifo/*}
+  gain {u_gain/*}
+  dispatch {u_dispatch/*}
+  merge {u_drain_merge/*}
+  registers {u_regs/* u_reg_bridge/* u_ahb_slave/*}
+}
+array set unit_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  foreach unit [array names unit_patterns] {
+    if {[in_unit [$inst getName] $unit_patterns($unit)]} {
+      set unit_of([$inst getName]) $unit
+      break
+    }
+  }
+}
+
+foreach name $partitions part {0 1 2 3} {
+  set unit outputs$part
+  set queue {}
+  set prefix "u_dispatch/g_out\\\[$part\\\]."
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0} {
+      set unit_of([$inst getName]) $unit
+      lappend queue $inst
+    }
+  }
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || $driver eq ""} continue
+      set source [$driver getInst]
+      set source_name [$source getName]
+      if {![info exists unit_of($source_name)] || $unit_of($source_name) ne "dispatch"} continue
+      if {[[$source getMaster] isSequential]} continue
+      set exclusive 1
+      foreach output [$source getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          if {$load eq $output} continue
+          set load_name [[$load getInst] getName]
+          if {![info exists unit_of($load_name)] || $unit_of($load_name) ne $unit} {
+            set exclusive 0
+          }
+        }
+        if {[llength [[$output getNet] getBTerms]]} {
+          set exclusive 0
+        }
+      }
+      if {$exclusive} {
+        set unit_of($source_name) $unit
+        lappend queue $source
+      }
+    }
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set load_name [[$load getInst] getName]
+      if {[info exists unit_of($load_name)] && $unit_of($load_name) eq "merge"} {
+        set unit_of($load_name) $unit
+      }
+    }
+  }
+}
+
+array set unit_area {}
+foreach {name unit} [array get unit_of] {
+  set unit_area($unit) [expr {[info exists unit_area($unit)] ? $unit_area($unit) : 0.0}]
+  set unit_area($unit) [expr {$unit_area($unit) + [placed_area [$block findInst $name]]}]
+}
+
+# size the output areas
+# Each stands over its partition's pin corridor at the foot of the strip, at the strip's
+# utilization.
+set output_height [snap $::env(OUTPUT_AREA_HEIGHT) $row_height]
+set corridor_middle [expr {($corridor_west + $corridor_east) / 2.0}]
+array set unit_boxes {}
+foreach part {0 1 2 3} {
+  set unit outputs$part
+  set area_width [snap [expr {$unit_area($unit) / $utilization / $output_height}] $site_width]
+  set middle [expr {$corridor_middle + $part * ($partition_width + $channel)}]
+  set west [snap [expr {$middle - $area_width / 2.0}] $site_width]
+  set unit_boxes($unit) [list [list $west $strip_south [expr {$west + $area_width}] [expr {$strip_south + $output_height}]]]
+}
+
+# Return the boxes of an area from west to east over rows from south to north, less the
+# output areas that it crosses.
+proc area_around {west east south north} {
+  global unit_boxes
+  set cuts {}
+  foreach part {0 1 2 3} {
+    lassign [lindex $unit_boxes(outputs$part) 0] cut_west cut_south cut_east cut_north
+    if {$cut_east > $west && $cut_west < $east} {
+      lappend cuts [list [expr {max($cut_west, $west)}] [expr {min($cut_east, $east)}] $cut_north]
+    }
+  }
+  set boxes {}
+  set x $west
+  foreach cut [lsort -real -index 0 $cuts] {
+    lassign $cut cut_west cut_east cut_north
+    if {$cut_west > $x} {
+      lappend boxes [list $x $south $cut_west $north]
+    }
+    if {$cut_north < $north} {
+      lappend boxes [list $cut_west $cut_north $cut_east $north]
+    }
+    set x $cut_east
+  }
+  if {$east > $x} {
+    lappend boxes [list $x $south $east $north]
+  }
+  return $boxes
+}
+
+# size the unit areas
+# The encoders, fire logic and record FIFO take the rows under the FIFO banks from the
+# west edge, beside the record and fire pins. The gain, dispatch, drain merge and
+# registers follow east of the banks in the order of the data, each as wide as its share
+# of the cells, with a gap between areas for the top's own cells.
+set gap [snap $::env(AREA_GAP) $site_width]
+set bank_rows [expr {$bank_south - $strip_south}]
+set encoders_east [snap [expr {$unit_area(encoders) / $utilization / $bank_rows}] $site_width]
+set unit_boxes(encoders) [area_around 0.0 $encoders_east $strip_south $bank_south]
+set unit_boxes(record) [area_around [expr {$encoders_east + $gap}] [expr {$bank_zone_east - $gap}] $strip_south $bank_south]
+
+set east_units {gain dispatch merge registers}
+set east_area 0.0
+foreach unit $east_units {
+  set east_area [expr {$east_area + $unit_area($unit)}]
+}
+set east_width [expr {$width - $bank_zone_east - [llength $east_units] * $gap}]
+set x [expr {$bank_zone_east}]
+foreach unit $east_units {
+  set unit_west [snap $x $site_width]
+  set unit_east [snap [expr {$x + $east_width * $unit_area($unit) / $east_area}] $site_width]
+  if {$unit eq [lindex $east_units end]} {
+    set unit_east $width
+  }
+  set unit_boxes($unit) [area_around $unit_west $unit_east $strip_south $strip_north]
+  set unit_span($unit) [list $unit_west $unit_east]
+  set x [expr {$unit_east + $gap}]
+}
+
+# report the plan
+foreach unit [lsort [array names unit_boxes]] {
+  set boxes_area 0.0
+  foreach box $unit_boxes($unit) {
+    lassign $box west south east north
+    set boxes_area [expr {$boxes_area + ($east - $west) * ($north - $south)}]
+  }
+  set count [llength [lsearch -all [lmap {name member} [array get unit_of] {set member}] $unit]]
+  puts [format "Unit %-9s %6d cells, %8.0f um2 in %8.0f um2 (%.0f%%), %s" $unit $count $unit_area($unit) \
+    $boxes_area [expr {100.0 * $unit_area($unit) / $boxes_area}] \
+    [join [lmap box $unit_boxes($unit) {format "%.0f,%.0f-%.0f,%.0f" {*}$box}]]]
+}
+
 # share tie cells
 source $::env(PROJECT_ROOT)/flow/ties.tcl
 
@@ -179,12 +376,15 @@ place_pin -pin_name clk_core -layer Metal4 -location [list [expr {$width / 2}] $
 
 # place the other pins by edge
 # Record input, fire and the acquisition clock face west within the strip below the west
-# FIFO bank, drain, AHB-Lite, clocks, resets and test pins face north east of the FIFO
-# banks, and the encoders rise from the south edge through the west margin.
+# FIFO bank. Clocks, resets and test pins face north east of the FIFO banks, the drain
+# pins over the drain merge and the AHB-Lite pins over the registers. The encoders rise
+# from the south edge through the west margin.
 set strip_bottom [expr {$height - $strip}]
 foreach {edge region} [list \
     WEST left:$strip_bottom-[expr {$height - $fifo_height - $halo}] \
-    NORTH top:[expr {$fifo_east + $halo}]-[expr {$width - $margin_x}] \
+    NORTH top:[expr {$fifo_east + $halo}]-[lindex $unit_span(merge) 0] \
+    DRAIN top:[join $unit_span(merge) -] \
+    AHB top:[lindex $unit_span(registers) 0]-[expr {$width - $margin_x}] \
     SOUTH bottom:0-$margin_x] {
   set names {}
   foreach bterm [$block getBTerms] {
@@ -199,5 +399,12 @@ foreach {edge region} [list \
 }
 place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS) \
   -corner_avoidance 0 -min_distance 1 -min_distance_in_tracks
+
+# list each unit's cells for the layout pictures
+set channel [open $::env(BUILD_DIR)/2_1_floorplan.units w]
+foreach name [lsort [array names unit_of]] {
+  puts $channel "$unit_of($name) $name"
+}
+close $channel
 
 write_db $::env(BUILD_DIR)/2_1_floorplan.odb
