@@ -196,8 +196,8 @@ foreach group $ungated_groups {
 # build the trunk
 # Every tap sits behind the mux, a centre buffer and two more stages. One centre buffer
 # feeds the H-tree alone, so that no other load shares its arms, and the partition gates
-# hang in pairs from its branch buffers. The other feeds the dispatch gate and each ungated
-# tap buffer through a pair of buffers of their own.
+# hang in pairs from its branch buffers. The other feeds the dispatch gate through a pair
+# of buffers and each ungated tap through a side buffer and a chain of its own.
 puts "Building the trunk"
 set trunk_cell sg13g2_buf_16
 set trunk_nets [list $root_net]
@@ -250,12 +250,21 @@ lappend trunk_insts $dispatch_gate
 # builder's repair stops on a longer trunk wire, which it may not buffer.
 set pads [list $dispatch_pad [$dispatch_gate findITerm CLK]]
 set ungated_taps {}
+# The chains leave the local buffer through one buffer for each side of the centre, so
+# that the local net stays under the fanout limit with its diodes.
 set trunk_span [ord::microns_to_dbu 1000]
+array set side_net {}
 foreach group $ungated_groups {
   set index [llength $ungated_taps]
   lassign [load_centre $group] x y
+  set side [expr {$x < $center ? "west" : "east"}]
+  if {![info exists side_net($side)]} {
+    set side_net($side) [trunk_net clk_trunk_ungated_$side]
+    trunk_buffer u_trunk_ungated_$side $local_net $side_net($side) $center \
+      [expr {$trunk_y + ($side eq "west" ? 4 : 6) * $row_height}]
+  }
   set stages [expr {max(2, int(ceil(double(abs($x - $center)) / $trunk_span)))}]
-  set input $local_net
+  set input $side_net($side)
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set output [trunk_net clk_trunk_ungated_${index}_$stage]
     set pad [trunk_buffer u_trunk_ungated_${index}_$stage $input $output \
