@@ -99,5 +99,7 @@ export MAX_WIRE_LENGTH = 1000
 export DONT_USE_CELLS = sg13g2_buf_1
 
 # routing
-export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# The 56% strip left 31 global-route overflows with Metal3 at 0.5 and Metal5 at 0.15, all
+# in the band under the FIFO banks, where every westbound net shares 75 um of rows.
+export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
