@@ -10,7 +10,7 @@ source $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/clock.tcl
 # legalize the tree buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-detailed_placement
+detailed_placement {*}[displacement_limit]
 estimate_parasitics -placement
 report_stage 4_tree
 
@@ -34,7 +34,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_
 split_wide_nets
 
 # legalize the repairs
-detailed_placement
+detailed_placement {*}[displacement_limit]
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

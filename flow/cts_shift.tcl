@@ -19,7 +19,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_
 split_wide_nets
 
 # legalize the repairs
-detailed_placement
+detailed_placement {*}[displacement_limit]
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

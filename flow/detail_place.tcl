@@ -4,7 +4,7 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 load_design $::env(BUILD_DIR)/3_2_resize.odb
 
 # legalize
-detailed_placement
+detailed_placement {*}[displacement_limit]
 optimize_mirroring
 check_placement -verbose
 

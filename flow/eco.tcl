@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+detailed_placement {*}[displacement_limit]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -42,7 +42,7 @@ foreach from [all_clocks] {
 estimate_parasitics -global_routing
 repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}[displacement_limit]
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -51,7 +51,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_
 repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 split_wide_nets
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}[displacement_limit]
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 
 # repair antennas
@@ -68,7 +68,7 @@ if {![info exists ::env(PARTITION_PATTERN)]} {
   global_route -start_incremental
   repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-  detailed_placement
+  detailed_placement {*}[displacement_limit]
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_final.rpt
   check_placement -verbose
 }

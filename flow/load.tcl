@@ -43,3 +43,11 @@ proc wire_length_limit {} {
   }
   return {}
 }
+
+# Return the legalizer's displacement limit of the level, if it sets one.
+proc displacement_limit {} {
+  if {[info exists ::env(PLACE_MAX_DISPLACEMENT)]} {
+    return [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
+  }
+  return {}
+}

@@ -399,7 +399,7 @@ estimate_parasitics -placement
 repair_design
 
 # legalize the new cells
-detailed_placement
+detailed_placement {*}[displacement_limit]
 check_placement -verbose
 global_connect
 

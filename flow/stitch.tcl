@@ -42,7 +42,7 @@ foreach port $ports {
 }
 
 # legalize what stitching added
-detailed_placement
+detailed_placement {*}[displacement_limit]
 check_placement -verbose
 
 write_db $::env(BUILD_DIR)/3_4_stitch.odb

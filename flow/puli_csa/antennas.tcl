@@ -37,5 +37,5 @@ puts "Partition pin diodes: $count"
 
 # legalize the diodes
 global_connect
-detailed_placement
+detailed_placement {*}[displacement_limit]
 check_placement -verbose

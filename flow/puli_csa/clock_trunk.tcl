@@ -398,7 +398,7 @@ foreach {pad tap_pin} $pads {
 }
 
 # legalize
-detailed_placement
+detailed_placement {*}[displacement_limit]
 check_placement -verbose
 
 # freeze the trunk

@@ -70,7 +70,10 @@ export PINS_SOUTH = enc_*
 export PDN_TCL = $(PROJECT_ROOT)/flow/puli_csa/pdn.tcl
 
 # placement
+# Under the west FIFO bank the record inputs fill the 75 um of rows, so the legalizer may
+# move a repair or hold buffer there up to 2,000 sites away.
 export PLACE_DENSITY = 0.50
+export PLACE_MAX_DISPLACEMENT = 2000 100
 
 # clock tree
 # Leaves of six sinks leave room for a FIFO bank's clock pin under the fanout limit of eight.
