@@ -367,18 +367,25 @@ The four partitions sit in a row, west to east, with 20 um channels, so they
 span 4 x 1,461 + 3 x 20 = 5,904 um. A 20 um margin west of partition 0 carries
 the encoder inputs up from the south edge, which makes the die about 5,950 um
 wide. The top strip along the north side holds the two FIFO SRAMs
-(702.83 x 136.97 um) at its north edge (R0, pins facing south), the encoder and
-fire logic at the west end, gain and dispatch towards the middle, and the drain
-merge, AHB slave and registers along the north edge near the middle.
+(702.83 x 136.97 um) at its north edge (R0, pins facing south). The west bank
+stands at the die's west edge and the east bank just east of partition 0's pin
+corridor, so that the corridor opens straight into the strip.
 
-The strip's rows are sized for 40% of their area in cells, not the 56% of the
-partitions, because every net between the dispatch and the partitions runs east
-and west along it. With 590,000 um2 of cells (scan flops counted) the strip is
-321 um high and the die 5,945 x 1,391 um. The west FIFO bank stands at the die's
-west edge and the east bank just east of partition 0's pin corridor, so that
-the corridor opens straight into the strip. With both banks side by side over
-the corridor, the first routed top crowded every net of partition 0 into the
-band below them.
+The strip's rows are sized for 56% of their area in cells, as in the
+partitions. With 590,000 um2 of cells (scan flops counted) the strip is
+249.5 um high and the die 5,945.28 x 1,319.22 um (7.84 mm2). Under the banks
+75 um of rows remain, and every westbound net shares them with the record FIFO,
+so global routing derates Metal3 by 0.35 and Metal5 by 0.1 only.
+
+The floorplan script gives each unit of the strip an area in the order of its
+data: encoders and fire logic at the west end, the record FIFO under the banks,
+then the gain, dispatch, drain merge and registers eastwards, and each
+partition's dispatch outputs and drain inputs over its pin corridor. The areas
+order the drain and AHB-Lite pins and colour the units in the layout pictures.
+They are not fences, because the placer, the legalizer and the gain's ready
+chain all failed with fences (see the strip run record in ``runs/``). The
+timing-driven placer follows the areas except for the encoders and fire logic,
+which it puts beside the registers that configure them at the east end.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -387,9 +394,13 @@ band below them.
      - Ports
    * - west
      - ``rec_*``, ``fire_*``, ``clk_acq``, ``rst_acq_n``
-   * - north
-     - ``drain_*``, ``ahb_*``, ``clk_core``, ``clk_fab``, ``clk_scan``,
-       ``rst_core_n``, ``rst_fab_n``, ``test_mode``, ``scan_*``
+   * - north, east of the banks
+     - ``clk_core`` (centre), ``clk_scan``, ``rst_core_n``, ``test_mode``,
+       ``scan_*``
+   * - north, over the drain merge
+     - ``drain_*``
+   * - north, over the registers
+     - ``ahb_*``, ``clk_fab``, ``rst_fab_n``
    * - south
      - ``enc_*``
 

@@ -34,7 +34,7 @@ set targets {
   }
   puli_csa {
     channel 20
-    keepout 20
+    keepout 10
     signal_top Metal5
     vertical {Metal2 Metal4}
     horizontal {Metal3}

@@ -55,6 +55,7 @@ export STRIP_UTILIZATION = 56
 export OUTPUT_AREA_HEIGHT = 40
 export AREA_GAP = 20
 export MACRO_HALO = 20
+export ROW_HALO = 10
 export REMOVE_ABC_BUFFERS = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

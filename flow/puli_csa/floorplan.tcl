@@ -160,8 +160,17 @@ foreach inst $macros {
 }
 
 # keep cells off the macros and their halos
-# Rows then remain only in the strip, since the margins and channels lie within the halos.
-cut_rows -halo_width_x $halo -halo_width_y $halo
+# Rows stop 10 um above the partitions and below the FIFO banks, which leaves 95 um of rows
+# under the banks for the record FIFO, where 75 um overflowed with hold buffers. The rows
+# left in the south margin go, so that rows remain only in the strip, since the channels
+# lie within the halos.
+cut_rows -halo_width_x $halo -halo_width_y $::env(ROW_HALO)
+set partition_top [ord::microns_to_dbu [expr {$margin_y + $partition_height}]]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] <= $partition_top} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # keep the north row clear of the pins
 # Its rail lies on the die edge, where the via stacks down from the supply straps would
@@ -183,7 +192,7 @@ foreach row [$block getRows] {
   set strip_south [expr {$strip_south eq "" ? $south : min($strip_south, $south)}]
   set strip_north [expr {$strip_north eq "" ? $north : max($strip_north, $north)}]
 }
-set bank_south [expr {$height - $fifo_height - $halo}]
+set bank_south [expr {$height - $fifo_height - $::env(ROW_HALO)}]
 set bank_zone_east [expr {$fifo_east + $halo}]
 
 # collect the strip's units
