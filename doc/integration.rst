@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Puli-CSA is delivered as one hard block, ``puli_csa``, of 5,945.28 x 1,391.04 um
+Puli-CSA is delivered as one hard block, ``puli_csa``, of 5,945.28 x 1,319.22 um
 in IHP SG13G2. It holds the grid partition ``puli_grid`` four times, two FIFO
 SRAMs and the top logic, routes signals on Metal2 to Metal5 and takes its
 supply on TopMetal2. You connect it to the acquisition front end, the pulser,
@@ -9,14 +9,10 @@ the DMA, the AHB-Lite fabric and the two encoders, and clock it from the SoC
 PLL, the front end's ADC clock and the fabric clock. Ports, formats and
 registers are specified in ``interface.rst``.
 
-The figures on this page were measured on the layouts that ``make route``
-built in a clean clone of commit a99d252, whose flow and constraints are those
-of this commit, and were read by ``make handoff`` unless another command is
-named. The top's DEF and netlist differ from those signed off in run E
-(``runs/20261225_puli_csa_route2.rst``) only in the name of one net, and the
-partition's are identical. The release run (``make signoff`` and then
-``make handoff`` in a clean checkout) will regenerate every figure into the
-same tables.
+The figures on this page were read by ``make handoff`` from the layouts of
+commit 89d5990, unless another command is named. The partition was built in a
+clean clone of that commit and the top in a working tree of it, and the two
+builds give the same netlists, DEF and views (see the README).
 
 Clocks
 ------
@@ -80,26 +76,26 @@ which your STA applies when it times the block as a cell.
      - Liberty min / max, typical
      - Liberty min / max, fast
    * - ``clk_core``
-     - 3.099
-     - 1.315
-     - 2.752 / 3.254
-     - 1.716 / 2.081
-     - 1.144 / 1.423
+     - 3.220
+     - 1.374
+     - 1.626 / 4.038
+     - 1.031 / 2.627
+     - 0.682 / 1.816
    * - ``clk_acq``
-     - 2.809
-     - 1.179
-     - 2.554 / 2.634
-     - 1.611 / 1.671
-     - 1.098 / 1.145
+     - 2.641
+     - 1.121
+     - 2.517 / 2.665
+     - 1.585 / 1.704
+     - 1.080 / 1.177
    * - ``clk_fab``
-     - 2.635
-     - 1.117
-     - 2.543 / 2.563
-     - 1.597 / 1.616
-     - 1.085 / 1.099
+     - 2.627
+     - 1.113
+     - 2.520 / 2.545
+     - 1.583 / 1.605
+     - 1.075 / 1.092
    * - ``clk_scan`` (``shift``)
-     - 3.642
-     - 1.492
+     - 3.602
+     - 1.507
      - not modelled
      - not modelled
      - not modelled
@@ -114,9 +110,12 @@ Trunk taps
 The trunk report (``puli_csa_trunk_latency.rpt``) gives, for every tap, the
 latency of the rising edge from the clock pin to the tap's input, early and
 late. Partition taps are named after the partition that their gate drives.
-The ungated branch leaves the trunk at two taps, ``ungated_0`` at the west end
-(encoders and fire logic) and ``ungated_1`` near the middle (enables and
-synchronisers).
+The ungated branch leaves the trunk at three taps, numbered from west to east:
+``ungated_0`` under the west FIFO bank (the record FIFO's ungated registers,
+the encoders' input synchronisers and the core reset synchroniser),
+``ungated_1`` near partition 1 (two registers of the gate enables) and
+``ungated_2`` at the east end (the encoders, the fire logic and the register
+bridge's ungated side).
 
 .. list-table:: Source to tap input in ns, early / late
    :header-rows: 1
@@ -127,40 +126,45 @@ synchronisers).
      - ``shift``, slow
      - ``shift``, fast
    * - ``u_grid0``
-     - 1.152 / 1.274
-     - 0.518 / 0.573
-     - 1.665 / 1.842
-     - 0.685 / 0.758
+     - 1.092 / 1.207
+     - 0.478 / 0.529
+     - 1.420 / 1.570
+     - 0.593 / 0.656
    * - ``u_grid1``
-     - 1.158 / 1.281
-     - 0.523 / 0.579
-     - 1.672 / 1.849
-     - 0.690 / 0.764
+     - 1.114 / 1.232
+     - 0.495 / 0.548
+     - 1.443 / 1.595
+     - 0.610 / 0.675
    * - ``u_grid2``
-     - 1.153 / 1.275
-     - 0.518 / 0.574
-     - 1.667 / 1.843
-     - 0.686 / 0.759
+     - 1.164 / 1.287
+     - 0.522 / 0.577
+     - 1.492 / 1.650
+     - 0.636 / 0.704
    * - ``u_grid3``
-     - 1.138 / 1.259
-     - 0.507 / 0.562
-     - 1.652 / 1.827
-     - 0.675 / 0.747
+     - 1.161 / 1.283
+     - 0.520 / 0.575
+     - 1.489 / 1.647
+     - 0.634 / 0.702
    * - ``dispatch``
-     - 0.862 / 0.953
-     - 0.347 / 0.384
-     - 1.375 / 1.521
-     - 0.515 / 0.570
+     - 0.949 / 1.049
+     - 0.390 / 0.431
+     - 1.277 / 1.412
+     - 0.505 / 0.558
    * - ``ungated_0``
-     - 1.176 / 1.301
-     - 0.553 / 0.612
-     - 1.690 / 1.869
-     - 0.721 / 0.798
+     - 1.332 / 1.473
+     - 0.616 / 0.681
+     - 1.661 / 1.836
+     - 0.730 / 0.808
    * - ``ungated_1``
-     - 0.916 / 1.013
-     - 0.362 / 0.401
-     - 1.430 / 1.581
-     - 0.530 / 0.587
+     - 1.068 / 1.181
+     - 0.476 / 0.526
+     - 1.397 / 1.544
+     - 0.590 / 0.653
+   * - ``ungated_2``
+     - 1.373 / 1.517
+     - 0.637 / 0.705
+     - 1.701 / 1.881
+     - 0.752 / 0.831
 
 .. list-table:: Arrival at the partition clock pins in ns, early / late
    :header-rows: 1
@@ -171,25 +175,25 @@ synchronisers).
      - ``shift``, slow
      - ``shift``, fast
    * - ``u_grid0/clk_core``
-     - 1.645 / 1.820
-     - 0.704 / 0.779
-     - 2.159 / 2.388
-     - 0.872 / 0.964
+     - 1.567 / 1.732
+     - 0.656 / 0.725
+     - 1.895 / 2.095
+     - 0.771 / 0.852
    * - ``u_grid1/clk_core``
-     - 1.657 / 1.832
-     - 0.712 / 0.788
-     - 2.170 / 2.400
-     - 0.879 / 0.973
+     - 1.601 / 1.770
+     - 0.681 / 0.754
+     - 1.929 / 2.133
+     - 0.796 / 0.880
    * - ``u_grid2/clk_core``
-     - 1.664 / 1.840
-     - 0.714 / 0.790
-     - 2.178 / 2.408
-     - 0.882 / 0.976
+     - 1.667 / 1.843
+     - 0.714 / 0.789
+     - 1.995 / 2.206
+     - 0.828 / 0.916
    * - ``u_grid3/clk_core``
-     - 1.632 / 1.805
-     - 0.696 / 0.770
-     - 2.146 / 2.373
-     - 0.863 / 0.955
+     - 1.656 / 1.831
+     - 0.709 / 0.784
+     - 1.985 / 2.194
+     - 0.823 / 0.910
 
 In ``shift`` the times count from the ``clk_scan`` pin. Inside each partition
 the clock takes at most 1.64 ns more to its registers and SRAMs at the slow

@@ -34,7 +34,15 @@ if {[info exists ::env(PICTURE_UNITS)] && [file exists $::env(PICTURE_UNITS)]} {
 set die [[ord::get_db_block] getDieArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 set width [expr {$aspect > 3.0 ? 1200 : 480}]
-save_image -width $width $::env(PICTURE_FILE)
+# The GUI draws nothing without an area, and only warns when it writes no file.
+proc save_picture {file area width} {
+  file delete $file
+  save_image -area $area -width $width $file
+  if {![file exists $file]} {
+    error "no picture written to $file"
+  }
+}
+save_picture $::env(PICTURE_FILE) [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] $width
 puts "Picture of $::env(PICTURE_DATABASE) in $::env(PICTURE_FILE), $width pixels wide"
 
 # save the strip's rows in a west and an east half
@@ -45,7 +53,7 @@ if {[llength $units]} {
   set middle [expr {[ord::dbu_to_microns [$die xMax]] / 2.0}]
   foreach half {west east} west [list 0 $middle] east [list $middle [ord::dbu_to_microns [$die xMax]]] {
     set file [regsub {\.png$} $::env(PICTURE_FILE) _$half.png]
-    save_image -area [list $west [expr {$south - 25}] $east [expr {$north + 5}]] -width 1600 $file
+    save_picture $file [list $west [expr {$south - 25}] $east [expr {$north + 5}]] 1600
     puts "Rows from $west to $east um in $file"
   }
 }
