@@ -285,36 +285,36 @@ Trunk latency after routing
 ``make handoff`` measures the trunk on the routed top with the flow's extracted
 parasitics (``scripts/trunk_latency.tcl``, one OpenROAD session per mode and
 corner) and writes ``build/handoff/puli_csa/puli_csa_trunk_latency.rpt``. The
-excerpt below is the functional mode at the slow corner, from the layout that
-``make route`` built in a clean clone of commit a99d252. It gives the rising
-``clk_core`` edge from the block pin, with the 5% derates.
+excerpt below is the functional mode at the slow corner, from the layout of
+commit 89d5990. It gives the rising ``clk_core`` edge from the block pin, with
+the 5% derates.
 
 .. code-block:: text
 
    Tap        Cell                     Stages  In early   In late Out early  Out late
-   u_grid0    u_gate_grid0/u_cell           4     1.152     1.274     1.640     1.814
-   u_grid1    u_gate_grid1/u_cell           4     1.158     1.281     1.651     1.826
-   u_grid2    u_gate_grid2/u_cell           4     1.153     1.275     1.659     1.834
-   u_grid3    u_gate_grid3/u_cell           4     1.138     1.259     1.630     1.803
-   dispatch   u_gate_dispatch/u_cell        4     0.862     0.953     1.242     1.373
-   ungated_0  u_trunk_ungated_0_3           4     1.176     1.301     1.279     1.414
-   ungated_1  u_trunk_ungated_1_3           4     0.916     1.013     1.062     1.175
+   u_grid0    u_gate_grid0/u_cell           4     1.092     1.207     1.562     1.727
+   u_grid1    u_gate_grid1/u_cell           4     1.114     1.232     1.596     1.764
+   u_grid2    u_gate_grid2/u_cell           4     1.164     1.287     1.662     1.837
+   u_grid3    u_gate_grid3/u_cell           4     1.161     1.283     1.651     1.826
+   dispatch   u_gate_dispatch/u_cell        4     0.949     1.049     1.336     1.477
+   ungated_0  u_trunk_ungated_0_tap         6     1.332     1.473     1.423     1.573
+   ungated_1  u_trunk_ungated_1_tap         5     1.068     1.181     1.156     1.278
+   ungated_2  u_trunk_ungated_2_tap         6     1.373     1.517     1.489     1.646
 
    Partition clock pin          Early      Late      Slew
-   u_grid0/clk_core             1.645     1.820     0.491
-   u_grid1/clk_core             1.657     1.832     0.494
-   u_grid2/clk_core             1.664     1.840     0.494
-   u_grid3/clk_core             1.632     1.805     0.477
+   u_grid0/clk_core             1.567     1.732     0.477
+   u_grid1/clk_core             1.601     1.770     0.481
+   u_grid2/clk_core             1.667     1.843     0.486
+   u_grid3/clk_core             1.656     1.831     0.477
 
-The partition gates sit 1.26 to 1.28 ns (late) behind the block pin, against
-the plan's 1.4 ns for trunk and gate, and the partition pins follow at 1.81 to
-1.84 ns. The estimate that the trunk script reports after the tree
-(``4_1_trunk_latency.rpt``) put the pins at 1.38 ns, so routing added about
-0.45 ns while the late arrivals at the four pins stayed within 0.035 ns of each
-other. The dispatch gate is 0.3 ns early at its input because its own tree is
-the deepest. At the fast corner the partition gates lie 0.56 to 0.58 ns (late)
-behind the pin. In ``shift`` the trunk carries ``clk_scan`` from its own pin,
-which adds 0.57 ns at the slow corner and 0.19 ns at the fast one.
+The partition gates sit 1.21 to 1.29 ns (late) behind the block pin, against
+the plan's 1.4 ns for trunk and gate, and the partition pins follow at 1.73 to
+1.84 ns, within 0.111 ns of each other. The dispatch gate is 0.2 ns early at
+its input because its own tree is the deepest. The ungated taps have five or
+six stages, since each chain leaves the local buffer through a side buffer and
+has a buffer every 1,000 um. At the fast corner the partition gates lie 0.53 to
+0.58 ns (late) behind the pin. In ``shift`` the trunk carries ``clk_scan`` from
+its own pin, which adds about 0.36 ns at the slow corner.
 
 Regional enables
 ~~~~~~~~~~~~~~~~
@@ -322,9 +322,9 @@ Regional enables
 Each enable flop is clocked at full leaf latency (about 3.6 ns) and its gate at
 the trunk tap (about 1.4 ns). The enable therefore has one period less the 2.2
 ns tap-to-leaf difference, the gate's setup and the uncertainty, about 5.6 ns,
-and uses about 1.5 ns. After routing the gates take the clock 0.95 to 1.28 ns
-after the block pin and the top's registers 3.10 ns on average, so the
-difference is about 1.8 ns. No exception is written for it. The enable for edge m is
+and uses about 1.5 ns. After routing the gates take the clock 1.05 to 1.29 ns
+after the block pin and the top's registers 3.22 ns on average, so the
+difference is about 2.0 ns. No exception is written for it. The enable for edge m is
 registered at edge m-1 from the region's next-cycle demand and its ``busy``, so
 no transfer into a gated region completes on a stopped clock. A partition wakes
 for its own work and for entries that dispatch offers it, so with 16 active

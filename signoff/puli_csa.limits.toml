@@ -94,3 +94,11 @@ load_ff = 15
 [[goal]]
 figure = "bench_min_records_per_acq_cycle"
 min = 1.0
+
+# outline at 56% utilization: four partitions at their own outline in a row with
+# 20 um channels and margins, and a top strip whose rows hold the top's
+# synthesized cells (each flop at its scan flop's area) at 56% beside the two
+# FIFO SRAMs, 5,945.28 x 1,319.22 um
+[[goal]]
+figure = "die_area_um2"
+max = 7850000

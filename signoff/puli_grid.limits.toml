@@ -34,3 +34,9 @@ min = 1.0
 [[goal]]
 figure = "bench_min_drain_beats_per_core_cycle"
 min = 1.0
+
+# outline at 56% utilization, standard cells (each flop at its scan flop's area)
+# and the four SRAMs over the core: 1,461.12 x 1,047.06 um
+[[goal]]
+figure = "die_area_um2"
+max = 1530000
