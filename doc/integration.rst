@@ -353,7 +353,8 @@ change before it.
 In ``shift`` the other functional pins are driven and strobed on ``clk_scan``
 with 10 ns each way, and no output is observed. The constraints take every
 input as driven by ``sg13g2_buf_2`` and every output as loaded by 15 fF. All
-budgets were met at sign-off (run E, ``signoff run signoff/puli_csa.toml``).
+budgets were met at sign-off (``signoff run signoff/puli_csa.toml`` on the
+layout of 89d5990, timing in both modes).
 
 Timing models
 -------------
@@ -455,15 +456,18 @@ Known limits
 - The partition model gives the partition's internal clock latency as one
   value, taken with a sharp edge at its clock pin. The routed top drives each
   partition clock pin with 0.48 to 0.49 ns of slew at the slow corner (trunk
-  report). Flat timing (``make flat-timing``) gave +0.036 ns of setup slack in
+  report). Flat timing (``make flat-timing``) gave +0.043 ns of setup slack in
   ``func`` at the slow corner, where the top with partition models gave
-  +0.223 ns, so use the flat figures for paths across a partition boundary.
-- Hold margins at the fast corner are small: +0.015 ns at the top and
+  +0.088 ns, so use the flat figures for paths across a partition boundary.
+- Hold margins at the fast corner are small: +0.017 ns at the top and
   +0.041 ns in the partition in ``func`` at sign-off.
-- One net of the record FIFO (``u_rec_fifo/gray_to_binary$func$...``) is named
-  by Yosys after the path of the checkout that built it. The SPEF reader does
-  not find it, so it stays without parasitics in every session (22 warnings
-  STA-1650 per corner), and netlists from two checkouts differ in that name.
-- The die is 1,391 um high, 8.27 mm2, against a plan of 1,200 um, because the
-  top strip's rows were sized for 40% utilization.
+- One net of the record FIFO
+  (``u_rec_fifo/gray_to_binary$func$rtl/csa_rec_fifo.v:184$2772.$result[8]``)
+  keeps the name that Yosys gives an inlined function. The SPEF reader does not
+  find it, so it stays without parasitics in the timing models and the trunk
+  report (22 warnings STA-1650 per corner). The sign-off's extraction
+  annotates it.
+- Skew across ``clk_core`` is 1.509 ns against the 0.8 ns target
+  (``make clock-tree``): the west FIFO bank's read clock arrives at 4.264 ns.
+  Paths into and out of that bank are timed with it at sign-off and meet.
 - The SDC files need ``/opt/signoff/sdc.tcl`` (see Timing models).

@@ -125,3 +125,52 @@ nets share 75 um of rows and the space below the banks. The record inputs fill t
 under the west bank, and after the repair on global-route parasitics one hold buffer there
 found no site within the legalizer's default 500 sites, so the top's legalizer may move
 cells up to 2,000 sites.
+
+Sign-off and release attempt
+----------------------------
+
+A clean clone of 89d5990 ran ``make signoff SIGNOFF_FLAGS="--release --record"`` and
+``make handoff``. It built both levels to GDS, but the sign-off refused the pair of
+flags at both levels::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so that run judged nothing. Its scan shift simulation passed (792 s) and its hand-off
+wrote 23 files, 4,532 s in all. Its partition was then signed off with ``--release``:
+SIGNOFF PASS, 29 checks, 556 s, before the outline goals were copied into the limits, and
+again with the goal in force on the identical working-tree build: SIGNOFF PASS, 30 checks,
+815 s. The top's sign-off ran with
+``--record`` on the working-tree build of the same commit, whose synthesized and final
+netlists, DEF and hand-off views equal the clean clone's byte for byte, and whose SPEF
+and GDS differ only in date stamps (``strmcmp`` finds no difference).
+
+That run passed timing in both modes at every corner, with 5% derates::
+
+   func   slow  setup +0.088 ns   fast  hold +0.017 ns
+   shift  slow  setup +14.265 ns  fast  hold +0.017 ns
+
+and the electrical, crossings, equivalence, structure, placement, antenna, routing, power
+grid, macros and parasitics checks. Its LVS check read the partition's sign-off while that
+was being redone and stopped (``nothing shows that this macro is clean``); run alone, LVS
+passed. The outline goal passed in a run with ``--only placement,goals``. The DRC decks,
+benches, mutants, gate-level simulation, RTL checks, power, IR drop, clocks and port skew,
+the SDC checks and the record had not finished when this record was written.
+
+``make checks`` on the same layouts passed eight of nine checks. The clock-tree check
+failed::
+
+   FAIL skew across clk_core: 1.509 ns, at most 0.80 ns (late u_rec_fifo/u_sram_low/u_macro/A_CLK, early u_clock_enable/enable_grid_flop[0]$_DFF_PN1_/CLK)
+
+The west FIFO bank's read clock reaches its pin through ten levels of the dispatch tree,
+whose root serves 5,277 sinks from x 3,400 um, and through two repeaters that repair put
+on the long net to the bank's leaf buffer::
+
+   7    0.401    0.155    0.177   11.221 ^ clkbuf_7_88_0_clk_dispatch/X (sg13g2_buf_16)
+   1    0.245    0.108    0.309   11.530 ^ wire21949/X (sg13g2_buf_16)
+   1    0.337    0.127    0.279   11.809 ^ wire21948/X (sg13g2_buf_16)
+   7    0.070    0.062    0.377   12.186 ^ clkbuf_leaf_53_clk_dispatch/X (sg13g2_buf_16)
+
+The balance after the tree had already read 0.882 ns against the 0.8 ns target, so the
+fix belongs in the tree stage: a subtree of its own for the record FIFO's read side
+under the west bank, balanced like the other branches. The miss stands in
+``signoff/pending``.

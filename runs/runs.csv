@@ -23,3 +23,11 @@ csa-route-9,2026-12-25,puli_csa,6_final,-0.008,-0.008,0.046,0,,744706,9b1a3e6,ru
 csa-signoff-3,2026-12-25,puli_csa,signoff,-0.008,-0.008,0.046,0,,744706,9b1a3e6,run (D); crossings, routing, LVS and parasitics pass; setup and 1 SRAM slew miss; DRC decks killed for memory at -j 6
 csa-route-10,2026-12-25,puli_csa,6_final,0.223,0.000,0.015,0,0,752938,e591633,run (E); no sg13g2_buf_1, repeaters every 1000 um, dispatch trunk buffer sg13g2_buf_16
 csa-signoff-4,2026-12-25,puli_csa,signoff,0.223,0.000,0.015,0,0,752938,e591633,run (E); SIGNOFF PASS; DRC 0 markers at -j 3; make checks 9 passed; scan shift 12 chains pass
+csa-strip56-fence,2026-12-26,puli_csa,3_1_global_place,,,,,,,31c64d4,unit fences; timing-driven placement stopped (RSZ-2008); fenced legalizer moved cells up to 1320 um; ready chain -4.17 to -5.65 ns with fences released; not kept
+csa-strip56-place,2026-12-26,puli_csa,3_3_place,-0.160,-1.276,,,,,31c64d4,5945.28 x 1319.22 um; units planned but not fenced; timing-driven placement
+csa-strip56-grt-1,2026-12-26,puli_csa,5_1_grt,,,,31,,,31c64d4,Metal3 0.5 and Metal5 0.15 derating; overflow under the FIFO banks; trunk rule dropped on three nets
+csa-strip56-grt-2,2026-12-26,puli_csa,5_1_grt,,,,0,,,a3ff083,Metal3 0.35 and Metal5 0.1; antenna repair found no site for 7 hold buffers under the west bank (DPL-0036)
+csa-strip56-route,2026-12-26,puli_csa,6_final,0.088,0.000,0.017,0,0,,89d5990,rows 10 um from the macros; flow report of the ECO'd layout
+grid-signoff-5,2026-12-26,puli_grid,signoff,0.043,0.000,0.041,0,0,311424,89d5990,clean clone build; signoff --release before the outline goal was copied
+release-1,2026-12-26,both,make signoff,,,,,,,89d5990,clean clone; both levels to GDS (773 s and 2721 s); sign-off refused --record with --release; scan-sim passed (792 s); handoff wrote 23 files; 4532 s in all
+grid-signoff-6,2026-12-26,puli_grid,signoff,0.043,0.000,0.041,0,0,311424,043f50d,SIGNOFF PASS with --release and the outline goal (1529880 um2); 30 checks; 815 s

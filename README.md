@@ -10,47 +10,60 @@ finished rows to the DMA. It is built as one hardened grid partition
 FIFO SRAMs, three asynchronous clocks, a planned `clk_core` trunk with five
 regional clock gates).
 
-![puli_csa routed, with the four partitions below the top strip](doc/puli_csa.png)
+![puli_csa routed: four partitions below the top strip, the FIFO SRAMs at its west end, and the strip's cells coloured by unit](doc/puli_csa.png)
 
-**Status: both levels give SIGNOFF PASS, and the project's own checks pass.**
-Both layouts were built by the stages of `make`, run one at a time. The
-partition `puli_grid` was rebuilt with this repository's flow before its last
-ECO changes (the shift round and the ECO's own setup margin, which do not act
-on a partition whose ECO finds nothing to repair), gave the same views, bit for
-bit, as its build before, and was signed off again. The top level `puli_csa` was
-built from commit e591633, whose flow and constraints differ from this commit's
-only in that the levels' configs now pin the thread counts those runs used (6
-for the partition, 8 for the top), and signed off on that layout (run E in `runs/20261225_puli_csa_route2.rst`).
-The release run, `make signoff` from a clean checkout in one go, has not been
-run. `make route` in a clean clone of commit a99d252 (49 minutes) rebuilt both
-layouts: the partition's views, netlist and DEF byte for byte, and the top's
-netlist and DEF apart from one net whose Yosys name carries the checkout's path. Figures below come from those two sign-off runs and from `make checks` and
-`make scan-sim` on the same layouts.
+In the picture the strip's units are coloured: record FIFO purple (under the
+FIFO SRAMs, light green), gain dark green, dispatch yellow, each partition's
+dispatch outputs and drain inputs cyan, drain merge magenta, registers and
+AHB-Lite slave green, encoders and fire logic red. The halves of the strip are
+drawn larger in `doc/puli_csa_west.png` and `doc/puli_csa_east.png`, and the
+placed layout in `doc/puli_csa_placed*.png`.
+
+**Status: not signed off.** Both levels were rebuilt from commit 89d5990 at
+the outline goals of the locked limits (56% utilization): the partition in a
+clean clone, the top in this working tree, and the two builds gave the same
+netlists, DEF and hand-off views, and SPEF and GDS that differ only in date
+stamps. The partition gave SIGNOFF PASS with the release bars and its outline
+goal (`signoff run signoff/puli_grid.toml --release`, 30 checks). The top's sign-off
+(`signoff run signoff/puli_csa.toml -j 3 --record`) had not finished when
+these figures were taken: timing in both modes at every corner, electrical,
+crossings, equivalence, structure, placement, antennas, routing, the power
+grid, macros and parasitics passed; LVS passed in a run of its own (`--only lvs`) after the first had read the
+partition's sign-off while that was being redone, and the outline goal passed
+(`--only placement,goals`, 7,843,132 um2 against 7,850,000). The DRC decks,
+the benches with coverage, mutants and gate-level simulation, the RTL checks,
+power, IR drop, clocks and port skew, the SDC checks and the record had not
+finished, so `runs/signoff.csv` still holds the figures of the earlier top. The project's clock-tree check
+misses the skew target across `clk_core` (see Open), and its eight other
+checks and the scan shift simulation pass. The release run, `make signoff`
+and then `make handoff` from a clean checkout in one go, has not passed yet.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Partition setup, slow corner, 5% OCV | met | +0.043 ns (func), +22.5 ns (shift) | `signoff run signoff/puli_grid.toml` |
+| Partition setup, slow corner, 5% OCV | met | +0.043 ns (func), +22.5 ns (shift) | `signoff run signoff/puli_grid.toml --release` |
 | Partition hold, fast corner | met | +0.041 ns (func), +0.096 ns (shift) | same |
 | Partition DRC, LVS, antennas, routing | clean | 0 markers, LVS clean | same |
 | Partition static IR drop | 2.0% of the 3% | 0.10% | same |
 | Insertion, partition pin to sink | 2.7 ns | 1.527 ns | same (`clock_latency_ns`) |
 | Skew within a partition | 0.6 ns | 0.146 ns | same (`clock_skew_ns`) |
-| Top setup, slow corner, 5% OCV | met | +0.223 ns (func), +15.35 ns (shift) | `signoff run signoff/puli_csa.toml` (run E) |
-| Top hold, fast corner | met | +0.015 ns (func), +0.032 ns (shift) | same |
-| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | 0.309 ns (`clk_core`), 0.584 ns (`clk_scan`) | same |
-| Top clock-pin slew, typical corner | 150 ps | met | same |
-| Top DRC, LVS, antennas, routing | clean | 0 markers over 862 rules, LVS clean, no open net | same |
-| Top static IR drop | 1.0% of the 3% | 0.140% VDD, 0.118% VSS | same |
-| Top power, typical corner, full-rate workload | | 306 mW | same (`power_mw`) |
-| Flat timing, both modes, slow and fast | met | func +0.036 / +0.015 ns (setup slow / hold fast), shift +15.35 / +0.032 ns | `make flat-timing` |
-| Insertion, block pin to any core sink | 5.1 ns | 3.455 ns | `make clock-tree` |
-| Skew across `clk_core` | 0.8 ns | 0.743 ns | same |
-| Skew among partition clock pins | 0.25 ns | 0.138 ns | same |
+| Partition outline (goal) | at most 1,530,000 um2 | 1,461.12 x 1,047.06 um, 1,529,880 um2; 56.0% at the floorplan, 59.7% placed | same (`die_area_um2`, `utilisation_pct`) |
+| Top setup, slow corner, 5% OCV | met | +0.088 ns (func), +14.26 ns (shift) | `signoff run signoff/puli_csa.toml -j 3 --record` (partial) |
+| Top hold, fast corner | met | +0.017 ns (func), +0.017 ns (shift) | same |
+| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | not judged in this session | same |
+| Top clock-pin slew, typical corner | 150 ps | not judged in this session | same |
+| Top DRC, LVS, antennas, routing | clean | LVS clean (`--only lvs`), antennas and routing clean, 0 router violations; DRC not finished | same |
+| Top static IR drop | 1.0% of the 3% | not judged in this session | same |
+| Top power, typical corner, full-rate workload | | not judged in this session | same (`power_mw`) |
+| Top outline (goal) | at most 7,850,000 um2 | 5,945.28 x 1,319.22 um, 7,843,132 um2; strip 249.5 um, cells 768,275 um2, 65.0% of the strip's rows after routing | same (`die_area_um2`, `utilisation_pct`) |
+| Flat timing, both modes, slow and fast | met | func +0.043 / +0.017 ns (setup slow / hold fast), shift +14.27 / +0.017 ns | `make flat-timing` |
+| Insertion, block pin to any core sink | 5.1 ns | 4.264 ns (west FIFO bank's read clock) | `make clock-tree` |
+| Skew across `clk_core` | 0.8 ns | **1.509 ns, missed** (see Open) | same |
+| Skew among partition clock pins | 0.25 ns | 0.215 ns | same |
 | Insertion and skew within a partition | 2.7 ns and 0.6 ns | 1.638 ns and 0.262 ns (partition pin to sink, SRAM clock pins included) | same |
 | `clk_core` flops behind a regional gate | 85% | 98.9% (16,007 of 16,192) | `make clock-gating` |
-| Regional enables in one cycle, no exception | met | no exception covers them; setup slack 3.38 to 5.09 ns at slow, hold 0.90 to 1.49 ns at fast | `make gate-enables` |
+| Regional enables in one cycle, no exception | met | no exception covers them; setup slack 1.79 to 4.71 ns at slow, hold 1.02 to 2.20 ns at fast | `make gate-enables` |
 | Scan shift through every chain | 0s and 1s at every position | 12 chains (8 of the partitions, 4 of the top), 0 mismatches on the final netlists | `make scan-sim SCAN_STAGE=6_final` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 places at both levels | `make topmetal2` |
 | `records_per_acq_cycle` | 1.0 | 1.000 at 64, 16 and 5 active columns | `make bench` (csa `workload`, `rate16`, `rate5`) |
@@ -58,13 +71,20 @@ netlist and DEF apart from one net whose Yosys name carries the checkout's path.
 | `drain_beats_per_core_cycle` | 1.0 | 1.0 | `make bench` (grid) |
 | Encoder edge to fire | filter length + 8 cycles | filter length + 5 by design; 16 cycles at length 12 in the bench | csa `encoder` |
 | Partition cells | about 16,000 | 15,954 placed, 13,275 synthesized (`QUEUE_DEPTH` 24) | `signoff run signoff/puli_grid.toml` |
-| Top cells | about 14,000 | 37,935 placed (31,016 not buffers), 40,824 routed | run E |
-| Partition utilization and outline | 56%, aspect at most 2:1 | 56.1% at the floorplan, 1461.12 x 1047.06 um, aspect 1.40 | `make check-grid` |
-| Top outline | partitions in a row | 5,945.28 x 1,391.04 um, strip 321 um | `flow/puli_csa/floorplan.tcl` |
+| Top cells | about 14,000 | 38,087 placed (31,016 not buffers), 41,491 routed without fill | `signoff run signoff/puli_csa.toml` |
 | Channels between partitions | at most 25 um | 20.16 um | `make partition-floorplan` |
 | Lockup latch paths, whose hold `func` cuts | only scan data pins enabled by `scan_en` | every latch reaches only such pins | `make lockup-paths` |
+| Four-state after reset | no unknown control output | pass on RTL and on both final netlists | `make four-state` |
 | Mutants caught | 26 of 30, 14 of 20 control | grid 30 of 30 and 17 of 20; top 27 of 30 and 20 of 20, and two of the top's three survivors fail the four-state simulation | `make bench`, `make four-state-rtl` |
 | Coverage | 90% lines and branches | grid 100% and 100%, top 100% and 99.7% | `make bench` |
+
+Partition figures come from the partition of 89d5990: SIGNOFF PASS with
+`--release` in the clean clone (29 checks, 556 s, before the outline goal was
+copied into the limits), and again with the goal in force on the identical
+working-tree build (30 checks, 815 s). Top figures come from the
+working-tree build of 89d5990, whose netlist, DEF, SPEF and GDS equal those of
+the clean clone (`strmcmp` finds no difference). The project's checks ran on
+the same layouts with the sign-off's extraction.
 
 The top level is about 2.2 times its cell estimate. Most of it is the
 fire-position table (64 x 32 flops) with its read mux and the gain table
@@ -96,7 +116,8 @@ GDS, and `make` rebuilds every result into `build/`.
 | `make bench` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels |
 | `make place` | synthesis, floorplan, scan, power grid and placement of both levels |
 | `make route` | both levels to GDS, with the partition's views for the top |
-| `make signoff` | both levels to GDS, `signoff run` at each level, the project's own checks and the scan shift simulation |
+| `make signoff` | both levels to GDS, `signoff run --release` at each level, the project's own checks and the scan shift simulation |
+| `make handoff` | the hand-off files of both levels into `build/handoff/`, with a manifest |
 | `make checks` | the project's own checks of the targets that `signoff` does not measure |
 | `make formal` | unbounded proof of the partition's forwarding pipeline (SBY, k-induction with smtbmc and Z3) |
 | `make formal-fault` | the same proof on four broken copies of `grid_rmw`, passes only if each one fails |
@@ -110,38 +131,80 @@ testbenches, coverage and mutants pass on it, and the partition was signed off
 from it. A later RTL change needs a reason from a report, a review or a failing
 test, named in its commit.
 
+## Hand-off
+
+`make handoff` writes the hand-off files into `build/handoff/` from the routed
+levels, which it builds first if they are missing. For each level
+(`puli_grid/`, `puli_csa/`) it holds the GDS, the final netlist, SPEF at the
+slow, typical and fast corners, and the SDC of each mode (`_func.sdc`,
+`_shift.sdc`). It also holds an abstract (`.lef`) and Liberty models at the
+three corners, each corner written in an OpenROAD session of its own; the
+partition's are those the top was built and signed off with.
+`puli_csa/puli_csa_trunk_latency.rpt` gives the routed `clk_core` trunk
+latency to each regional gate and ungated tap, and the partition clock pin
+arrivals, in both modes at the slow and fast corners. `build/handoff/MANIFEST`
+lists every file with its size, its SHA-256 and the commit.
+[doc/integration.rst](doc/integration.rst) describes the files for the SoC
+team. For a release, run `make signoff` and then `make handoff` in a clean
+checkout.
+
 ## Closed and open
 
 Closed: the specification, reference model, full RTL of both levels, both
-testbenches (mutants and coverage included), the forwarding proof,
-constraints for both modes, scan stitching with its shift simulation, both
-levels from RTL to a signed-off GDS with their abstract and timing views, the
-trunk latency report (`build/puli_csa/reports/4_1_trunk_latency.rpt`), and the
-project's checks of the targets that `signoff` does not measure.
+testbenches (mutants and coverage included), the unbounded forwarding proof
+with its fault check, constraints for both modes, scan stitching with its
+shift simulation, both levels at the outline goals from RTL to GDS with their
+abstract and timing views, netlists and layouts that do not depend on the
+checkout's path, the hand-off target with its trunk latency report and
+manifest, the integration notes, and the project's checks of the targets that
+`signoff` does not measure, all but one of which pass.
 
 Open:
 
-- The release run: `make signoff` from a clean checkout, in one go. A clean
-  `make route` already rebuilds the signed-off layouts (see Status).
-- The top's DRC at sign-off needs at most three jobs on a 47 GB machine: at six
-  the KLayout decks were killed for memory. `make signoff-csa` therefore runs
-  with `TOP_SIGNOFF_CORES` (3 by default).
-- One top net is named by Yosys after the path of the checkout
-  (`u_rec_fifo/gray_to_binary$func$.../rtl/csa_rec_fifo.v:184...`), so netlists
-  from two checkouts differ in that name alone.
+- Skew across `clk_core` is 1.509 ns against 0.8 ns on the routed top
+  (`make clock-tree`, listed in `signoff/pending`), so the block is not signed
+  off. The west FIFO bank's read clock arrives at 4.264 ns: the record FIFO's
+  read side sits under the west bank, at the far end of the dispatch tree,
+  whose root serves 5,277 sinks from x 3,400 um, and repair put two repeaters
+  on the long net to the bank's leaf buffer. The balance after the tree
+  already read 0.882 ns. The read side needs a subtree of its own near the
+  bank, balanced like the other branches.
+- The top's sign-off and the release run. A clean clone of 89d5990 built
+  both levels to GDS with `make signoff SIGNOFF_FLAGS="--release --record"`,
+  but sign-off refuses `--record` with `--release` ("releases compare figures
+  with the record"), so neither level was judged in that run. The partition
+  was then signed off with `--release`. The top's run with
+  `--record` on the same layout (`build/signoff/puli_csa`) had passed timing
+  and most layout checks but not finished its DRC decks and benches at this
+  commit, so `runs/signoff.csv` still holds the earlier top's figures, and
+  a release run would fail the record check at the top. Next: finish that run
+  (about 1.5 h on this machine with `-j 3`), commit its record, then run
+  `make signoff` and `make handoff` in a clean checkout (about 2 h 40 min).
+- The strip's units are planned by the floorplan script but not fenced. With
+  fences the timing-driven placer stopped (RSZ-2008), the legalizer moved cells
+  up to 1.3 mm, and the gain's ready chain missed by 4 to 5.7 ns
+  (`runs/20261226_puli_csa_strip56.rst`). The placer puts the encoders and
+  fire logic beside the registers at the east end rather than at the west end.
+- One record FIFO net keeps the Yosys name
+  `u_rec_fifo/gray_to_binary$func$rtl/csa_rec_fifo.v:184$2772.$result[8]`.
+  OpenROAD's SPEF reader does not find it, so it has no parasitics in the
+  flow's own sessions and in the hand-off's timing models and trunk report
+  (`STA-1650`). The sign-off's extraction annotates every net.
 - Mutants that the sign-off benches cannot catch, each with its reason in the
   plan: at the top, the AHB address phase taken outside the idle states (only
   an interconnect that breaks AHB-Lite could show it), a partition clock gate
   forced open and the dispatch enable flop without reset (no port changes, and
   both fail `make four-state-rtl`, which the sign-off's mutant figures do not
   count); in the partition, two SRAM read enables stuck on and a wait term
-  that forwarding makes redundant (no drained word or update changes).
+  that forwarding makes redundant (no drained word or update changes). The
+  top bench's own checks for unknowns do nothing under the sign-off's
+  two-state simulator.
 - The forwarding proof covers `grid_rmw` and its SRAM wrappers from one reset
   with `scan_en` low. The queue, the drain sequencer and a reset in
   mid-traffic are not in it.
+- The hand-off SDC files source `/opt/signoff/sdc.tcl` for their reference
+  pins, and the top's Liberty models `func` only.
 - The partition's inputs were written to reach a flop through one gate, but
   synthesis restructures `drain_ready` into two to four levels. The port budget
   is met at sign-off.
-- The top holds 2.2 times its cell estimate (see above), and its die is 1,391 um
-  high against the plan's 1,200 um, because the strip's rows were sized for 40%
-  to give its long east-west nets room.
+- The top holds 2.2 times its cell estimate (see above).
