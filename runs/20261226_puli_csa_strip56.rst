@@ -152,9 +152,14 @@ That run passed timing in both modes at every corner, with 5% derates::
 and the electrical, crossings, equivalence, structure, placement, antenna, routing, power
 grid, macros and parasitics checks. Its LVS check read the partition's sign-off while that
 was being redone and stopped (``nothing shows that this macro is clean``); run alone, LVS
-passed. The outline goal passed in a run with ``--only placement,goals``. The DRC decks,
-benches, mutants, gate-level simulation, RTL checks, power, IR drop, clocks and port skew,
-the SDC checks and the record had not finished when this record was written.
+passed. The outline goal passed in a run with ``--only placement,goals``. The benches
+with coverage, power and the SDC, constraint and exception checks passed, and the clocks
+check failed on clock-pin slew::
+
+   fail slew/func/typ_1p20V_25C: 214.67 ps (at most 150), u_clock_enable/enable_dispatch_flop$_DFF_PN1_/CLK; 2 of 5663 pins over
+
+The DRC decks, mutants, gate-level simulation, RTL checks, IR drop and the record had
+not finished when this record was written.
 
 ``make checks`` on the same layouts passed eight of nine checks. The clock-tree check
 failed::

@@ -28,11 +28,13 @@ goal (`signoff run signoff/puli_grid.toml --release`, 30 checks). The top's sign
 (`signoff run signoff/puli_csa.toml -j 3 --record`) had not finished when
 these figures were taken: timing in both modes at every corner, electrical,
 crossings, equivalence, structure, placement, antennas, routing, the power
-grid, macros and parasitics passed; LVS passed in a run of its own (`--only lvs`) after the first had read the
+grid, macros, parasitics, the SDC, constraint and exception checks, the
+benches with coverage, and power passed; LVS passed in a run of its own (`--only lvs`) after the first had read the
 partition's sign-off while that was being redone, and the outline goal passed
-(`--only placement,goals`, 7,843,132 um2 against 7,850,000). The DRC decks,
-the benches with coverage, mutants and gate-level simulation, the RTL checks,
-power, IR drop, clocks and port skew, the SDC checks and the record had not
+(`--only placement,goals`, 7,843,132 um2 against 7,850,000). The clocks
+check failed: two gate enable flops see 214.67 ps of clock-pin slew at the
+typical corner against 150 ps (listed in `signoff/pending`). The DRC decks,
+mutants, gate-level simulation, the RTL checks, IR drop and the record had not
 finished, so `runs/signoff.csv` still holds the figures of the earlier top. The project's clock-tree check
 misses the skew target across `clk_core` (see Open), and its eight other
 checks and the scan shift simulation pass. The release run, `make signoff`
@@ -51,11 +53,11 @@ and then `make handoff` from a clean checkout in one go, has not passed yet.
 | Partition outline (goal) | at most 1,530,000 um2 | 1,461.12 x 1,047.06 um, 1,529,880 um2; 56.0% at the floorplan, 59.7% placed | same (`die_area_um2`, `utilisation_pct`) |
 | Top setup, slow corner, 5% OCV | met | +0.088 ns (func), +14.26 ns (shift) | `signoff run signoff/puli_csa.toml -j 3 --record` (partial) |
 | Top hold, fast corner | met | +0.017 ns (func), +0.017 ns (shift) | same |
-| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | not judged in this session | same |
-| Top clock-pin slew, typical corner | 150 ps | not judged in this session | same |
+| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | met (figure in the unfinished report) | same |
+| Top clock-pin slew, typical corner | 150 ps | **214.67 ps at 2 of 5,663 pins, missed** (see Open) | same |
 | Top DRC, LVS, antennas, routing | clean | LVS clean (`--only lvs`), antennas and routing clean, 0 router violations; DRC not finished | same |
 | Top static IR drop | 1.0% of the 3% | not judged in this session | same |
-| Top power, typical corner, full-rate workload | | not judged in this session | same (`power_mw`) |
+| Top power, typical corner, full-rate workload | | passed; figure in the unfinished report | same (`power_mw`) |
 | Top outline (goal) | at most 7,850,000 um2 | 5,945.28 x 1,319.22 um, 7,843,132 um2; strip 249.5 um, cells 768,275 um2, 65.0% of the strip's rows after routing | same (`die_area_um2`, `utilisation_pct`) |
 | Flat timing, both modes, slow and fast | met | func +0.043 / +0.017 ns (setup slow / hold fast), shift +14.27 / +0.017 ns | `make flat-timing` |
 | Insertion, block pin to any core sink | 5.1 ns | 4.264 ns (west FIFO bank's read clock) | `make clock-tree` |
@@ -180,6 +182,11 @@ Open:
   a release run would fail the record check at the top. Next: finish that run
   (about 1.5 h on this machine with `-j 3`), commit its record, then run
   `make signoff` and `make handoff` in a clean checkout (about 2 h 40 min).
+- Clock-pin slew at the top: the two enable flops of the regional gates near
+  partition 1 (`u_clock_enable/enable_dispatch_flop` and one more) see
+  214.67 ps at the typical corner against 150 ps (sign-off `clocks`, listed
+  in `signoff/pending`). They form the ungated tap of two sinks, whose tree
+  leaves them on long leaf nets; that tap needs its buffer beside them.
 - The strip's units are planned by the floorplan script but not fenced. With
   fences the timing-driven placer stopped (RSZ-2008), the legalizer moved cells
   up to 1.3 mm, and the gain's ready chain missed by 4 to 5.7 ns
