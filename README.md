@@ -176,12 +176,14 @@ Open:
   but sign-off refuses `--record` with `--release` ("releases compare figures
   with the record"), so neither level was judged in that run. The partition
   was then signed off with `--release`. The top's run with
-  `--record` on the same layout (`build/signoff/puli_csa`) had passed timing
-  and most layout checks but not finished its DRC decks and benches at this
-  commit, so `runs/signoff.csv` still holds the earlier top's figures, and
-  a release run would fail the record check at the top. Next: finish that run
-  (about 1.5 h on this machine with `-j 3`), commit its record, then run
-  `make signoff` and `make handoff` in a clean checkout (about 2 h 40 min).
+  `--record` on the same layout (`build/signoff/puli_csa`) had passed timing,
+  the benches and most layout checks, failed its clocks check, and not
+  finished its DRC decks, mutants, gate-level simulation, RTL checks and IR
+  drop at this commit, so `runs/signoff.csv` still holds the earlier top's
+  figures, and a release run would fail the record check at the top. Next:
+  mend the two clock misses, sign the top off with `--record` (about 1.5 h on
+  this machine with `-j 3`), commit its record, then run `make signoff` and
+  `make handoff` in a clean checkout (about 2 h 40 min).
 - Clock-pin slew at the top: the two enable flops of the regional gates near
   partition 1 (`u_clock_enable/enable_dispatch_flop` and one more) see
   214.67 ps at the typical corner against 150 ps (sign-off `clocks`, listed
