@@ -223,14 +223,24 @@ splits once at about 1,480 um to each side and again at about 740 um, which
 gives every partition tap the same 2.2 mm of trunk and four cells ahead of its
 gate. The root mux drives two ``sg13g2_buf_16`` centre buffers. One feeds only
 the H-tree, so that nothing else loads its arms. The other feeds the dispatch
-gate, which sits at the centre of its registers, and the ungated branch, which
-has two taps because its registers lie in two groups (the encoders and fire
-logic at the west end, the enables and synchronisers near the middle). The last
-buffer of the dispatch and ungated paths is sized so that they arrive with the
-partition gates. After the tree is built below the taps, delay cells balance
+gate and the ungated branch. The last buffer of the dispatch and ungated paths
+is sized so that they arrive with the partition gates.
+
+The dispatch region spans the whole strip, so its registers are split into four
+groups, each pin going to the group of the nearest partition tap. The dispatch
+gate stands midway between the group centres and drives a second H-tree on the
+same Metal5 rule: a root buffer beside the gate, two arms with a repeater at
+their middle, and a tap buffer at the centre of each group, about 740 um from
+its branch point. One tree over the whole strip had hung a leaf 3 mm from its
+parent, which made the west FIFO bank's read clock 0.9 ns later after routing
+than the estimate and broke the skew target. The ungated registers form groups
+no wider than half the partition pitch along the strip, each with its own tap
+and chain, because one tree over pins 2.7 mm apart ran a 1.1 mm leaf wire to a
+gate enable flop and broke the clock-pin slew limit there. A side buffer feeds
+at most three chains. After the tree is built below the taps, delay cells balance
 the dispatch and ungated leaves against the partitions' internal latency,
 which the trunk reads from the partition's timing view. A branch whose own tree
-is deeper than the partitions', such as the dispatch region's, gets instead the
+is deeper than the partitions' would get instead the
 last trunk buffer that brings the mean of its sinks nearest that latency.
 
 The trunk's Metal5 is 0.8 um wide with double spacing. Its drops to the cell

@@ -44,16 +44,17 @@ puts "Root mux [$mux getName] drives [[$root getNet] getName]"
 
 # walk the trunk
 # The trunk is the set of frozen nets below the root mux. A clock gate on it is a
-# regional tap, a buffer that leaves it is a tap of the ungated branch, and a partition
-# pin ends it. A partition gate drives a frozen net of its own to the partition pin.
-# Diodes have no output and are passed over.
+# regional tap, a buffer that leaves it is a tap of the ungated branch or, behind a gate,
+# of the dispatch H-tree, and a partition pin ends it. A partition gate drives a frozen
+# net of its own to the partition pin. Diodes have no output and are passed over.
 set gates {}
-set ungated {}
+set ungated_taps {}
+set dispatch_taps {}
 set partition_pins {}
 set trunk_drivers [list [pin_name $root]]
-set todo [list [list [$root getNet] 1]]
+set todo [list [list [$root getNet] 1 0]]
 while {[llength $todo]} {
-  lassign [lindex $todo 0] net stages
+  lassign [lindex $todo 0] net stages gated
   set todo [lrange $todo 1 end]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -69,20 +70,22 @@ while {[llength $todo]} {
     if {[$master findMTerm GCLK] ne "NULL"} {
       lappend gates [list $iterm $output $stages]
       if {$frozen} {
-        lappend todo [list [$output getNet] [expr {$stages + 1}]]
+        lappend todo [list [$output getNet] [expr {$stages + 1}] 1]
       }
     } elseif {$frozen} {
       lappend trunk_drivers [pin_name $output]
-      lappend todo [list [$output getNet] [expr {$stages + 1}]]
+      lappend todo [list [$output getNet] [expr {$stages + 1}] $gated]
+    } elseif {$gated} {
+      lappend dispatch_taps [list $iterm $output $stages]
     } else {
-      lappend ungated [list $iterm $output $stages]
+      lappend ungated_taps [list $iterm $output $stages]
     }
   }
 }
 
 # name the taps
 # A gate whose output reaches a partition pin takes the partition's name, and the
-# ungated taps are numbered from west to east.
+# dispatch and ungated taps are numbered from west to east.
 set taps {}
 set dispatch {}
 foreach gate $gates {
@@ -108,13 +111,15 @@ if {[llength $taps] != 4 || [llength $dispatch] != 1 || [llength $partition_pins
 }
 set taps [lsort -index 0 $taps]
 lappend taps {*}$dispatch
-if {![llength $ungated]} {
+if {![llength $ungated_taps]} {
   error "no tap of the ungated branch leaves the trunk"
 }
-set index 0
-foreach tap [lsort -integer -index 0 [lmap tap $ungated {list [lindex [[[lindex $tap 0] getInst] getLocation] 0] $tap}]] {
-  lappend taps [list ungated_$index {*}[lindex $tap 1]]
-  incr index
+foreach kind {dispatch ungated} {
+  set index 0
+  foreach tap [lsort -integer -index 0 [lmap tap [set ${kind}_taps] {list [lindex [[[lindex $tap 0] getInst] getLocation] 0] $tap}]] {
+    lappend taps [list ${kind}_$index {*}[lindex $tap 1]]
+    incr index
+  }
 }
 set partition_pins [lsort -command {apply {{a b} {string compare [pin_name $a] [pin_name $b]}}} $partition_pins]
 

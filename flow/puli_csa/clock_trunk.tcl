@@ -170,21 +170,55 @@ lassign [load_centre $dispatch_loads] dispatch_x dispatch_y
 puts [format "Dispatch region centre (%.2f, %.2f) um over %d clock pins" \
   [ord::dbu_to_microns $dispatch_x] [ord::dbu_to_microns $dispatch_y] [llength $dispatch_loads]]
 
+# group the dispatch pins
+# The dispatch region spans the strip, so each pin joins the group of its nearest partition
+# tap, and each group gets a tap of its own on an H-tree behind the gate. One tree over the
+# whole strip hung a leaf 3 mm from its parent, and the west FIFO bank's read clock came
+# 0.9 ns late after routing.
+set dispatch_groups [lrepeat [llength $partition_taps] {}]
+foreach iterm $dispatch_loads {
+  set x [lindex [pin_centre $iterm] 0]
+  set nearest 0
+  for {set index 1} {$index < [llength $partition_taps]} {incr index} {
+    if {abs($x - [lindex $partition_taps $index 0]) < abs($x - [lindex $partition_taps $nearest 0])} {
+      set nearest $index
+    }
+  }
+  lset dispatch_groups $nearest [linsert [lindex $dispatch_groups $nearest] end $iterm]
+}
+set dispatch_centres {}
+foreach group $dispatch_groups {
+  if {![llength $group]} {
+    error "a partition tap has no dispatch clock pins nearest to it"
+  }
+  lassign [load_centre $group] x y
+  lappend dispatch_centres $x
+  puts [format "Dispatch group of %d clock pins, centre (%.2f, %.2f) um" [llength $group] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+set dispatch_west [expr {([lindex $dispatch_centres 0] + [lindex $dispatch_centres 1]) / 2}]
+set dispatch_east [expr {([lindex $dispatch_centres 2] + [lindex $dispatch_centres 3]) / 2}]
+set dispatch_x [expr {($dispatch_west + $dispatch_east) / 2}]
+
 # group the ungated pins
-# A gap along the strip wider than half the partition pitch starts a new group with a tap
-# of its own, because one tree over groups that far apart left 0.4 ns between them.
+# A group spans at most half the partition pitch along the strip, and the next pin starts a
+# new group with a tap of its own. One tree over pins 2.7 mm apart ran a 1.1 mm leaf wire
+# to a gate enable flop, whose clock pin then missed the slew limit.
 set span [expr {abs($center - $west) / 2}]
 set ungated_groups {}
 set group {}
-set previous ""
+set start ""
 foreach entry [lsort -integer -index 0 [lmap iterm $ungated_loads {list [lindex [pin_centre $iterm] 0] $iterm}]] {
   lassign $entry x iterm
-  if {$previous ne "" && $x - $previous > $span} {
+  if {$start ne "" && $x - $start > $span} {
     lappend ungated_groups $group
     set group {}
+    set start ""
+  }
+  if {$start eq ""} {
+    set start $x
   }
   lappend group $iterm
-  set previous $x
 }
 lappend ungated_groups $group
 foreach group $ungated_groups {
@@ -246,22 +280,54 @@ set dispatch_pad [trunk_buffer u_trunk_dispatch_2 $dispatch_1 $dispatch_2 $dispa
 place_centred $dispatch_gate $dispatch_x $dispatch_y
 lappend trunk_insts $dispatch_gate
 
+# build the dispatch H-tree
+# The gate drives a root buffer beside it, two arms to branch points midway between the
+# group centres, and a tap at the centre of each group.
+set gate_net [[$dispatch_gate findITerm GCLK] getNet]
+foreach iterm $dispatch_loads {
+  $iterm disconnect
+}
+lappend trunk_nets $gate_net
+set dispatch_root [trunk_net clk_dispatch_root]
+trunk_buffer u_dispatch_root $gate_net $dispatch_root $dispatch_x $dispatch_y
+set dispatch_taps {}
+foreach side {west east} indices {{0 1} {2 3}} {
+  set branch [set dispatch_$side]
+  set half_net [trunk_net clk_dispatch_${side}_1]
+  set branch_net [trunk_net clk_dispatch_${side}_2]
+  trunk_buffer u_dispatch_${side}_1 $dispatch_root $half_net [expr {($dispatch_x + $branch) / 2}] $dispatch_y
+  trunk_buffer u_dispatch_${side}_2 $half_net $branch_net $branch $dispatch_y
+  foreach index $indices {
+    set group [lindex $dispatch_groups $index]
+    lassign [load_centre $group] x y
+    set group_net [odb::dbNet_create $block clk_dispatch_$index]
+    lappend dispatch_taps [trunk_buffer u_dispatch_tap_$index $branch_net $group_net $x $y]
+    foreach iterm $group {
+      $iterm connect $group_net
+    }
+  }
+}
+
 # A group far along the strip gets a buffer every 1,000 um on its way, because the tree
 # builder's repair stops on a longer trunk wire, which it may not buffer.
 set pads [list $dispatch_pad [$dispatch_gate findITerm CLK]]
 set ungated_taps {}
-# The chains leave the local buffer through one buffer for each side of the centre, so
-# that the local net stays under the fanout limit with its diodes.
+# The chains leave the local buffer through a side buffer for each side of the centre, so
+# that the local net stays under the fanout limit with its diodes. A side buffer feeds at
+# most three chains, whose inputs take a diode each.
 set trunk_span [ord::microns_to_dbu 1000]
 array set side_net {}
+array set side_count {}
 foreach group $ungated_groups {
   set index [llength $ungated_taps]
   lassign [load_centre $group] x y
   set side [expr {$x < $center ? "west" : "east"}]
-  if {![info exists side_net($side)]} {
-    set side_net($side) [trunk_net clk_trunk_ungated_$side]
-    trunk_buffer u_trunk_ungated_$side $local_net $side_net($side) $center \
-      [expr {$trunk_y + ($side eq "west" ? 4 : 6) * $row_height}]
+  if {![info exists side_net($side)] || [$side_net($side) getITermCount] > 3} {
+    set side_count($side) [expr {[info exists side_count($side)] ? $side_count($side) + 1 : 1}]
+    set suffix [expr {$side_count($side) > 1 ? "_$side_count($side)" : ""}]
+    set side_net($side) [trunk_net clk_trunk_ungated_$side$suffix]
+    trunk_buffer u_trunk_ungated_$side$suffix $local_net $side_net($side) $center \
+      [expr {$trunk_y + ($side eq "west" ? 4 : 6) * $row_height + 4 * ($side_count($side) - 1) * $row_height}]
   }
   set stages [expr {max(2, int(ceil(double(abs($x - $center)) / $trunk_span)))}]
   set input $side_net($side)
@@ -439,6 +505,9 @@ foreach tap $partition_taps {
   lappend taps [list [[$pin getInst] getName] [$gate findITerm CLK] $pin]
 }
 lappend taps [list dispatch [$dispatch_gate findITerm CLK] ""]
+foreach tap $dispatch_taps {
+  lappend taps [list [string map {u_ "" tap_ ""} [$tap getName]] [$tap findITerm A] ""]
+}
 foreach tap $ungated_taps {
   lappend taps [list [string map {u_trunk_ "" _3 ""} [$tap getName]] [$tap findITerm A] ""]
 }
