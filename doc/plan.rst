@@ -250,11 +250,14 @@ trunk load, because a long wide wire into one gate breaks the antenna ratio and
 the trunk's nets are closed to the router's antenna repair.
 
 In ``shift`` all three trees run from ``clk_scan``, so every path between them is
-timed for hold and every port register is held to one mean arrival. Delay
-cells at the roots of the ``clk_acq`` and ``clk_fab`` trees therefore make each
-reach its registers as long after its mux as ``clk_core`` does after its own,
-about 2.4 ns at the slow corner. The functional budgets of those clocks count
-from their own mean arrival and are unaffected. A hold repair in ``shift``
+timed for hold and every port register is held to one mean arrival. Each root
+mux stands at its own tree, so ``clk_scan`` reaches the ``clk_acq`` mux at the
+west end about 2.2 ns, and the ``clk_fab`` mux at the east end about 1.7 ns,
+after the ``clk_core`` mux at the centre. Delay cells at the roots of the
+``clk_acq`` and ``clk_fab`` trees make each reach its registers in ``shift``
+when ``clk_core`` reaches its own. The ``clk_acq`` tree is 0.2 ns late even
+without them. The functional budgets of those clocks count from their own mean
+arrival and are unaffected. A hold repair in ``shift``
 follows the functional one after the tree and again after routing.
 
 .. list-table:: Insertion and skew budget at the slow corner with 5% OCV

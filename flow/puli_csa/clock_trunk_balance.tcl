@@ -254,41 +254,50 @@ estimate_parasitics -placement
 
 # pad the acquisition and fabric trees
 # In shift clk_scan clocks all three trees through their root muxes. Each of these two
-# trees must reach its registers as long after its mux as clk_core does after its own, or
-# every path between the trees misses hold in shift, and their port registers fall outside
-# the window round the mean arrival there. The functional mode leaves them free to be late.
+# trees must reach its registers when clk_core reaches its own, or every path between the
+# trees misses hold in shift, and their port registers fall outside the window round the
+# mean arrival there. The functional mode leaves them free to be early or late. The muxes
+# stand at their trees, so clk_scan reaches the acquisition mux at the west end about
+# 1.9 ns after the core mux at the centre, and each tree's delay after its mux is short by
+# that lag. A clock on the scan pin, for this step alone, measures it.
 proc root_mux {port} {
   set loads [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
   if {[llength $loads] != 1 || ![string match sg13g2_mux2_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     error "$port does not drive a root mux alone"
   }
   set mux [[lindex $loads 0] getInst]
-  return "[$mux getName]/X"
+  return [$mux getName]
 }
+create_clock -name balance_scan -period 40.0 [get_ports clk_scan]
+set_propagated_clock [get_clocks balance_scan]
+set scan_input [lindex [balance_arrival [root_mux clk_core]/A1 slow balance_scan] 1]
 set other_trees {}
-set core_offset [expr {$target - [lindex [balance_arrival [root_mux clk_core] slow] 1]}]
+set core_offset [expr {$target - [lindex [balance_arrival [root_mux clk_core]/X slow] 1]}]
 puts [format "clk_core sinks at the slow corner: %.3f ns after the root mux" $core_offset]
 foreach clock {clk_acq clk_fab} {
-  set mux_pin [root_mux $clock]
+  set mux_pin [root_mux $clock]/X
+  set lag [expr {[lindex [balance_arrival [root_mux $clock]/A1 slow balance_scan] 1] - $scan_input}]
+  puts [format "clk_scan reaches the %s mux %.3f ns after the clk_core mux" $clock $lag]
   set mux_net [[[ord::get_db_block] findITerm $mux_pin] getNet]
   foreach root [$mux_net getITerms] {
     if {![$root isInputSignal]} continue
     set root_name "[[$root getInst] getName]/[[$root getMTerm] getName]"
     set sinks [balance_sinks $root]
-    set gap [expr {$core_offset - ([mean_arrival $sinks $clock] - [lindex [balance_arrival $mux_pin slow $clock] 1])}]
+    set gap [expr {$core_offset - $lag - ([mean_arrival $sinks $clock] - [lindex [balance_arrival $mux_pin slow $clock] 1])}]
     set added 0
     if {$gap > 0} {
       insert_pad $root [lindex $pads end]
       estimate_parasitics -placement
-      set gap [expr {$core_offset - ([mean_arrival $sinks $clock] - [lindex [balance_arrival $mux_pin slow $clock] 1])}]
+      set gap [expr {$core_offset - $lag - ([mean_arrival $sinks $clock] - [lindex [balance_arrival $mux_pin slow $clock] 1])}]
       lassign [pad_subtree $root $sinks $gap $clock] added gap
       incr added
     }
-    lappend other_trees [format "%s tree at %s: %d sinks, %d delay cells, %+.3f ns from the clk_core delay after its mux" \
+    lappend other_trees [format "%s tree at %s: %d sinks, %d delay cells, %+.3f ns from the clk_core sinks in shift" \
       $clock $root_name [llength $sinks] $added [expr {-$gap}]]
     puts [lindex $other_trees end]
   }
 }
+delete_clock [get_clocks balance_scan]
 global_connect
 
 # Return the frozen driver pins from the block pin down to a pin.

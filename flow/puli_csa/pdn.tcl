@@ -45,8 +45,10 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # FIFO bank straps
 # Metal5 crosses the banks' upright Metal4 supply pins and meets the TopMetal1 straps above.
+# The halo ends where the rows begin. At the sizing halo of 20 um the two rails nearest
+# the banks lost their vias to TopMetal1 and dropped 2.7% over 1,500 um of Metal1.
 define_pdn_grid -name banks -macro -cells [lsort -unique $banks] -voltage_domains CORE \
-  -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)]
+  -halo [list $::env(ROW_HALO) $::env(ROW_HALO) $::env(ROW_HALO) $::env(ROW_HALO)]
 add_pdn_stripe -grid banks -layer Metal5 -width 2.0 -spacing 2.0 -pitch 20.0 -offset 2.0
 add_pdn_connect -grid banks -layers {Metal4 Metal5}
 add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
