@@ -106,7 +106,9 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
        2 ns before those of ``clk_core``, outside the 1.2 ns port window.
      - medium
      - Every top chain begins and ends on the ungated ``clk_core`` branch, with
-       lockup latches where it crosses trees.
+       lockup latches where it crosses trees. The ``clk_acq`` and ``clk_fab``
+       trees reach their registers in ``shift`` with ``clk_core``, counting the
+       lag of ``clk_scan`` to each root mux.
      - ``signoff run --only timing`` in both modes
    * - R13
      - A fabric reset synchronised into ``clk_core`` as an asynchronous reset

@@ -252,12 +252,13 @@ the trunk's nets are closed to the router's antenna repair.
 In ``shift`` all three trees run from ``clk_scan``, so every path between them is
 timed for hold and every port register is held to one mean arrival. Each root
 mux stands at its own tree, so ``clk_scan`` reaches the ``clk_acq`` mux at the
-west end about 2.2 ns, and the ``clk_fab`` mux at the east end about 1.7 ns,
-after the ``clk_core`` mux at the centre. Delay cells at the roots of the
-``clk_acq`` and ``clk_fab`` trees make each reach its registers in ``shift``
-when ``clk_core`` reaches its own. The ``clk_acq`` tree is 0.2 ns late even
-without them. The functional budgets of those clocks count from their own mean
-arrival and are unaffected. A hold repair in ``shift``
+west end about 1.2 ns, and the ``clk_fab`` mux at the east end about 1.0 ns,
+after the ``clk_core`` mux at the centre. The tree stage makes every buffer on
+that way an ``sg13g2_buf_16``, because with the weak buffers of placement the
+lag rested on the wire estimate, which routing missed by 0.4 ns. Delay cells at
+the roots of the ``clk_acq`` and ``clk_fab`` trees then make each reach its
+registers in ``shift`` when ``clk_core`` reaches its own. The functional
+budgets of those clocks count from their own mean arrival and are unaffected. A hold repair in ``shift``
 follows the functional one after the tree and again after routing.
 
 .. list-table:: Insertion and skew budget at the slow corner with 5% OCV

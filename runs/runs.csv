@@ -31,3 +31,7 @@ csa-strip56-route,2026-12-26,puli_csa,6_final,0.088,0.000,0.017,0,0,,89d5990,row
 grid-signoff-5,2026-12-26,puli_grid,signoff,0.043,0.000,0.041,0,0,311424,89d5990,clean clone build; signoff --release before the outline goal was copied
 release-1,2026-12-26,both,make signoff,,,,,,,89d5990,clean clone; both levels to GDS (773 s and 2721 s); sign-off refused --record with --release; scan-sim passed (792 s); handoff wrote 23 files; 4532 s in all
 grid-signoff-6,2026-12-26,puli_grid,signoff,0.043,0.000,0.041,0,0,311424,043f50d,SIGNOFF PASS with --release and the outline goal (1529880 um2); 30 checks; 815 s
+csa-groups-route,2026-12-26,puli_csa,6_final,0.111,0.000,0.113,0,0,,b7c4a96,dispatch H-tree of four group taps and ungated groups at most 740 um wide; skew across clk_core 0.361 ns after the tree; flow report
+csa-groups-signoff,2026-12-26,puli_csa,signoff,0.111,0.000,0.113,,,772083,b7c4a96,--only with --record: clock-pin slew passed; port skew in shift 1.449 ns and static drop 2.67% (VDD) failed
+csa-units-a,2026-12-26,puli_csa,3_1_global_place,-0.822,-7.030,,,,,b7c4a96,registers' area first among the east units: encoders and fire follow the registers to x 3100 um; not kept
+csa-units-b,2026-12-26,puli_csa,3_3_place,-8.078,-558.546,,,,,b7c4a96,encoders and fire moved under the west bank after global placement; before repair; not kept

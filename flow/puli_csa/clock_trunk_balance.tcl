@@ -268,6 +268,25 @@ proc root_mux {port} {
   set mux [[lindex $loads 0] getInst]
   return [$mux getName]
 }
+# strengthen clk_scan's way to the muxes
+# Placement buffered its long nets with cells as weak as sg13g2_buf_2, whose delay rests
+# on the wire estimate, and routing made the lag to the clk_fab mux 0.42 ns shorter than
+# estimated. The strongest buffer makes the lag follow the cells, and dont_touch keeps
+# repair from sizing them down again.
+set scan_nets [list [[[ord::get_db_block] findBTerm clk_scan] getNet]]
+while {[llength $scan_nets]} {
+  set net [lindex $scan_nets end]
+  set scan_nets [lrange $scan_nets 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    $inst swapMaster [$db findMaster sg13g2_buf_16]
+    $inst setDoNotTouch 1
+    lappend scan_nets [[$inst findITerm X] getNet]
+  }
+}
+estimate_parasitics -placement
+
 create_clock -name balance_scan -period 40.0 [get_ports clk_scan]
 set_propagated_clock [get_clocks balance_scan]
 set scan_input [lindex [balance_arrival [root_mux clk_core]/A1 slow balance_scan] 1]

@@ -1,0 +1,112 @@
+Top clock groups, shift balance and bank grid
+=============================================
+
+These runs mended the two clock misses of the 56% top (skew across ``clk_core`` and
+clock-pin slew) in the tree stage, and the sign-off of the mended layout then found two
+more misses that the earlier run had not reached: port skew in ``shift`` and the static
+drop at the top.
+
+Dispatch H-tree and ungated groups
+----------------------------------
+
+At 89d5990 one tree served the whole dispatch region, 5,277 clock pins spread over the
+5.9 mm strip, from its gate at x 3,395 um. The tree builder hung the leaf of the west
+FIFO bank's read clock (x 487 um) on a branch at x 3,520 um, and repair put two
+repeaters on that 3 mm net. The traced path at the slow corner on the routed layout::
+
+   u_rec_fifo/u_sram_low/u_macro/A_CLK    x    0  late 4.264
+   clkbuf_leaf_53_clk_dispatch/A          x  487  late 4.011
+   wire21948/A                            x 1860  late 3.625
+   wire21949/A                            x 2651  late 3.303
+   clkbuf_7_88_0_clk_dispatch/A           x 3520  late 3.010
+
+The ungated branch had three groups split at gaps wider than half the partition pitch.
+One of them ran from x 3,375 to 5,700 um, so the gate enable flop of the dispatch region
+hung on a 1.1 mm leaf wire, with a repeater, and saw 214.67 ps of slew.
+
+``clock_trunk.tcl`` now splits the dispatch pins into four groups by the nearest
+partition tap and drives them from the gate through an H-tree of its own on the trunk's
+Metal5 rule, with a tap buffer at each group centre. Ungated groups span at most half
+the partition pitch, and a side buffer feeds at most three chains.
+
+.. list-table:: Balance after the tree, slow corner (``4_1_clock_balance.rpt``)
+   :header-rows: 1
+
+   * - Figure
+     - 89d5990
+     - b7c4a96
+   * - dispatch sinks, spread of late arrivals
+     - 0.554 ns (one tree)
+     - 0.038 to 0.133 ns (four groups)
+   * - insertion, block pin to any sink
+     - 3.398 ns
+     - 2.867 ns
+   * - skew across ``clk_core``
+     - 0.882 ns
+     - 0.361 ns
+   * - setup, slow corner, after the tree
+     - -0.100 ns
+     - -0.058 ns
+   * - setup and hold of the routed layout (flow report)
+     - +0.088 / +0.017 ns
+     - +0.111 / +0.113 ns
+
+Sign-off of b7c4a96
+-------------------
+
+A run with ``--only placement,routing,parasitics,slack,clocks,electrical,power,
+constrained,exceptions,sdc,goals,ir --record`` renewed the top's figures in
+``runs/signoff.csv`` (setup +0.1106 ns, hold +0.1128 ns, 772,083 um2 of cells,
+3,335,430 um of wire, 307.1 mW). The clock-pin slew now passes at every corner, and the
+slew rows left ``signoff/pending``. Two checks failed::
+
+   fail port_skew/shift/slow_1p08V_125C/clk_scan: 1.4493 ns (at most 1.2), u_rec_fifo/write_data[39]$_DFFE_PP_/CLK at 4.949, mean 3.5; 66 of 236 port registers over
+   fail drop/VDD: 2.6717 % (at most 1), 32.1 mV at ANTENNA_2 (3.12, 1168.02)
+   fail drop/VSS: 2.3393 % (at most 1), 28.1 mV at ANTENNA_2 (3.12, 1164.24)
+
+Port skew in shift
+~~~~~~~~~~~~~~~~~~
+
+Each root mux stands at its tree, and ``clk_scan`` enters at the middle of the north
+edge, so it reaches the ``clk_acq`` mux at x 196 um through six buffers, 2.194 ns after
+the ``clk_core`` mux, and the ``clk_fab`` mux at x 5,754 um 1.679 ns after it. The
+balance padded each tree to the same delay after its own mux, which left the
+acquisition registers 1.4 ns late in ``shift``. The layout of 89d5990 had the same
+buffers on ``clk_scan`` and passed this item. The balance now measures the
+lag with a clock on the scan pin for that step alone, and pads each tree to reach its
+registers with ``clk_core``. A trial on the placed top gave::
+
+   clk_scan reaches the clk_acq mux 2.194 ns after the clk_core mux
+   clk_acq tree at clkbuf_0_clk_acq_root/A: 110 sinks, 0 delay cells, +0.202 ns from the clk_core sinks in shift
+   clk_scan reaches the clk_fab mux 1.679 ns after the clk_core mux
+   clk_fab tree at clkbuf_0_clk_fab_root/A: 91 sinks, 3 delay cells, +0.010 ns from the clk_core sinks in shift
+
+Static drop
+~~~~~~~~~~~
+
+All 955 instances above 1% of drop sit in the top row of cells under the two FIFO
+banks, between x 0 and 1,513 um. The banks' macro grid took a halo of 20 um, the sizing
+halo, while the rows start 10 um from the banks, so the two rails of that row (VSS at
+1,164.24 um, VDD at 1,168.02 um) kept 5 vias to TopMetal1 each over 1,500 um. With the
+bank grid's halo set to the row halo, a trial of the grid stage gives each of them 100.
+
+Placement of the encoders and fire logic
+----------------------------------------
+
+Two trials at placement, on this layout's netlist, tested ways to bring the encoders
+and fire logic to the west end without fences. Neither was kept.
+
+1. The registers' area first among the east units, with the AHB-Lite pins over it
+   (x 1,534 to 1,785 um). The placer drew the registers to the middle of the strip
+   (median x 3,005 um) and the encoders and fire logic with them (median x 3,099 um), and
+   the worst slack at global placement fell from -0.248 to -0.822 ns.
+2. The encoders and fire cells moved into their planned area under the west bank after
+   global placement, then legalized. The record FIFO's cells there were pushed aside,
+   its read-pointer synchroniser to ``rec_ready`` path spread out, and the fire logic's
+   phase-to-line paths and the configuration from the registers crossed the die: -8.08 ns
+   at placement before repair.
+
+The fire logic reads its configuration from the registers and writes the fire-position
+table in the drain merge, both at the east half, so the placer keeps it there. Moving
+it west needs either a pipeline stage on those paths or the registers and table beside
+it, which changes the architecture and is left open.
