@@ -90,6 +90,75 @@ halo, while the rows start 10 um from the banks, so the two rails of that row (V
 1,164.24 um, VDD at 1,168.02 um) kept 5 vias to TopMetal1 each over 1,500 um. With the
 bank grid's halo set to the row halo, a trial of the grid stage gives each of them 100.
 
+Release attempt at d6376e1
+--------------------------
+
+A clean clone of d6376e1 ran ``make signoff``. The partition gave SIGNOFF PASS with the
+release bars (29 checks, 1,053 s with its build). The top's placement and tree equalled
+those of b7c4a96 (setup -0.058 ns after the tree), but the shift round of the ECO stopped
+in the detailed router::
+
+   Error: checkConnectivity break, net clk_trunk_east_2
+   Error: checkConnectivity break, net clk_trunk_ungated_4_2
+   [ERROR DRT-0206] checkConnectivity error.
+
+That round had 339 nets to route, because hold in ``shift`` missed by 0.461 ns at the
+slow corner (``u_ahb_slave/request_wdata[31]`` to ``u_reg_bridge/access_wdata[31]``,
+31.3 ns in all) where the first ECO round of b7c4a96 had left none. The ``clk_fab``
+registers came 0.92 ns before the ``clk_core`` registers beside them. The lag of
+``clk_scan`` to the ``clk_fab`` mux had been estimated at 1.672 ns after the tree and
+measured 1.249 ns on the extracted layout (``clk_acq``: 2.185 and 2.113 ns). The last
+repeater on the way to that mux is an ``sg13g2_buf_2`` that drives 770 um, so the lag rests
+on the wire estimate. The tree stage now makes every buffer on ``clk_scan``'s way to the
+muxes an ``sg13g2_buf_16`` and keeps repair off it, which gives estimated lags of 1.246 ns
+(``clk_acq``) and 0.954 ns (``clk_fab``), and four delay cells at each root.
+
+Result at 4839c6c
+-----------------
+
+The working tree rebuilt the top from the grid stage on. The placement and the tree were
+those of b7c4a96, and the stronger scan clock buffers cut the routed lags to 0.892 ns
+(``clk_acq``) and 0.567 ns (``clk_fab``). Both trees still reached their registers about
+0.9 ns before ``clk_core``'s in ``shift`` (mean late arrival 2.47 against 3.37 ns at the
+slow corner), since the tree estimate also differs from the routed layout, so the shift
+round of the ECO repaired hold on 188 nets. It routed them without a violation. A run with
+``--only placement,routing,parasitics,slack,clocks,electrical,power,constrained,
+exceptions,sdc,ir,antenna,grid --record`` passed all 13 checks:
+
+.. list-table:: Routed top, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - b7c4a96
+     - 4839c6c
+   * - setup, ``func``, slow corner
+     - +0.111 ns
+     - +0.039 ns
+   * - hold, ``func``, fast corner
+     - +0.113 ns
+     - +0.069 ns
+   * - hold, ``shift``, fast corner
+     - n/a
+     - +0.017 ns
+   * - port skew, worst mode
+     - 1.449 ns in ``shift``, failed
+     - 0.843 ns
+   * - clock-pin slew, worst
+     - passed
+     - 79.9 ps
+   * - static drop, worst rail
+     - 2.67%, failed
+     - 0.40%
+   * - cell area
+     - 772,083 um2
+     - 764,136 um2
+   * - wire length
+     - 3,335,430 um
+     - 3,286,800 um
+   * - power, typical corner
+     - 307.1 mW
+     - 306.7 mW
+
 Placement of the encoders and fire logic
 ----------------------------------------
 

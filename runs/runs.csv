@@ -35,3 +35,4 @@ csa-groups-route,2026-12-26,puli_csa,6_final,0.111,0.000,0.113,0,0,,b7c4a96,disp
 csa-groups-signoff,2026-12-26,puli_csa,signoff,0.111,0.000,0.113,,,772083,b7c4a96,--only with --record: clock-pin slew passed; port skew in shift 1.449 ns and static drop 2.67% (VDD) failed
 csa-units-a,2026-12-26,puli_csa,3_1_global_place,-0.822,-7.030,,,,,b7c4a96,registers' area first among the east units: encoders and fire follow the registers to x 3100 um; not kept
 csa-units-b,2026-12-26,puli_csa,3_3_place,-8.078,-558.546,,,,,b7c4a96,encoders and fire moved under the west bank after global placement; before repair; not kept
+release-2,2026-12-26,both,make signoff,,,,,,,d6376e1,clean clone; puli_grid SIGNOFF PASS with --release (1053 s with its build); the top stopped in the shift ECO's detailed route (DRT-0206 on two trunk nets) after a 0.461 ns shift hold miss; checks and scan-sim found no top layout
