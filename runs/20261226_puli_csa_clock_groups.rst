@@ -138,7 +138,7 @@ exceptions,sdc,ir,antenna,grid --record`` passed all 13 checks:
      - +0.113 ns
      - +0.069 ns
    * - hold, ``shift``, fast corner
-     - n/a
+     - +0.113 ns or more
      - +0.017 ns
    * - port skew, worst mode
      - 1.449 ns in ``shift``, failed
