@@ -257,7 +257,9 @@ after the ``clk_core`` mux at the centre. The tree stage makes every buffer on
 that way an ``sg13g2_buf_16``, because with the weak buffers of placement the
 lag rested on the wire estimate, which routing missed by 0.4 ns. Delay cells at
 the roots of the ``clk_acq`` and ``clk_fab`` trees then make each reach its
-registers in ``shift`` when ``clk_core`` reaches its own. The functional
+registers in ``shift`` when ``clk_core`` reaches its own, aiming 0.8 ns later
+than the estimate after the tree asks (``SHIFT_TREE_ALLOWANCE``), because the
+routed core tree came out that much later than its estimate against these two. The functional
 budgets of those clocks count from their own mean arrival and are unaffected. A hold repair in ``shift``
 follows the functional one after the tree and again after routing.
 

@@ -258,8 +258,9 @@ estimate_parasitics -placement
 # trees misses hold in shift, and their port registers fall outside the window round the
 # mean arrival there. The functional mode leaves them free to be early or late. The muxes
 # stand at their trees, so clk_scan reaches the acquisition mux at the west end about
-# 1.9 ns after the core mux at the centre, and each tree's delay after its mux is short by
-# that lag. A clock on the scan pin, for this step alone, measures it.
+# 1.2 ns after the core mux at the centre, and each tree's delay after its mux is short by
+# that lag. A clock on the scan pin, for this step alone, measures it. The level's
+# allowance covers what routing adds to the core tree beyond the estimate.
 proc root_mux {port} {
   set loads [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
   if {[llength $loads] != 1 || ![string match sg13g2_mux2_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
@@ -302,16 +303,16 @@ foreach clock {clk_acq clk_fab} {
     if {![$root isInputSignal]} continue
     set root_name "[[$root getInst] getName]/[[$root getMTerm] getName]"
     set sinks [balance_sinks $root]
-    set gap [expr {$core_offset - $lag - ([mean_arrival $sinks $clock] - [lindex [balance_arrival $mux_pin slow $clock] 1])}]
+    set gap [expr {$core_offset - $lag + $::env(SHIFT_TREE_ALLOWANCE) - ([mean_arrival $sinks $clock] - [lindex [balance_arrival $mux_pin slow $clock] 1])}]
     set added 0
     if {$gap > 0} {
       insert_pad $root [lindex $pads end]
       estimate_parasitics -placement
-      set gap [expr {$core_offset - $lag - ([mean_arrival $sinks $clock] - [lindex [balance_arrival $mux_pin slow $clock] 1])}]
+      set gap [expr {$core_offset - $lag + $::env(SHIFT_TREE_ALLOWANCE) - ([mean_arrival $sinks $clock] - [lindex [balance_arrival $mux_pin slow $clock] 1])}]
       lassign [pad_subtree $root $sinks $gap $clock] added gap
       incr added
     }
-    lappend other_trees [format "%s tree at %s: %d sinks, %d delay cells, %+.3f ns from the clk_core sinks in shift" \
+    lappend other_trees [format "%s tree at %s: %d sinks, %d delay cells, %+.3f ns from the clk_core sinks in shift with the allowance" \
       $clock $root_name [llength $sinks] $added [expr {-$gap}]]
     puts [lindex $other_trees end]
   }

@@ -82,6 +82,10 @@ export CTS_CLUSTER_SIZE = 6
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 300
 export CLOCK_WIRE_LAYERS = Metal4 Metal5
+# The clk_acq and clk_fab trees aim this much later in shift than the estimate after the
+# tree asks. With none, the routed top of 4839c6c reached their registers 0.9 ns before
+# clk_core's, and the shift round of the ECO then put hold buffers on a functional path.
+export SHIFT_TREE_ALLOWANCE = 0.8
 
 # timing repair
 # Hold is repaired with 0.1 ns to spare before routing, which routing takes back at the
