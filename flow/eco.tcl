@@ -87,6 +87,7 @@ if {$hold_only} {
 } else {
   repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  remove_rebuffer_chains
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin -verbose
   repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   split_wide_nets

@@ -47,6 +47,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_de
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+remove_rebuffer_chains
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -verbose
 repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 split_wide_nets

@@ -51,3 +51,50 @@ proc displacement_limit {} {
   }
   return {}
 }
+
+# Return whether a cell is a buffer that setup repair added as a rebuffer.
+proc is_rebuffer {inst} {
+  return [expr {[string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+
+# Return the input pins on a net.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Take out every chain of rebuffers, each driving only the next, that is at least as long
+# as the level's REBUFFER_CHAIN_LENGTH. Setup repair can string a dozen of them on a side
+# path, and the main path through them then pays for every one.
+proc remove_rebuffer_chains {} {
+  if {![info exists ::env(REBUFFER_CHAIN_LENGTH)]} {
+    return
+  }
+  set names {}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_rebuffer $inst]} continue
+    set input [[$inst findITerm A] getNet]
+    set driver [$input getFirstOutput]
+    if {$driver ne "NULL" && [is_rebuffer [$driver getInst]] && [llength [net_loads $input]] == 1} continue
+    set chain [list $inst]
+    while {1} {
+      set loads [net_loads [[[lindex $chain end] findITerm X] getNet]]
+      if {[llength $loads] != 1 || ![is_rebuffer [[lindex $loads 0] getInst]]} break
+      lappend chain [[lindex $loads 0] getInst]
+    }
+    if {[llength $chain] >= $::env(REBUFFER_CHAIN_LENGTH)} {
+      lappend names {*}[lmap cell $chain {$cell getName}]
+      incr count
+    }
+  }
+  puts "Rebuffer chains of $::env(REBUFFER_CHAIN_LENGTH) cells or more: $count, [llength $names] cells"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+}

@@ -93,6 +93,9 @@ export SHIFT_TREE_ALLOWANCE = 0.8
 # capacitance are repaired to 70% of their limits, because the estimates fall short of
 # extraction on long nets to SRAM pins.
 export SETUP_MARGIN = 0.05
+# Setup repair strung thirteen rebuffers in a row on a side path in u_regs, which cost a
+# path from a partition output 1.5 ns. Chains of four or more are taken out after it.
+export REBUFFER_CHAIN_LENGTH = 4
 export HOLD_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.02
 # The ECO's own reroute took 0.18 ns back from its estimate on the top's long nets.
