@@ -159,6 +159,26 @@ exceptions,sdc,ir,antenna,grid --record`` passed all 13 checks:
      - 307.1 mW
      - 306.7 mW
 
+``make checks`` on that layout passed eight of nine checks. The clock-tree check passed
+(skew across ``clk_core`` 0.604 ns, insertion 3.323 ns, partition pins 0.136 ns), and
+flat timing failed::
+
+   FAIL func slow_1p08V_125C setup: WNS -0.143 ns, TNS -0.730 ns
+
+The path runs from partition 0's ``busy`` output through the dispatch logic to
+``u_regs/columns_next[0]``, and thirteen ``sg13g2_buf_2`` rebuffers in a row between two
+gates of ``u_regs`` take 1.5 ns of it. They came from the setup repair after the tree,
+and hold on that path has 1.18 ns to spare without them. The top with the partition's
+timing views read +0.039 ns on the same path, 0.18 ns better than flat timing, so neither
+repair saw a miss. Every setup repair of the top is now followed by the removal of
+rebuffer chains of four cells or more (``REBUFFER_CHAIN_LENGTH``), which gave +0.049 ns
+after the tree instead of -0.058 ns.
+
+The same layout showed what the lag correction leaves in ``shift``: the two trees ahead
+of ``clk_core``'s registers by 0.9 ns, of which 0.35 ns is the lag estimate and the rest
+the core tree's routing against its estimate. The trees now aim 0.8 ns later than the
+estimate asks (``SHIFT_TREE_ALLOWANCE``).
+
 Placement of the encoders and fire logic
 ----------------------------------------
 
