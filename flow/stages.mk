@@ -179,7 +179,7 @@ $(B)/5_3_fill.odb: $(B)/5_3_fill.stamp
 # last timing fixes and the final database
 # The ECO round reads extracted parasitics of the filled database and reroutes only what it changes.
 $(B)/6_final.stamp: $(B)/5_3_fill.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl flow/extract.tcl flow/final.tcl \
-  flow/parasitics.tcl flow/routing.tcl flow/report.tcl flow/fanout.tcl flow/load.tcl $(CONFIG) $(LIBRARIES) FORCE
+  flow/opens.tcl flow/parasitics.tcl flow/routing.tcl flow/report.tcl flow/fanout.tcl flow/load.tcl $(CONFIG) $(LIBRARIES) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 ifeq ($(SHIFT_SDC_FILE),)
@@ -191,6 +191,9 @@ $(B)/6_final.odb: $(B)/6_final.stamp
 	$(call openroad,6_eco,flow/eco.tcl,ECO_OUTPUT=6_1_eco)
 	$(call openroad,6_eco_extract,flow/extract.tcl,EXTRACT_STAGE=6_1_eco)
 	$(call openroad,6_eco_shift,flow/eco.tcl,SDC_FILE=$(SHIFT_SDC_FILE) ECO_INPUT=6_1_eco ECO_STAGE=6_eco_shift ECO_HOLD_ONLY=1)
+	$(call openroad,6_opens_find,flow/opens.tcl,OPENS_STEP=find)
+	$(call openroad,6_opens_route,flow/opens.tcl,OPENS_STEP=route)
+	$(call openroad,6_opens_check,flow/opens.tcl,OPENS_STEP=check)
 	$(call openroad,6_report,flow/final.tcl)
 endif
 
