@@ -10,9 +10,9 @@ PLL, the front end's ADC clock and the fabric clock. Ports, formats and
 registers are specified in ``interface.rst``.
 
 The figures on this page were read by ``make handoff`` from the layouts of
-commit 89d5990, unless another command is named. The partition was built in a
-clean clone of that commit and the top in a working tree of it, and the two
-builds give the same netlists, DEF and views (see the README).
+commit bae77c4 in a working tree, unless another command is named. Its
+partition equals that of the release runs, and its top that of the release
+run of 35f6b8f apart from one trunk net routed again (see the README).
 
 Clocks
 ------
@@ -76,26 +76,26 @@ which your STA applies when it times the block as a cell.
      - Liberty min / max, typical
      - Liberty min / max, fast
    * - ``clk_core``
-     - 3.220
-     - 1.374
-     - 1.626 / 4.038
-     - 1.031 / 2.627
-     - 0.682 / 1.816
+     - 3.023
+     - 1.292
+     - 2.792 / 3.051
+     - 1.776 / 1.979
+     - 1.218 / 1.380
    * - ``clk_acq``
-     - 2.641
-     - 1.121
-     - 2.517 / 2.665
-     - 1.585 / 1.704
-     - 1.080 / 1.177
+     - 2.203
+     - 0.925
+     - 2.042 / 2.170
+     - 1.284 / 1.385
+     - 0.872 / 0.954
    * - ``clk_fab``
-     - 2.627
-     - 1.113
-     - 2.520 / 2.545
-     - 1.583 / 1.605
-     - 1.075 / 1.092
+     - 2.477
+     - 1.045
+     - 2.391 / 2.414
+     - 1.503 / 1.523
+     - 1.013 / 1.031
    * - ``clk_scan`` (``shift``)
-     - 3.602
-     - 1.507
+     - 3.214
+     - 1.371
      - not modelled
      - not modelled
      - not modelled
@@ -110,12 +110,14 @@ Trunk taps
 The trunk report (``puli_csa_trunk_latency.rpt``) gives, for every tap, the
 latency of the rising edge from the clock pin to the tap's input, early and
 late. Partition taps are named after the partition that their gate drives.
-The ungated branch leaves the trunk at three taps, numbered from west to east:
-``ungated_0`` under the west FIFO bank (the record FIFO's ungated registers,
-the encoders' input synchronisers and the core reset synchroniser),
-``ungated_1`` near partition 1 (two registers of the gate enables) and
-``ungated_2`` at the east end (the encoders, the fire logic and the register
-bridge's ungated side).
+Behind the dispatch gate, an H-tree of its own ends in four taps,
+``dispatch_0`` to ``dispatch_3``, one above each partition. The ungated branch
+leaves the trunk at five taps, numbered from west to east: ``ungated_0`` under
+the west FIFO bank (the record FIFO's ungated registers, the encoders' input
+synchronisers and the core reset synchroniser), ``ungated_1`` and
+``ungated_2`` near partitions 1 and 2 (the gate enable registers), and
+``ungated_3`` and ``ungated_4`` at the east end (the encoders, the fire logic
+and the register bridge's ungated side).
 
 .. list-table:: Source to tap input in ns, early / late
    :header-rows: 1
@@ -126,45 +128,75 @@ bridge's ungated side).
      - ``shift``, slow
      - ``shift``, fast
    * - ``u_grid0``
-     - 1.092 / 1.207
-     - 0.478 / 0.529
-     - 1.420 / 1.570
-     - 0.593 / 0.656
-   * - ``u_grid1``
-     - 1.114 / 1.232
-     - 0.495 / 0.548
-     - 1.443 / 1.595
-     - 0.610 / 0.675
-   * - ``u_grid2``
-     - 1.164 / 1.287
-     - 0.522 / 0.577
-     - 1.492 / 1.650
-     - 0.636 / 0.704
-   * - ``u_grid3``
-     - 1.161 / 1.283
-     - 0.520 / 0.575
-     - 1.489 / 1.647
-     - 0.634 / 0.702
-   * - ``dispatch``
-     - 0.949 / 1.049
-     - 0.390 / 0.431
-     - 1.277 / 1.412
-     - 0.505 / 0.558
-   * - ``ungated_0``
-     - 1.332 / 1.473
+     - 1.178 / 1.303
+     - 0.540 / 0.598
+     - 1.363 / 1.507
      - 0.616 / 0.681
-     - 1.661 / 1.836
-     - 0.730 / 0.808
+   * - ``u_grid1``
+     - 1.175 / 1.298
+     - 0.538 / 0.595
+     - 1.360 / 1.503
+     - 0.614 / 0.678
+   * - ``u_grid2``
+     - 1.155 / 1.277
+     - 0.519 / 0.574
+     - 1.341 / 1.482
+     - 0.595 / 0.658
+   * - ``u_grid3``
+     - 1.168 / 1.291
+     - 0.528 / 0.584
+     - 1.353 / 1.496
+     - 0.604 / 0.668
+   * - ``dispatch``
+     - 0.904 / 1.000
+     - 0.367 / 0.406
+     - 1.089 / 1.204
+     - 0.443 / 0.489
+   * - ``dispatch_0``
+     - 1.856 / 2.052
+     - 0.779 / 0.862
+     - 2.042 / 2.257
+     - 0.855 / 0.946
+   * - ``dispatch_1``
+     - 1.853 / 2.049
+     - 0.777 / 0.859
+     - 2.038 / 2.253
+     - 0.853 / 0.943
+   * - ``dispatch_2``
+     - 1.863 / 2.060
+     - 0.788 / 0.871
+     - 2.048 / 2.264
+     - 0.864 / 0.955
+   * - ``dispatch_3``
+     - 1.861 / 2.058
+     - 0.785 / 0.868
+     - 2.047 / 2.263
+     - 0.861 / 0.952
+   * - ``ungated_0``
+     - 1.444 / 1.596
+     - 0.691 / 0.763
+     - 1.629 / 1.801
+     - 0.766 / 0.847
    * - ``ungated_1``
-     - 1.068 / 1.181
-     - 0.476 / 0.526
-     - 1.397 / 1.544
-     - 0.590 / 0.653
+     - 1.064 / 1.176
+     - 0.478 / 0.528
+     - 1.249 / 1.381
+     - 0.553 / 0.612
    * - ``ungated_2``
-     - 1.373 / 1.517
-     - 0.637 / 0.705
-     - 1.701 / 1.881
-     - 0.752 / 0.831
+     - 1.012 / 1.119
+     - 0.452 / 0.499
+     - 1.197 / 1.324
+     - 0.528 / 0.583
+   * - ``ungated_3``
+     - 1.399 / 1.547
+     - 0.673 / 0.744
+     - 1.584 / 1.751
+     - 0.748 / 0.827
+   * - ``ungated_4``
+     - 1.413 / 1.562
+     - 0.680 / 0.752
+     - 1.598 / 1.767
+     - 0.756 / 0.836
 
 .. list-table:: Arrival at the partition clock pins in ns, early / late
    :header-rows: 1
@@ -175,25 +207,25 @@ bridge's ungated side).
      - ``shift``, slow
      - ``shift``, fast
    * - ``u_grid0/clk_core``
-     - 1.567 / 1.732
-     - 0.656 / 0.725
-     - 1.895 / 2.095
-     - 0.771 / 0.852
+     - 1.665 / 1.841
+     - 0.726 / 0.802
+     - 1.851 / 2.046
+     - 0.802 / 0.886
    * - ``u_grid1/clk_core``
-     - 1.601 / 1.770
-     - 0.681 / 0.754
-     - 1.929 / 2.133
-     - 0.796 / 0.880
+     - 1.663 / 1.838
+     - 0.723 / 0.799
+     - 1.848 / 2.043
+     - 0.799 / 0.883
    * - ``u_grid2/clk_core``
-     - 1.667 / 1.843
-     - 0.714 / 0.789
-     - 1.995 / 2.206
-     - 0.828 / 0.916
+     - 1.651 / 1.826
+     - 0.708 / 0.783
+     - 1.837 / 2.030
+     - 0.784 / 0.867
    * - ``u_grid3/clk_core``
-     - 1.656 / 1.831
-     - 0.709 / 0.784
-     - 1.985 / 2.194
-     - 0.823 / 0.910
+     - 1.661 / 1.836
+     - 0.718 / 0.793
+     - 1.846 / 2.040
+     - 0.793 / 0.877
 
 In ``shift`` the times count from the ``clk_scan`` pin. Inside each partition
 the clock takes at most 1.64 ns more to its registers and SRAMs at the slow
@@ -354,7 +386,7 @@ In ``shift`` the other functional pins are driven and strobed on ``clk_scan``
 with 10 ns each way, and no output is observed. The constraints take every
 input as driven by ``sg13g2_buf_2`` and every output as loaded by 15 fF. All
 budgets were met at sign-off (``signoff run signoff/puli_csa.toml`` on the
-layout of 89d5990, timing in both modes).
+working-tree layout of bae77c4, timing in both modes).
 
 Timing models
 -------------

@@ -301,36 +301,44 @@ Trunk latency after routing
 ``make handoff`` measures the trunk on the routed top with the flow's extracted
 parasitics (``scripts/trunk_latency.tcl``, one OpenROAD session per mode and
 corner) and writes ``build/handoff/puli_csa/puli_csa_trunk_latency.rpt``. The
-excerpt below is the functional mode at the slow corner, from the layout of
-commit 89d5990. It gives the rising ``clk_core`` edge from the block pin, with
-the 5% derates.
+excerpt below is the functional mode at the slow corner, from the working-tree
+layout of commit bae77c4. It gives the rising ``clk_core`` edge from the block
+pin, with the 5% derates.
 
 .. code-block:: text
 
    Tap        Cell                     Stages  In early   In late Out early  Out late
-   u_grid0    u_gate_grid0/u_cell           4     1.092     1.207     1.562     1.727
-   u_grid1    u_gate_grid1/u_cell           4     1.114     1.232     1.596     1.764
-   u_grid2    u_gate_grid2/u_cell           4     1.164     1.287     1.662     1.837
-   u_grid3    u_gate_grid3/u_cell           4     1.161     1.283     1.651     1.826
-   dispatch   u_gate_dispatch/u_cell        4     0.949     1.049     1.336     1.477
-   ungated_0  u_trunk_ungated_0_tap         6     1.332     1.473     1.423     1.573
-   ungated_1  u_trunk_ungated_1_tap         5     1.068     1.181     1.156     1.278
-   ungated_2  u_trunk_ungated_2_tap         6     1.373     1.517     1.489     1.646
+   u_grid0    u_gate_grid0/u_cell           4     1.178     1.303     1.661     1.836
+   u_grid1    u_gate_grid1/u_cell           4     1.175     1.298     1.658     1.833
+   u_grid2    u_gate_grid2/u_cell           4     1.155     1.277     1.647     1.821
+   u_grid3    u_gate_grid3/u_cell           4     1.168     1.291     1.659     1.834
+   dispatch   u_gate_dispatch/u_cell        4     0.904     1.000     1.151     1.272
+   dispatch_0 u_dispatch_tap_0              8     1.856     2.052     2.024     2.237
+   dispatch_1 u_dispatch_tap_1              8     1.853     2.049     2.015     2.228
+   dispatch_2 u_dispatch_tap_2              8     1.863     2.060     2.017     2.229
+   dispatch_3 u_dispatch_tap_3              8     1.861     2.058     2.018     2.230
+   ungated_0  u_trunk_ungated_0_tap         6     1.444     1.596     1.536     1.699
+   ungated_1  u_trunk_ungated_1_tap         5     1.064     1.176     1.151     1.273
+   ungated_2  u_trunk_ungated_2_tap         5     1.012     1.119     1.103     1.220
+   ungated_3  u_trunk_ungated_3_tap         6     1.399     1.547     1.496     1.653
+   ungated_4  u_trunk_ungated_4_tap         6     1.413     1.562     1.504     1.663
 
    Partition clock pin          Early      Late      Slew
-   u_grid0/clk_core             1.567     1.732     0.477
-   u_grid1/clk_core             1.601     1.770     0.481
-   u_grid2/clk_core             1.667     1.843     0.486
-   u_grid3/clk_core             1.656     1.831     0.477
+   u_grid0/clk_core             1.665     1.841     0.475
+   u_grid1/clk_core             1.663     1.838     0.479
+   u_grid2/clk_core             1.651     1.826     0.482
+   u_grid3/clk_core             1.661     1.836     0.471
+   Late arrivals at the partition pins spread 0.015 ns
 
-The partition gates sit 1.21 to 1.29 ns (late) behind the block pin, against
-the plan's 1.4 ns for trunk and gate, and the partition pins follow at 1.73 to
-1.84 ns, within 0.111 ns of each other. The dispatch gate is 0.2 ns early at
-its input because its own tree is the deepest. The ungated taps have five or
-six stages, since each chain leaves the local buffer through a side buffer and
-has a buffer every 1,000 um. At the fast corner the partition gates lie 0.53 to
-0.58 ns (late) behind the pin. In ``shift`` the trunk carries ``clk_scan`` from
-its own pin, which adds about 0.36 ns at the slow corner.
+The partition gates sit 1.28 to 1.30 ns (late) behind the block pin, against
+the plan's 1.4 ns for trunk and gate, and the partition pins follow at 1.83 to
+1.84 ns, within 0.015 ns of each other. The dispatch gate's input is 0.3 ns
+earlier, and its four group taps follow at 2.05 to 2.06 ns, eight stages from
+the root mux, within 0.011 ns of each other. The ungated taps have five or six
+stages, since each chain leaves the local buffer through a side buffer and has
+a buffer every 1,000 um. At the fast corner the partition gates lie 0.57 to
+0.60 ns (late) behind the pin. In ``shift`` the trunk carries ``clk_scan`` from
+its own pin, which adds about 0.2 ns at the slow corner.
 
 Regional enables
 ~~~~~~~~~~~~~~~~

@@ -179,6 +179,36 @@ of ``clk_core``'s registers by 0.9 ns, of which 0.35 ns is the lag estimate and 
 the core tree's routing against its estimate. The trees now aim 0.8 ns later than the
 estimate asks (``SHIFT_TREE_ALLOWANCE``).
 
+Release runs of 4839c6c and 35f6b8f
+-----------------------------------
+
+A clean clone of 4839c6c ran ``make signoff`` and ``make handoff`` in 6,560 s. The
+partition gave SIGNOFF PASS with the release bars. The top passed 29 checks, DRC and LVS
+among them, and failed only the record, whose ``excepted_endpoints`` must match exactly
+(256 against 258 recorded from b7c4a96). Flat timing failed as on the working tree, the
+scan shift simulation passed, and the hand-off wrote 23 files.
+
+A clean clone of 35f6b8f (rebuffer chains removed, shift allowance) ran the same in
+6,305 s. The partition gave SIGNOFF PASS again. The shift round of the ECO had 20 nets
+to route instead of 188, but its detailed router left one trunk net open at its driver
+and reported no violation::
+
+   fail opens: 1 of 40928 signal nets open: clk_trunk_ungated_2_1 (u_trunk_ungated_2_1/X on Metal1 at 3321.540 1090.525 um does not reach u_trunk_ungated_2_2/A)
+
+The top's routing, LVS and parasitics checks failed on that net, and the project's
+clock-tree, gate-enable, clock-slew and flat-timing checks stopped on its missing
+parasitics, as did the hand-off's trunk report. The other 27 checks passed: setup
++0.063 ns and hold +0.117 ns in ``func``, hold +0.113 ns in ``shift``, port skew
+0.245 ns, clock-pin slew 75.9 ps, static drop 0.40%, DRC clean, and the record.
+
+The extractor names such a net (``RCX-0114 Net 40481 clk_trunk_ungated_2_1 does not
+start from an iterm or a bterm``), so a new stage after the ECO lists the open nets in
+one session, routes them again in a fresh one, and fails the build in a third if any is
+left. A session of its own is needed because the extraction drops the router's patches,
+after which the detailed router stops on non-orthogonal wires (``DRT-1010``). On the
+working tree of bae77c4 it found the one net, routed it again with no violation, and
+left no open net.
+
 Placement of the encoders and fire logic
 ----------------------------------------
 
