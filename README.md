@@ -19,80 +19,75 @@ AHB-Lite slave green, encoders and fire logic red. The halves of the strip are
 drawn larger in `doc/puli_csa_west.png` and `doc/puli_csa_east.png`, and the
 placed layout in `doc/puli_csa_placed*.png`.
 
-**Status: not signed off.** Both levels were rebuilt from commit 89d5990 at
-the outline goals of the locked limits (56% utilization): the partition in a
-clean clone, the top in this working tree, and the two builds gave the same
-netlists, DEF and hand-off views, and SPEF and GDS that differ only in date
-stamps. The partition gave SIGNOFF PASS with the release bars and its outline
-goal (`signoff run signoff/puli_grid.toml --release`, 30 checks). The top's sign-off
-(`signoff run signoff/puli_csa.toml -j 3 --record`) had not finished when
-these figures were taken: timing in both modes at every corner, electrical,
-crossings, equivalence, structure, placement, antennas, routing, the power
-grid, macros, parasitics, the SDC, constraint and exception checks, the
-benches with coverage, and power passed; LVS passed in a run of its own (`--only lvs`) after the first had read the
-partition's sign-off while that was being redone, and the outline goal passed
-(`--only placement,goals`, 7,843,132 um2 against 7,850,000). The clocks
-check failed: two gate enable flops see 214.67 ps of clock-pin slew at the
-typical corner against 150 ps (listed in `signoff/pending`). The DRC decks,
-mutants, gate-level simulation, the RTL checks, IR drop and the record had not
-finished, so `runs/signoff.csv` still holds the figures of the earlier top. The project's clock-tree check
-misses the skew target across `clk_core` (see Open), and its eight other
-checks and the scan shift simulation pass. The release run, `make signoff`
-and then `make handoff` from a clean checkout in one go, has not passed yet.
+**Status: not signed off.** The release run of commit 35f6b8f, `make signoff`
+and then `make handoff` in a clean clone with `build/` empty, gave SIGNOFF PASS
+for the partition with the release bars and its outline goal, and failed the
+top on one net: the trunk net `clk_trunk_ungated_2_1` was left open at its
+driver by the detailed router of the ECO's `shift` round, which counted no
+violation. The top's routing, LVS and parasitics checks failed on it, and so
+did the project's clock-tree, gate-enable, clock-slew and flat-timing checks,
+which refuse a driver without parasitics. Every other check of the top passed
+in that run, DRC, IR drop, timing, clocks, the record and the outline goal
+among them. Commit bae77c4 adds a stage that finds such a net by extraction
+and routes it again. On the working tree of bae77c4 the top then gave SIGNOFF
+PASS (30 checks, `signoff run signoff/puli_csa.toml -j 3 --record`), and the
+scan shift simulation and eight of the project's nine checks passed. Flat
+timing misses setup by 0.119 ns on paths from a partition output (listed in
+`signoff/pending`), so the block is not signed off. A release run of bae77c4
+from a clean clone had not finished when these figures were written.
 
 ## Targets and results
 
+Partition figures come from the release run of 35f6b8f
+(`signoff run signoff/puli_grid.toml --release`, SIGNOFF PASS, 29 checks).
+Top and project-check figures come from the working-tree build of bae77c4
+(`signoff run signoff/puli_csa.toml -j 3 --record`, `make checks`,
+`make scan-sim SCAN_STAGE=6_final`), whose layout equals that of the release
+run of 35f6b8f except for the one net routed again.
+
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Partition setup, slow corner, 5% OCV | met | +0.043 ns (func), +22.5 ns (shift) | `signoff run signoff/puli_grid.toml --release` |
+| Partition setup, slow corner, 5% OCV | met | +0.043 ns (func), +22.519 ns (shift), TNS 0 | partition sign-off |
 | Partition hold, fast corner | met | +0.041 ns (func), +0.096 ns (shift) | same |
-| Partition DRC, LVS, antennas, routing | clean | 0 markers, LVS clean | same |
+| Partition DRC, LVS, antennas, routing | clean | 0 DRC markers, LVS clean | same |
 | Partition static IR drop | 2.0% of the 3% | 0.10% | same |
 | Insertion, partition pin to sink | 2.7 ns | 1.527 ns | same (`clock_latency_ns`) |
 | Skew within a partition | 0.6 ns | 0.146 ns | same (`clock_skew_ns`) |
 | Partition outline (goal) | at most 1,530,000 um2 | 1,461.12 x 1,047.06 um, 1,529,880 um2; 56.0% at the floorplan, 59.7% placed | same (`die_area_um2`, `utilisation_pct`) |
-| Top setup, slow corner, 5% OCV | met | +0.088 ns (func), +14.26 ns (shift) | `signoff run signoff/puli_csa.toml -j 3 --record` (partial) |
-| Top hold, fast corner | met | +0.017 ns (func), +0.017 ns (shift) | same |
-| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | met (figure in the unfinished report) | same |
-| Top clock-pin slew, typical corner | 150 ps | **214.67 ps at 2 of 5,663 pins, missed** (see Open) | same |
-| Top DRC, LVS, antennas, routing | clean | LVS clean (`--only lvs`), antennas and routing clean, 0 router violations; DRC not finished | same |
-| Top static IR drop | 1.0% of the 3% | not judged in this session | same |
-| Top power, typical corner, full-rate workload | | passed; figure in the unfinished report | same (`power_mw`) |
-| Top outline (goal) | at most 7,850,000 um2 | 5,945.28 x 1,319.22 um, 7,843,132 um2; strip 249.5 um, cells 768,275 um2, 65.0% of the strip's rows after routing | same (`die_area_um2`, `utilisation_pct`) |
-| Flat timing, both modes, slow and fast | met | func +0.043 / +0.017 ns (setup slow / hold fast), shift +14.27 / +0.017 ns | `make flat-timing` |
-| Insertion, block pin to any core sink | 5.1 ns | 4.264 ns (west FIFO bank's read clock) | `make clock-tree` |
-| Skew across `clk_core` | 0.8 ns | **1.509 ns, missed** (see Open) | same |
-| Skew among partition clock pins | 0.25 ns | 0.215 ns | same |
+| Top setup, slow corner, 5% OCV | met | +0.063 ns (func), +14.550 ns (shift), TNS 0 | `signoff run signoff/puli_csa.toml -j 3 --record` |
+| Top hold, fast corner | met | +0.117 ns (func), +0.113 ns (shift) | same |
+| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | worst 0.204 ns | same (`port_skew_ns`) |
+| Top clock-pin slew, typical corner | 150 ps | 75.9 ps | same (`clock_slew_ps`) |
+| Top DRC, LVS, antennas, routing | clean | 0 DRC markers, LVS clean, no open net | same |
+| Top static IR drop | 1.0% of the 3% | 0.40% | same (`ir_drop_pct`) |
+| Top power, typical corner, full-rate workload | | 306.9 mW, of which the partitions 4 x 56.5 mW | same (`power_mw`) |
+| Top outline (goal) | at most 7,850,000 um2 | 5,945.28 x 1,319.22 um, 7,843,132 um2; strip 249.5 um, cells 767,658 um2 | same (`die_area_um2`) |
+| Flat timing, both modes, slow and fast | met | **func setup -0.119 ns, missed** (see Open); func hold +0.041 ns, shift +14.550 / +0.073 ns (setup slow / hold fast) | `make flat-timing` |
+| Insertion, block pin to any core sink | 5.1 ns | 3.386 ns | `make clock-tree` |
+| Skew across `clk_core` | 0.8 ns | 0.678 ns | same |
+| Skew among partition clock pins | 0.25 ns | 0.129 ns | same |
 | Insertion and skew within a partition | 2.7 ns and 0.6 ns | 1.638 ns and 0.262 ns (partition pin to sink, SRAM clock pins included) | same |
-| `clk_core` flops behind a regional gate | 85% | 98.9% (16,007 of 16,192) | `make clock-gating` |
-| Regional enables in one cycle, no exception | met | no exception covers them; setup slack 1.79 to 4.71 ns at slow, hold 1.02 to 2.20 ns at fast | `make gate-enables` |
+| `clk_core` flops behind a regional gate | 85% | 98.9% (16007 of 16192) | `make clock-gating` |
+| Regional enables in one cycle, no exception | met | no exception covers them; setup slack 2.53 to 4.72 ns at slow, hold 0.98 to 1.81 ns at fast | `make gate-enables` |
 | Scan shift through every chain | 0s and 1s at every position | 12 chains (8 of the partitions, 4 of the top), 0 mismatches on the final netlists | `make scan-sim SCAN_STAGE=6_final` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 places at both levels | `make topmetal2` |
+| Lockup latch paths, whose hold `func` cuts | only scan data pins enabled by `scan_en` | every latch reaches only such pins | `make lockup-paths` |
+| Four-state after reset | no unknown control output | pass on RTL and on both final netlists | `make four-state` |
 | `records_per_acq_cycle` | 1.0 | 1.000 at 64, 16 and 5 active columns | `make bench` (csa `workload`, `rate16`, `rate5`) |
 | `records_per_core_cycle` | 1.0 | 1.0 | `make bench` (grid) |
 | `drain_beats_per_core_cycle` | 1.0 | 1.0 | `make bench` (grid) |
 | Encoder edge to fire | filter length + 8 cycles | filter length + 5 by design; 16 cycles at length 12 in the bench | csa `encoder` |
-| Partition cells | about 16,000 | 15,954 placed, 13,275 synthesized (`QUEUE_DEPTH` 24) | `signoff run signoff/puli_grid.toml` |
-| Top cells | about 14,000 | 38,087 placed (31,016 not buffers), 41,491 routed without fill | `signoff run signoff/puli_csa.toml` |
+| Partition cells | about 16,000 | 15,954 placed, 13,275 synthesized (`QUEUE_DEPTH` 24) | partition sign-off |
+| Top cells | about 14,000 | 33,748 synthesized | top sign-off (`synth_cells`) |
 | Channels between partitions | at most 25 um | 20.16 um | `make partition-floorplan` |
-| Lockup latch paths, whose hold `func` cuts | only scan data pins enabled by `scan_en` | every latch reaches only such pins | `make lockup-paths` |
-| Four-state after reset | no unknown control output | pass on RTL and on both final netlists | `make four-state` |
 | Mutants caught | 26 of 30, 14 of 20 control | grid 30 of 30 and 17 of 20; top 27 of 30 and 20 of 20, and two of the top's three survivors fail the four-state simulation | `make bench`, `make four-state-rtl` |
 | Coverage | 90% lines and branches | grid 100% and 100%, top 100% and 99.7% | `make bench` |
 
-Partition figures come from the partition of 89d5990: SIGNOFF PASS with
-`--release` in the clean clone (29 checks, 556 s, before the outline goal was
-copied into the limits), and again with the goal in force on the identical
-working-tree build (30 checks, 815 s). Top figures come from the
-working-tree build of 89d5990, whose netlist, DEF, SPEF and GDS equal those of
-the clean clone (`strmcmp` finds no difference). The project's checks ran on
-the same layouts with the sign-off's extraction.
-
-The top level is about 2.2 times its cell estimate. Most of it is the
-fire-position table (64 x 32 flops) with its read mux and the gain table
-(64 x 16 flops) with two multipliers, both held in flops because the block
-has no SRAM beyond its 18. The logic stays inside the sign-off size bar (1.5
-times the planned ceiling of 28,000 cells).
+The top level is about 2.4 times its cell estimate in synthesized cells. Most
+of it is the fire-position table (64 x 32 flops) with its read mux and the gain
+table (64 x 16 flops) with two multipliers, both held in flops because the
+block has no SRAM beyond its 18. The logic stays inside the sign-off size bar
+(1.5 times the planned ceiling of 28,000 cells).
 
 ## Documents
 
@@ -143,8 +138,8 @@ slow, typical and fast corners, and the SDC of each mode (`_func.sdc`,
 three corners, each corner written in an OpenROAD session of its own; the
 partition's are those the top was built and signed off with.
 `puli_csa/puli_csa_trunk_latency.rpt` gives the routed `clk_core` trunk
-latency to each regional gate and ungated tap, and the partition clock pin
-arrivals, in both modes at the slow and fast corners. `build/handoff/MANIFEST`
+latency to each regional gate, dispatch group tap and ungated tap, and the
+partition clock pin arrivals, in both modes at the slow and fast corners. `build/handoff/MANIFEST`
 lists every file with its size, its SHA-256 and the commit.
 [doc/integration.rst](doc/integration.rst) describes the files for the SoC
 team. For a release, run `make signoff` and then `make handoff` in a clean
@@ -156,44 +151,43 @@ Closed: the specification, reference model, full RTL of both levels, both
 testbenches (mutants and coverage included), the unbounded forwarding proof
 with its fault check, constraints for both modes, scan stitching with its
 shift simulation, both levels at the outline goals from RTL to GDS with their
-abstract and timing views, netlists and layouts that do not depend on the
+abstract and timing views, the partition signed off with the release bars
+from a clean checkout, the `clk_core` trunk with its dispatch H-tree and
+ungated groups inside every clock target, the top's power grid inside its
+share of the static drop, netlists and layouts that do not depend on the
 checkout's path, the hand-off target with its trunk latency report and
 manifest, the integration notes, and the project's checks of the targets that
-`signoff` does not measure, all but one of which pass.
+`signoff` does not measure.
 
 Open:
 
-- Skew across `clk_core` is 1.509 ns against 0.8 ns on the routed top
-  (`make clock-tree`, listed in `signoff/pending`), so the block is not signed
-  off. The west FIFO bank's read clock arrives at 4.264 ns: the record FIFO's
-  read side sits under the west bank, at the far end of the dispatch tree,
-  whose root serves 5,277 sinks from x 3,400 um, and repair put two repeaters
-  on the long net to the bank's leaf buffer. The balance after the tree
-  already read 0.882 ns. The read side needs a subtree of its own near the
-  bank, balanced like the other branches.
-- The top's sign-off and the release run. A clean clone of 89d5990 built
-  both levels to GDS with `make signoff SIGNOFF_FLAGS="--release --record"`,
-  but sign-off refuses `--record` with `--release` ("releases compare figures
-  with the record"), so neither level was judged in that run. The partition
-  was then signed off with `--release`. The top's run with
-  `--record` on the same layout (`build/signoff/puli_csa`) had passed timing,
-  the benches and most layout checks, failed its clocks check, and not
-  finished its DRC decks, mutants, gate-level simulation, RTL checks and IR
-  drop at this commit, so `runs/signoff.csv` still holds the earlier top's
-  figures, and a release run would fail the record check at the top. Next:
-  mend the two clock misses, sign the top off with `--record` (about 1.5 h on
-  this machine with `-j 3`), commit its record, then run `make signoff` and
-  `make handoff` in a clean checkout (about 2 h 40 min).
-- Clock-pin slew at the top: the two enable flops of the regional gates near
-  partition 1 (`u_clock_enable/enable_dispatch_flop` and one more) see
-  214.67 ps at the typical corner against 150 ps (sign-off `clocks`, listed
-  in `signoff/pending`). They form the ungated tap of two sinks, whose tree
-  leaves them on long leaf nets; that tap needs its buffer beside them.
-- The strip's units are planned by the floorplan script but not fenced. With
-  fences the timing-driven placer stopped (RSZ-2008), the legalizer moved cells
-  up to 1.3 mm, and the gain's ready chain missed by 4 to 5.7 ns
-  (`runs/20261226_puli_csa_strip56.rst`). The placer puts the encoders and
-  fire logic beside the registers at the east end rather than at the west end.
+- Flat timing of the whole block misses setup at the slow corner by 0.119 ns
+  (TNS 0.728 ns, `make flat-timing`, in `signoff/pending`). The paths start at
+  partition 0's `busy` output and run through the dispatch wake logic and
+  `u_regs` to the record FIFO's flush marks. Timed with the partition's views,
+  as the sign-off and the flow's repair time the top, they meet it by
+  +0.063 ns, 0.18 ns more. Inside the partition `busy` leaves an
+  `sg13g2_sdfrbpq_1` that drives 0.093 pF and passes an `sg13g2_buf_1` output
+  buffer. Next: a stronger driver for the partition's `busy`, or a register
+  on the top's side of that path.
+- The release run of bae77c4. The run of 35f6b8f failed the top only on the
+  open trunk net, which bae77c4 routes again (see Status). Next: `make signoff`
+  and `make handoff` in a clean clone of the head, about 2 h 10 min on this
+  machine, then the README's figures from that run and a tag for release 1.0.
+- The encoders and fire logic are placed at the east end of the strip, beside
+  the registers that configure them and the fire-position table in the drain
+  merge, not at the west end beside their pins. Fences stopped the
+  timing-driven placer (`runs/20261226_puli_csa_strip56.rst`); the registers'
+  area moved west drew the encoders to the middle of the strip with the
+  registers, and moving the cells after placement cost 8 ns at placement
+  (`runs/20261226_puli_csa_clock_groups.rst`). Bringing them west needs a
+  pipeline stage on their paths to the registers and the table, an
+  architecture change that needs its own review.
+- The `clk_acq` and `clk_fab` trees are balanced against `clk_core` in `shift`
+  with an allowance of 0.8 ns that the routed layouts of 4839c6c set, since
+  the estimate after the tree misses the routed core tree and the lag of
+  `clk_scan` to the muxes. A change of the trunk or the strip needs it checked
+  again against the ECO's `shift` round (how many nets it repairs).
 - One record FIFO net keeps the Yosys name
   `u_rec_fifo/gray_to_binary$func$rtl/csa_rec_fifo.v:184$2772.$result[8]`.
   OpenROAD's SPEF reader does not find it, so it has no parasitics in the
@@ -216,4 +210,4 @@ Open:
 - The partition's inputs were written to reach a flop through one gate, but
   synthesis restructures `drain_ready` into two to four levels. The port budget
   is met at sign-off.
-- The top holds 2.2 times its cell estimate (see above).
+- The top holds 2.4 times its cell estimate (see above).
