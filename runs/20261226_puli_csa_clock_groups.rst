@@ -209,6 +209,27 @@ after which the detailed router stops on non-orthogonal wires (``DRT-1010``). On
 working tree of bae77c4 it found the one net, routed it again with no violation, and
 left no open net.
 
+Release run of bae77c4
+----------------------
+
+A clean clone of bae77c4 ran ``make signoff`` and ``make handoff`` (6,874 s in all). The
+open-net stage found ``clk_trunk_ungated_2_1`` again and left no open net. Both levels
+gave SIGNOFF PASS with the release bars: the partition with 29 checks (1,082 s with its
+build) and the top with 30 (4,311 s with its build), the record and the outline goals
+among them. The top's figures equal those of the working-tree run of the same commit
+that wrote ``runs/signoff.csv``: setup +0.063 ns and hold +0.117 ns in ``func``, hold
++0.113 ns in ``shift``, port skew 0.204 ns, clock-pin slew 75.9 ps, static drop 0.40%,
+no DRC marker. Eight of the nine project checks passed, among them the clock tree (skew
+across ``clk_core`` 0.678 ns, insertion 3.386 ns, partition pins 0.129 ns). Flat timing
+failed::
+
+   FAIL func slow_1p08V_125C setup: WNS -0.119 ns, TNS -0.728 ns
+
+on paths from partition 0's ``busy`` output through the dispatch wake logic and
+``u_regs`` to ``u_rec_fifo/flush_mark``, which the top timed with the partition's views
+meets by +0.063 ns. The miss stands in ``signoff/pending``. The scan shift simulation passed through all 12 chains, and the hand-off wrote its 23
+files with the manifest.
+
 Placement of the encoders and fire logic
 ----------------------------------------
 

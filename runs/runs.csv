@@ -38,3 +38,4 @@ csa-units-b,2026-12-26,puli_csa,3_3_place,-8.078,-558.546,,,,,b7c4a96,encoders a
 release-2,2026-12-26,both,make signoff,,,,,,,d6376e1,clean clone; puli_grid SIGNOFF PASS with --release (1053 s with its build); the top stopped in the shift ECO's detailed route (DRT-0206 on two trunk nets) after a 0.461 ns shift hold miss; checks and scan-sim found no top layout
 release-3,2026-12-26,both,make signoff,0.039,0.000,0.017,0,0,764136,4839c6c,clean clone; puli_grid SIGNOFF PASS with --release; puli_csa passed 29 checks and failed the record (excepted_endpoints 256 against 258 of b7c4a96); flat timing -0.143 ns; scan-sim passed; handoff 23 files; 6560 s
 release-5,2026-12-26,both,make signoff,0.063,0.000,0.113,0,0,767658,35f6b8f,clean clone; puli_grid SIGNOFF PASS with --release; puli_csa passed 27 checks and failed routing LVS and parasitics on the open trunk net clk_trunk_ungated_2_1; four project checks refused that net; scan-sim passed; handoff stopped at the trunk report; 6305 s
+release-6,2026-12-26,both,make signoff,0.063,0.000,0.113,0,0,767658,bae77c4,clean clone; SIGNOFF PASS with --release at both levels (29 and 30 checks); open-net stage routed clk_trunk_ungated_2_1 again; project checks 8 of 9 (flat timing -0.119 ns); scan-sim passed; handoff 23 files; 6874 s

@@ -19,31 +19,24 @@ AHB-Lite slave green, encoders and fire logic red. The halves of the strip are
 drawn larger in `doc/puli_csa_west.png` and `doc/puli_csa_east.png`, and the
 placed layout in `doc/puli_csa_placed*.png`.
 
-**Status: not signed off.** The release run of commit 35f6b8f, `make signoff`
+**Status: not signed off.** The release run of commit bae77c4, `make signoff`
 and then `make handoff` in a clean clone with `build/` empty, gave SIGNOFF PASS
-for the partition with the release bars and its outline goal, and failed the
-top on one net: the trunk net `clk_trunk_ungated_2_1` was left open at its
-driver by the detailed router of the ECO's `shift` round, which counted no
-violation. The top's routing, LVS and parasitics checks failed on it, and so
-did the project's clock-tree, gate-enable, clock-slew and flat-timing checks,
-which refuse a driver without parasitics. Every other check of the top passed
-in that run, DRC, IR drop, timing, clocks, the record and the outline goal
-among them. Commit bae77c4 adds a stage that finds such a net by extraction
-and routes it again. On the working tree of bae77c4 the top then gave SIGNOFF
-PASS (30 checks, `signoff run signoff/puli_csa.toml -j 3 --record`), and the
-scan shift simulation and eight of the project's nine checks passed. Flat
-timing misses setup by 0.119 ns on paths from a partition output (listed in
-`signoff/pending`), so the block is not signed off. A release run of bae77c4
-from a clean clone had not finished when these figures were written.
+with the release bars at both levels: the partition with 29 checks and the top
+with 30, each with its outline goal and the record. In the same run the scan
+shift simulation and eight of the project's nine checks passed, and
+`make handoff` wrote its 23 files with their manifest (6,874 s in all). Flat
+timing of the whole block misses setup by 0.119 ns on paths from a partition
+output (listed in `signoff/pending`), so the block is not signed off. The release run of 35f6b8f before it had failed the top on one
+trunk net that the ECO's detailed route left open, which bae77c4 finds by
+extraction and routes again.
 
 ## Targets and results
 
-Partition figures come from the release run of 35f6b8f
-(`signoff run signoff/puli_grid.toml --release`, SIGNOFF PASS, 29 checks).
-Top and project-check figures come from the working-tree build of bae77c4
-(`signoff run signoff/puli_csa.toml -j 3 --record`, `make checks`,
-`make scan-sim SCAN_STAGE=6_final`), whose layout equals that of the release
-run of 35f6b8f except for the one net routed again.
+Figures come from the release run of bae77c4 (`make signoff` in a clean
+clone: `signoff run signoff/NAME.toml --release` at each level, `make checks`,
+`make scan-sim SCAN_STAGE=6_final`). Its top gave the same figures as the
+working-tree build of the same commit, whose `--record` run wrote
+`runs/signoff.csv`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -54,7 +47,7 @@ run of 35f6b8f except for the one net routed again.
 | Insertion, partition pin to sink | 2.7 ns | 1.527 ns | same (`clock_latency_ns`) |
 | Skew within a partition | 0.6 ns | 0.146 ns | same (`clock_skew_ns`) |
 | Partition outline (goal) | at most 1,530,000 um2 | 1,461.12 x 1,047.06 um, 1,529,880 um2; 56.0% at the floorplan, 59.7% placed | same (`die_area_um2`, `utilisation_pct`) |
-| Top setup, slow corner, 5% OCV | met | +0.063 ns (func), +14.550 ns (shift), TNS 0 | `signoff run signoff/puli_csa.toml -j 3 --record` |
+| Top setup, slow corner, 5% OCV | met | +0.063 ns (func), +14.550 ns (shift), TNS 0 | top sign-off, `--release` |
 | Top hold, fast corner | met | +0.117 ns (func), +0.113 ns (shift) | same |
 | Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | worst 0.204 ns | same (`port_skew_ns`) |
 | Top clock-pin slew, typical corner | 150 ps | 75.9 ps | same (`clock_slew_ps`) |
@@ -170,10 +163,9 @@ Open:
   `sg13g2_sdfrbpq_1` that drives 0.093 pF and passes an `sg13g2_buf_1` output
   buffer. Next: a stronger driver for the partition's `busy`, or a register
   on the top's side of that path.
-- The release run of bae77c4. The run of 35f6b8f failed the top only on the
-  open trunk net, which bae77c4 routes again (see Status). Next: `make signoff`
-  and `make handoff` in a clean clone of the head, about 2 h 10 min on this
-  machine, then the README's figures from that run and a tag for release 1.0.
+- Release 1.0 is not tagged, since the block is not signed off. Once flat
+  timing passes, a release run of the head (about 2 h on this machine) gives
+  its figures, and its commit takes the tag.
 - The encoders and fire logic are placed at the east end of the strip, beside
   the registers that configure them and the fire-position table in the drain
   merge, not at the west end beside their pins. Fences stopped the
