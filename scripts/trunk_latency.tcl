@@ -45,16 +45,16 @@ puts "Root mux [$mux getName] drives [[$root getNet] getName]"
 # walk the trunk
 # The trunk is the set of frozen nets below the root mux. A clock gate on it is a
 # regional tap, a buffer that leaves it is a tap of the ungated branch or, behind a gate,
-# of the dispatch H-tree, and a partition pin ends it. A partition gate drives a frozen
-# net of its own to the partition pin. Diodes have no output and are passed over.
+# of the dispatch H-tree, and a partition pin ends it. A partition gate reaches its pin
+# through a frozen driver of its own. Diodes have no output and are passed over.
 set gates {}
 set ungated_taps {}
 set dispatch_taps {}
 set partition_pins {}
 set trunk_drivers [list [pin_name $root]]
-set todo [list [list [$root getNet] 1 0]]
+set todo [list [list [$root getNet] 1 ""]]
 while {[llength $todo]} {
-  lassign [lindex $todo 0] net stages gated
+  lassign [lindex $todo 0] net stages gate
   set todo [lrange $todo 1 end]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -62,6 +62,7 @@ while {[llength $todo]} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       lappend partition_pins $iterm
+      set pin_gate([pin_name $iterm]) $gate
       continue
     }
     set output [output_of $inst]
@@ -70,12 +71,12 @@ while {[llength $todo]} {
     if {[$master findMTerm GCLK] ne "NULL"} {
       lappend gates [list $iterm $output $stages]
       if {$frozen} {
-        lappend todo [list [$output getNet] [expr {$stages + 1}] 1]
+        lappend todo [list [$output getNet] [expr {$stages + 1}] [pin_name $output]]
       }
     } elseif {$frozen} {
       lappend trunk_drivers [pin_name $output]
-      lappend todo [list [$output getNet] [expr {$stages + 1}] $gated]
-    } elseif {$gated} {
+      lappend todo [list [$output getNet] [expr {$stages + 1}] $gate]
+    } elseif {$gate ne ""} {
       lappend dispatch_taps [list $iterm $output $stages]
     } else {
       lappend ungated_taps [list $iterm $output $stages]
@@ -92,7 +93,7 @@ foreach gate $gates {
   lassign $gate input output stages
   set driven {}
   foreach pin $partition_pins {
-    if {[$pin getNet] eq [$output getNet]} {
+    if {$pin_gate([pin_name $pin]) eq [pin_name $output]} {
       lappend driven $pin
     }
   }

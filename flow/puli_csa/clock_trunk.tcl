@@ -139,8 +139,9 @@ puts [format "H-tree centre at x %.2f um, branch points at %.2f and %.2f um, %.2
   [ord::dbu_to_microns [lindex $lengths 0]]]
 
 # choose the rows
-# Each gate stands in the row next to its partition's pin and the trunk buffers two rows
-# above, since a repeater and a gate share x above the inner partitions.
+# Each partition's pin driver stands in the row next to its pin, the gate in the row above
+# and the trunk buffers one row higher, since a repeater and a gate share x above the inner
+# partitions.
 set gate_row [row_at [lindex $tap_x 0] $pin_y]
 set gate_y [[$gate_row getBBox] yMin]
 set row_height [[$gate_row getSite] getHeight]
@@ -234,6 +235,7 @@ foreach group $ungated_groups {
 # of buffers and each ungated tap through a side buffer and a chain of its own.
 puts "Building the trunk"
 set trunk_cell sg13g2_buf_16
+set partition_driver sg13g2_buf_8
 set trunk_nets [list $root_net]
 set trunk_insts [list $mux]
 proc trunk_net {name} {
@@ -265,9 +267,19 @@ foreach side {west east} {
     lassign $tap x gate pin
     if {($x < $center) == ($side eq "west")} {
       [$gate findITerm CLK] connect $branch_net
-      place_centred $gate $x [expr {$gate_y + $row_height / 2}]
+      place_centred $gate $x [expr {$gate_y + 3 * $row_height / 2}]
       lappend trunk_insts $gate
-      lappend trunk_nets [[$gate findITerm GCLK] getNet]
+
+      # drive the partition pin through a buffer
+      # The partition's clock input carries about 70 fF of its own wire to the root of its
+      # tree. Driven by the gate alone, the pin saw a 0.48 ns edge, and the partition's
+      # timing model, written for a sharp edge at the pin, read its outputs 0.18 ns early.
+      set pin_net [$pin getNet]
+      set gated_net [trunk_net clk_trunk_[string range [[$pin getInst] getName] 2 end]]
+      [$gate findITerm GCLK] connect $gated_net
+      lappend trunk_nets $pin_net
+      lappend trunk_insts [add_buffer u_trunk_[string range [[$pin getInst] getName] 2 end] \
+        $partition_driver $gated_net $pin_net $x [expr {$gate_y + $row_height / 2}]]
     }
   }
 }
@@ -509,7 +521,7 @@ foreach tap $dispatch_taps {
   lappend taps [list [string map {u_ "" tap_ ""} [$tap getName]] [$tap findITerm A] ""]
 }
 foreach tap $ungated_taps {
-  lappend taps [list [string map {u_trunk_ "" _3 ""} [$tap getName]] [$tap findITerm A] ""]
+  lappend taps [list [regsub {^u_trunk_(ungated_[0-9]+)_tap$} [$tap getName] {\1}] [$tap findITerm A] ""]
 }
 
 # Report the arrivals at every tap under the wire estimate in use, and return the largest

@@ -75,6 +75,7 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/puli_csa/pdn.tcl
 # move a repair or hold buffer there up to 2,000 sites away.
 export PLACE_DENSITY = 0.50
 export PLACE_MAX_DISPLACEMENT = 2000 100
+export PARTITION_OUTPUT_BUFFER = sg13g2_buf_8
 
 # clock tree
 # Leaves of six sinks leave room for a FIFO bank's clock pin under the fanout limit of eight.

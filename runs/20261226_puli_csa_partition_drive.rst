@@ -1,0 +1,61 @@
+Partition clock drive and output buffers
+========================================
+
+The release run of bae77c4 signed both levels off but missed flat timing, the project's
+check that reads both netlists with their own parasitics, by 0.119 ns. These runs found
+why the top's timing with the partition views had read the same paths 0.18 ns better, and
+mended the two weak drives on the partition boundary that the paths crossed.
+
+View against flat
+-----------------
+
+The same path to ``u_rec_fifo/flush_mark[8]``, timed at the slow corner in ``func`` on
+the release layout of bae77c4, once through the partition's timing view and once through
+its netlist (``make flat-timing`` with a report of that path)::
+
+   view  u_gate_grid0/u_cell/GCLK (sg13g2_slgcp_1)   slew 0.475   1.836
+         u_grid0/busy (puli_grid)                                 4.463
+   flat  u_gate_grid0/u_cell/GCLK (sg13g2_slgcp_1)   slew 0.477   1.828
+         u_grid0/clkbuf_0_clk_core/X (sg13g2_buf_16)  0.293      2.121
+         u_grid0/busy$_DFF_PN1_/Q (sg13g2_sdfrbpq_1)  0.726      4.074
+         u_grid0/output83/X (sg13g2_buf_1)            0.387      4.636
+
+From the partition pin to ``busy`` the view gives 2.622 ns and the netlist 2.808 ns. The
+clock gate alone drove the partition's clock pin, whose 70 fF of wire to the root of the
+partition's tree gave a 0.48 ns edge. The view has one value for the latency inside the
+partition and tables of output delay by load only, all written with a sharp edge at the
+pin, so the root buffer's 0.17 ns of extra delay at that slew appears in the netlist
+alone. Both repairs of the top, and the sign-off with the views, saw +0.063 ns.
+
+The trunk now drives each partition pin through an ``sg13g2_buf_8`` in the row next to
+the pin, with the gate one row above (``clock_trunk.tcl``). The estimate after the tree
+gives 0.077 ns of slew at the pins and 0.069 ns of skew among them.
+
+Weak partition outputs
+----------------------
+
+A run from the tree with that buffer alone (flow report of the routed top) ended at
+-0.076 ns on the same paths, now within the views' reach. The partition's output
+``busy`` leaves an ``sg13g2_buf_1``, and the top's first buffer on its net stood 378 um
+away, so the pin drove 0.123 pF and the view gave it 2.826 ns::
+
+   u_grid0/busy (puli_grid)          cap 0.123  slew 0.634  2.826  4.515
+   place19434/X (sg13g2_buf_16)      cap 0.111  slew 0.080  0.362  4.877
+
+Every partition output of the top now starts at a buffer beside its pin
+(``PARTITION_OUTPUT_BUFFER``, ``sg13g2_buf_8``, put in after global placement by
+``resize.tcl``), 280 buffers for the four partitions.
+
+Open trunk nets
+---------------
+
+The flow report of that run met setup (+0.080 ns) and hold (+0.113 ns), and the stage
+after the ECO found no open net. The sign-off's routing check found three::
+
+   fail opens: 3 of 41190 signal nets open: clk_trunk_ungated_0_2 (u_trunk_ungated_0_2/X on Metal1 at 1226.340 1090.525 um does not reach u_trunk_ungated_0_3/A), clk_trunk_ungated_west (...), clk_trunk_east_1 (u_trunk_east_1/X on Metal1 at 3748.260 1086.755 um does not reach u_trunk_east_2/A)
+
+Each wire reached its driver but fell apart before the loads, which the extractor does
+not warn of (RCX-0114 names only a wire that misses its driver). The extraction then
+annotates the driver's part alone. The stage now reads its own extraction back and adds
+the nets of every partly annotated driver (``report_parasitic_annotation``). On that
+layout it listed the three nets, and its check step failed on them.
