@@ -76,26 +76,26 @@ which your STA applies when it times the block as a cell.
      - Liberty min / max, typical
      - Liberty min / max, fast
    * - ``clk_core``
-     - 3.023
-     - 1.292
-     - 2.792 / 3.051
-     - 1.776 / 1.979
-     - 1.218 / 1.380
+     - 2.858
+     - 1.229
+     - 1.472 / 1.601
+     - 0.943 / 1.021
+     - 0.638 / 1.282
    * - ``clk_acq``
-     - 2.203
-     - 0.925
-     - 2.042 / 2.170
-     - 1.284 / 1.385
-     - 0.872 / 0.954
+     - 2.115
+     - 0.887
+     - 1.943 / 2.078
+     - 1.225 / 1.328
+     - 0.832 / 0.916
    * - ``clk_fab``
-     - 2.477
-     - 1.045
-     - 2.391 / 2.414
-     - 1.503 / 1.523
-     - 1.013 / 1.031
+     - 2.353
+     - 0.991
+     - 2.268 / 2.289
+     - 1.421 / 1.439
+     - 0.959 / 0.976
    * - ``clk_scan`` (``shift``)
-     - 3.214
-     - 1.371
+     - 3.053
+     - 1.311
      - not modelled
      - not modelled
      - not modelled
@@ -128,75 +128,75 @@ and the register bridge's ungated side).
      - ``shift``, slow
      - ``shift``, fast
    * - ``u_grid0``
-     - 1.178 / 1.303
-     - 0.540 / 0.598
-     - 1.363 / 1.507
-     - 0.616 / 0.681
+     - 1.062 / 1.175
+     - 0.469 / 0.518
+     - 1.247 / 1.379
+     - 0.544 / 0.602
    * - ``u_grid1``
-     - 1.175 / 1.298
-     - 0.538 / 0.595
-     - 1.360 / 1.503
-     - 0.614 / 0.678
+     - 1.064 / 1.177
+     - 0.470 / 0.520
+     - 1.250 / 1.382
+     - 0.546 / 0.604
    * - ``u_grid2``
-     - 1.155 / 1.277
-     - 0.519 / 0.574
-     - 1.341 / 1.482
-     - 0.595 / 0.658
+     - 1.078 / 1.193
+     - 0.475 / 0.525
+     - 1.264 / 1.397
+     - 0.551 / 0.609
    * - ``u_grid3``
-     - 1.168 / 1.291
-     - 0.528 / 0.584
-     - 1.353 / 1.496
-     - 0.604 / 0.668
+     - 1.087 / 1.203
+     - 0.481 / 0.532
+     - 1.273 / 1.407
+     - 0.557 / 0.616
    * - ``dispatch``
-     - 0.904 / 1.000
-     - 0.367 / 0.406
-     - 1.089 / 1.204
-     - 0.443 / 0.489
+     - 0.884 / 0.977
+     - 0.361 / 0.399
+     - 1.069 / 1.182
+     - 0.437 / 0.483
    * - ``dispatch_0``
-     - 1.856 / 2.052
-     - 0.779 / 0.862
-     - 2.042 / 2.257
-     - 0.855 / 0.946
+     - 1.816 / 2.008
+     - 0.761 / 0.841
+     - 2.001 / 2.212
+     - 0.837 / 0.925
    * - ``dispatch_1``
-     - 1.853 / 2.049
-     - 0.777 / 0.859
-     - 2.038 / 2.253
-     - 0.853 / 0.943
+     - 1.832 / 2.026
+     - 0.773 / 0.855
+     - 2.017 / 2.230
+     - 0.849 / 0.939
    * - ``dispatch_2``
-     - 1.863 / 2.060
-     - 0.788 / 0.871
-     - 2.048 / 2.264
-     - 0.864 / 0.955
+     - 1.860 / 2.056
+     - 0.796 / 0.880
+     - 2.045 / 2.261
+     - 0.872 / 0.964
    * - ``dispatch_3``
-     - 1.861 / 2.058
-     - 0.785 / 0.868
-     - 2.047 / 2.263
-     - 0.861 / 0.952
+     - 1.851 / 2.047
+     - 0.789 / 0.872
+     - 2.036 / 2.251
+     - 0.865 / 0.956
    * - ``ungated_0``
-     - 1.444 / 1.596
-     - 0.691 / 0.763
-     - 1.629 / 1.801
-     - 0.766 / 0.847
+     - 1.321 / 1.461
+     - 0.630 / 0.697
+     - 1.506 / 1.666
+     - 0.706 / 0.781
    * - ``ungated_1``
-     - 1.064 / 1.176
-     - 0.478 / 0.528
-     - 1.249 / 1.381
-     - 0.553 / 0.612
+     - 1.014 / 1.122
+     - 0.464 / 0.513
+     - 1.199 / 1.326
+     - 0.539 / 0.597
    * - ``ungated_2``
-     - 1.012 / 1.119
-     - 0.452 / 0.499
-     - 1.197 / 1.324
-     - 0.528 / 0.583
+     - 0.968 / 1.071
+     - 0.419 / 0.463
+     - 1.153 / 1.276
+     - 0.495 / 0.547
    * - ``ungated_3``
-     - 1.399 / 1.547
-     - 0.673 / 0.744
-     - 1.584 / 1.751
-     - 0.748 / 0.827
+     - 1.347 / 1.489
+     - 0.633 / 0.700
+     - 1.532 / 1.694
+     - 0.709 / 0.784
    * - ``ungated_4``
-     - 1.413 / 1.562
-     - 0.680 / 0.752
-     - 1.598 / 1.767
-     - 0.756 / 0.836
+     - 1.350 / 1.493
+     - 0.636 / 0.703
+     - 1.535 / 1.698
+     - 0.712 / 0.787
 
 .. list-table:: Arrival at the partition clock pins in ns, early / late
    :header-rows: 1
@@ -207,25 +207,25 @@ and the register bridge's ungated side).
      - ``shift``, slow
      - ``shift``, fast
    * - ``u_grid0/clk_core``
-     - 1.665 / 1.841
-     - 0.726 / 0.802
-     - 1.851 / 2.046
-     - 0.802 / 0.886
+     - 1.421 / 1.571
+     - 0.614 / 0.679
+     - 1.606 / 1.776
+     - 0.690 / 0.763
    * - ``u_grid1/clk_core``
-     - 1.663 / 1.838
-     - 0.723 / 0.799
-     - 1.848 / 2.043
-     - 0.799 / 0.883
+     - 1.433 / 1.584
+     - 0.620 / 0.685
+     - 1.618 / 1.789
+     - 0.696 / 0.769
    * - ``u_grid2/clk_core``
-     - 1.651 / 1.826
-     - 0.708 / 0.783
-     - 1.837 / 2.030
-     - 0.784 / 0.867
+     - 1.543 / 1.707
+     - 0.658 / 0.727
+     - 1.729 / 1.911
+     - 0.734 / 0.811
    * - ``u_grid3/clk_core``
-     - 1.661 / 1.836
-     - 0.718 / 0.793
-     - 1.846 / 2.040
-     - 0.793 / 0.877
+     - 1.536 / 1.698
+     - 0.659 / 0.729
+     - 1.721 / 1.903
+     - 0.736 / 0.813
 
 In ``shift`` the times count from the ``clk_scan`` pin. Inside each partition
 the clock takes at most 1.64 ns more to its registers and SRAMs at the slow

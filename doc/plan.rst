@@ -218,6 +218,14 @@ partition and one for the dispatch region. A sixth, ungated branch clocks the
 encoders, the fire logic, the five enable flops, the synchronisers that wake a
 region and the core reset synchroniser.
 
+Each partition gate drives its partition's clock pin through an
+``sg13g2_buf_8`` in the row next to the pin, with the gate one row above. The
+partition's clock input carries about 70 fF of its own wire to the root of its
+tree. Driven by the gate alone, the pin saw a 0.48 ns edge, and since the
+partition's timing view is written for a sharp edge at the pin, the top read
+the partition's outputs 0.18 ns earlier than flat timing did. With the buffer
+the pins see 0.08 to 0.09 ns.
+
 The partition corridors lie 1,481 um apart, so an H-tree from the die centre
 splits once at about 1,480 um to each side and again at about 740 um, which
 gives every partition tap the same 2.2 mm of trunk and four cells ahead of its
@@ -302,43 +310,48 @@ Trunk latency after routing
 parasitics (``scripts/trunk_latency.tcl``, one OpenROAD session per mode and
 corner) and writes ``build/handoff/puli_csa/puli_csa_trunk_latency.rpt``. The
 excerpt below is the functional mode at the slow corner, from the working-tree
-layout of commit bae77c4. It gives the rising ``clk_core`` edge from the block
+layout of commit fbc5b1d. It gives the rising ``clk_core`` edge from the block
 pin, with the 5% derates.
 
 .. code-block:: text
 
    Tap        Cell                     Stages  In early   In late Out early  Out late
-   u_grid0    u_gate_grid0/u_cell           4     1.178     1.303     1.661     1.836
-   u_grid1    u_gate_grid1/u_cell           4     1.175     1.298     1.658     1.833
-   u_grid2    u_gate_grid2/u_cell           4     1.155     1.277     1.647     1.821
-   u_grid3    u_gate_grid3/u_cell           4     1.168     1.291     1.659     1.834
-   dispatch   u_gate_dispatch/u_cell        4     0.904     1.000     1.151     1.272
-   dispatch_0 u_dispatch_tap_0              8     1.856     2.052     2.024     2.237
-   dispatch_1 u_dispatch_tap_1              8     1.853     2.049     2.015     2.228
-   dispatch_2 u_dispatch_tap_2              8     1.863     2.060     2.017     2.229
-   dispatch_3 u_dispatch_tap_3              8     1.861     2.058     2.018     2.230
-   ungated_0  u_trunk_ungated_0_tap         6     1.444     1.596     1.536     1.699
-   ungated_1  u_trunk_ungated_1_tap         5     1.064     1.176     1.151     1.273
-   ungated_2  u_trunk_ungated_2_tap         5     1.012     1.119     1.103     1.220
-   ungated_3  u_trunk_ungated_3_tap         6     1.399     1.547     1.496     1.653
-   ungated_4  u_trunk_ungated_4_tap         6     1.413     1.562     1.504     1.663
+   u_grid0    u_gate_grid0/u_cell           4     1.062     1.175     1.258     1.391
+   u_grid1    u_gate_grid1/u_cell           4     1.064     1.177     1.266     1.400
+   u_grid2    u_gate_grid2/u_cell           4     1.078     1.193     1.348     1.491
+   u_grid3    u_gate_grid3/u_cell           4     1.087     1.203     1.347     1.489
+   dispatch   u_gate_dispatch/u_cell        4     0.884     0.977     1.128     1.247
+   dispatch_0 u_dispatch_tap_0              8     1.816     2.008     1.972     2.181
+   dispatch_1 u_dispatch_tap_1              8     1.832     2.026     1.995     2.206
+   dispatch_2 u_dispatch_tap_2              8     1.860     2.056     2.018     2.232
+   dispatch_3 u_dispatch_tap_3              8     1.851     2.047     2.010     2.223
+   ungated_0  u_trunk_ungated_0_tap         6     1.321     1.461     1.411     1.560
+   ungated_1  u_trunk_ungated_1_tap         5     1.014     1.122     1.101     1.218
+   ungated_2  u_trunk_ungated_2_tap         5     0.968     1.071     1.062     1.175
+   ungated_3  u_trunk_ungated_3_tap         6     1.347     1.489     1.443     1.596
+   ungated_4  u_trunk_ungated_4_tap         6     1.350     1.493     1.441     1.594
 
    Partition clock pin          Early      Late      Slew
-   u_grid0/clk_core             1.665     1.841     0.475
-   u_grid1/clk_core             1.663     1.838     0.479
-   u_grid2/clk_core             1.651     1.826     0.482
-   u_grid3/clk_core             1.661     1.836     0.471
-   Late arrivals at the partition pins spread 0.015 ns
+   u_grid0/clk_core             1.421     1.571     0.076
+   u_grid1/clk_core             1.433     1.584     0.078
+   u_grid2/clk_core             1.543     1.707     0.085
+   u_grid3/clk_core             1.536     1.698     0.088
+   Late arrivals at the partition pins spread 0.136 ns
 
-The partition gates sit 1.28 to 1.30 ns (late) behind the block pin, against
-the plan's 1.4 ns for trunk and gate, and the partition pins follow at 1.83 to
-1.84 ns, within 0.015 ns of each other. The dispatch gate's input is 0.3 ns
-earlier, and its four group taps follow at 2.05 to 2.06 ns, eight stages from
-the root mux, within 0.011 ns of each other. The ungated taps have five or six
-stages, since each chain leaves the local buffer through a side buffer and has
-a buffer every 1,000 um. At the fast corner the partition gates lie 0.57 to
-0.60 ns (late) behind the pin. In ``shift`` the trunk carries ``clk_scan`` from
-its own pin, which adds about 0.2 ns at the slow corner.
+The partition gates take the clock 1.18 to 1.20 ns (late) after the block pin,
+against the plan's 1.4 ns for trunk and gate, and the partition pins follow at
+1.57 to 1.71 ns. The two east gates deliver about 0.1 ns later than the two
+west ones. The legalizer moved the gate of ``u_grid2`` into its buffer's row
+and the buffer 14 um east, and the east gates' short nets to their buffers
+came out slower after routing than the estimate. The spread of 0.136 ns is
+0.227 ns with OCV, inside the 0.25 ns target (``make clock-tree``). The
+dispatch gate's input is 0.2 ns earlier, and its four group taps follow at
+2.01 to 2.06 ns, eight stages from the root mux. The ungated taps have five or
+six stages, since each chain leaves the local buffer through a side buffer and
+has a buffer every 1,000 um. At the fast corner the partition gates take the
+clock 0.52 to 0.53 ns (late) after the block pin. In ``shift`` the trunk
+carries ``clk_scan`` from its own pin, which adds about 0.2 ns at the slow
+corner.
 
 Regional enables
 ~~~~~~~~~~~~~~~~
@@ -346,9 +359,9 @@ Regional enables
 Each enable flop is clocked at full leaf latency (about 3.6 ns) and its gate at
 the trunk tap (about 1.4 ns). The enable therefore has one period less the 2.2
 ns tap-to-leaf difference, the gate's setup and the uncertainty, about 5.6 ns,
-and uses about 1.5 ns. After routing the gates take the clock 1.05 to 1.29 ns
-after the block pin and the top's registers 3.22 ns on average, so the
-difference is about 2.0 ns. No exception is written for it. The enable for edge m is
+and uses about 1.5 ns. After routing the gates take the clock 0.98 to 1.20 ns
+after the block pin and the top's registers 2.86 ns on average, so the
+difference is about 1.7 to 1.9 ns. No exception is written for it. The enable for edge m is
 registered at edge m-1 from the region's next-cycle demand and its ``busy``, so
 no transfer into a gated region completes on a stopped clock. A partition wakes
 for its own work and for entries that dispatch offers it, so with 16 active
@@ -410,6 +423,12 @@ They are not fences, because the placer, the legalizer and the gain's ready
 chain all failed with fences (see the strip run record in ``runs/``). The
 timing-driven placer follows the areas except for the encoders and fire logic,
 which it puts beside the registers that configure them at the east end.
+
+Every partition output enters the strip through an ``sg13g2_buf_8`` put beside
+its pin after global placement (``PARTITION_OUTPUT_BUFFER``). The partition
+drives each output through an ``sg13g2_buf_1`` of its own, and without these
+buffers the first buffer on partition 0's ``busy`` net stood 378 um from the
+pin, which left 0.12 pF on that weak cell.
 
 .. list-table:: Pin edges
    :header-rows: 1

@@ -59,3 +59,50 @@ not warn of (RCX-0114 names only a wire that misses its driver). The extraction 
 annotates the driver's part alone. The stage now reads its own extraction back and adds
 the nets of every partly annotated driver (``report_parasitic_annotation``). On that
 layout it listed the three nets, and its check step failed on them.
+
+Result
+------
+
+The working-tree layout of fbc5b1d, with sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bae77c4 (release run)
+     - fbc5b1d (working tree)
+   * - flat timing, ``func`` setup, slow corner
+     - -0.119 ns, failed
+     - +0.043 ns (a path inside a partition)
+   * - top setup with the views, ``func``, slow corner
+     - +0.063 ns
+     - +0.081 ns
+   * - top hold, ``func`` / ``shift``, fast corner
+     - +0.117 / +0.113 ns
+     - +0.113 / +0.030 ns
+   * - slew at the partition clock pins, slow corner
+     - 0.471 to 0.482 ns
+     - 0.076 to 0.088 ns
+   * - skew among the partition clock pins (``make clock-tree``)
+     - 0.129 ns
+     - 0.227 ns
+   * - skew across ``clk_core``
+     - 0.678 ns
+     - 0.550 ns
+   * - port skew (sign-off)
+     - 0.204 ns
+     - 0.096 ns
+   * - cell area
+     - 767,658 um2
+     - 774,112 um2
+
+The skew among the partition pins grew, because the two east gates reach their pins
+about 0.1 ns after the two west ones. The legalizer moved ``u_gate_grid2`` down into its
+buffer's row and the buffer 14 um east of the pin, since the trunk's repeater above the
+inner partitions took the row that the gate was given. The figure stays inside the
+0.25 ns target. Placing gate and buffer side by side in the row next to the pin would
+avoid the collision, and was not tried.
+
+The layout also times two more endpoints under exceptions than bae77c4 (258 against
+256) and one more in all (27,477), so the record of ``runs/signoff.csv``, which counts
+them exactly, had to be renewed from this layout before a release run could pass.

@@ -39,3 +39,6 @@ release-2,2026-12-26,both,make signoff,,,,,,,d6376e1,clean clone; puli_grid SIGN
 release-3,2026-12-26,both,make signoff,0.039,0.000,0.017,0,0,764136,4839c6c,clean clone; puli_grid SIGNOFF PASS with --release; puli_csa passed 29 checks and failed the record (excepted_endpoints 256 against 258 of b7c4a96); flat timing -0.143 ns; scan-sim passed; handoff 23 files; 6560 s
 release-5,2026-12-26,both,make signoff,0.063,0.000,0.113,0,0,767658,35f6b8f,clean clone; puli_grid SIGNOFF PASS with --release; puli_csa passed 27 checks and failed routing LVS and parasitics on the open trunk net clk_trunk_ungated_2_1; four project checks refused that net; scan-sim passed; handoff stopped at the trunk report; 6305 s
 release-6,2026-12-26,both,make signoff,0.063,0.000,0.113,0,0,767658,bae77c4,clean clone; SIGNOFF PASS with --release at both levels (29 and 30 checks); open-net stage routed clk_trunk_ungated_2_1 again; project checks 8 of 9 (flat timing -0.119 ns); scan-sim passed; handoff 23 files; 6874 s
+csa-drive-a,2026-12-26,puli_csa,6_final,-0.076,-0.369,0.088,0,0,767693,6f724ac,buf_8 between each partition gate and its pin (pin slew 0.077 ns estimated); flow report; worst path from u_grid0/busy whose pin drove 0.123 pF to a buffer 378 um away; not kept alone
+csa-drive-b,2026-12-26,puli_csa,6_final,0.080,0.000,0.113,0,0,774112,6f724ac,plus 280 buf_8 at the partition output pins; flow report met; sign-off routing found three open trunk nets that the open-net stage had missed
+csa-drive-c,2026-12-26,puli_csa,6_final,0.081,0.000,0.113,0,0,774112,fbc5b1d,open-net stage reads its extraction back and routed the three nets again; sign-off routing and parasitics pass; flat timing passes (func +0.043 / +0.041 ns)
