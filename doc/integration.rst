@@ -10,9 +10,7 @@ PLL, the front end's ADC clock and the fabric clock. Ports, formats and
 registers are specified in ``interface.rst``.
 
 The figures on this page were read by ``make handoff`` from the layouts of
-commit bae77c4 in a working tree, unless another command is named. Its
-partition equals that of the release runs, and its top that of the release
-run of 35f6b8f apart from one trunk net routed again (see the README).
+commit fbc5b1d in a working tree, unless another command is named.
 
 Clocks
 ------
@@ -386,7 +384,7 @@ In ``shift`` the other functional pins are driven and strobed on ``clk_scan``
 with 10 ns each way, and no output is observed. The constraints take every
 input as driven by ``sg13g2_buf_2`` and every output as loaded by 15 fF. All
 budgets were met at sign-off (``signoff run signoff/puli_csa.toml`` on the
-working-tree layout of bae77c4, timing in both modes).
+working-tree layout of fbc5b1d, timing in both modes).
 
 Timing models
 -------------
@@ -484,22 +482,25 @@ chain shifts on the rising edge. ``make scan-sim SCAN_STAGE=6_final`` shifts
 Known limits
 ------------
 
-- These layouts are not from the release run, which has not been run.
 - The partition model gives the partition's internal clock latency as one
-  value, taken with a sharp edge at its clock pin. The routed top drives each
-  partition clock pin with 0.48 to 0.49 ns of slew at the slow corner (trunk
-  report). Flat timing (``make flat-timing``) gave +0.043 ns of setup slack in
-  ``func`` at the slow corner, where the top with partition models gave
-  +0.088 ns, so use the flat figures for paths across a partition boundary.
-- Hold margins at the fast corner are small: +0.017 ns at the top and
-  +0.041 ns in the partition in ``func`` at sign-off.
+  value, written with a sharp edge at its clock pin. The top drives each
+  partition clock pin through a buffer with 0.076 to 0.088 ns of slew at the
+  slow corner (trunk report), so the model reads a little early. Flat timing
+  (``make flat-timing``) meets setup by +0.043 ns in ``func`` at the slow
+  corner, on a path inside a partition.
+- The ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk_core`` in
+  the block's models (1.47 to 1.60 ns at the slow corner) span the partition
+  clock pins only. The top's own registers take ``clk_core`` 2.86 ns after the
+  pin on average. Balance against the trunk report's mean.
+- Hold margins at the fast corner are small: +0.030 ns at the top in
+  ``shift``, +0.113 ns at the top and +0.041 ns in the partition in ``func``.
+- The skew among the partition clock pins is 0.227 ns against the 0.25 ns
+  target, because the two east gates reach their pins about 0.1 ns after the
+  west ones.
 - One net of the record FIFO
   (``u_rec_fifo/gray_to_binary$func$rtl/csa_rec_fifo.v:184$2772.$result[8]``)
   keeps the name that Yosys gives an inlined function. The SPEF reader does not
   find it, so it stays without parasitics in the timing models and the trunk
   report (22 warnings STA-1650 per corner). The sign-off's extraction
   annotates it.
-- Skew across ``clk_core`` is 1.509 ns against the 0.8 ns target
-  (``make clock-tree``): the west FIFO bank's read clock arrives at 4.264 ns.
-  Paths into and out of that bank are timed with it at sign-off and meet.
 - The SDC files need ``/opt/signoff/sdc.tcl`` (see Timing models).

@@ -21,14 +21,18 @@ placed layout in `doc/puli_csa_placed*.png`.
 
 **Status: not signed off.** The release run of commit bae77c4, `make signoff`
 and then `make handoff` in a clean clone with `build/` empty, gave SIGNOFF PASS
-with the release bars at both levels: the partition with 29 checks and the top
-with 30, each with its outline goal and the record. In the same run the scan
-shift simulation and eight of the project's nine checks passed, and
-`make handoff` wrote its 23 files with their manifest (6,874 s in all). Flat
-timing of the whole block misses setup by 0.119 ns on paths from a partition
-output (listed in `signoff/pending`), so the block is not signed off. The release run of 35f6b8f before it had failed the top on one
-trunk net that the ECO's detailed route left open, which bae77c4 finds by
-extraction and routes again.
+with the release bars at both levels, the scan shift simulation and eight of
+the project's nine checks. Flat timing of the whole block missed setup by
+0.119 ns on paths from a partition output, because the partition's timing
+view, written for a sharp clock edge, did not see the 0.48 ns edge at its
+clock pin. Commit fbc5b1d drives each partition clock pin through a buffer,
+buffers every partition output at its pin, and finds trunk nets that the
+router leaves open without a warning. On its working-tree layout flat timing
+passes (`func` setup +0.043 ns at the slow corner, hold +0.041 ns at the fast
+one), all nine project checks pass, and `signoff run --only` passed routing,
+parasitics, timing, clocks, electrical, power and static drop (run record
+`runs/20261226_puli_csa_partition_drive.rst`). No release run of that layout
+has completed, so the table below still gives the release run of bae77c4.
 
 ## Targets and results
 
@@ -150,22 +154,27 @@ ungated groups inside every clock target, the top's power grid inside its
 share of the static drop, netlists and layouts that do not depend on the
 checkout's path, the hand-off target with its trunk latency report and
 manifest, the integration notes, and the project's checks of the targets that
-`signoff` does not measure, all but flat timing passing.
+`signoff` does not measure, all nine passing on the working-tree layout of
+fbc5b1d.
 
 Open:
 
-- Flat timing of the whole block misses setup at the slow corner by 0.119 ns
-  (TNS 0.728 ns, `make flat-timing`, in `signoff/pending`). The paths start at
-  partition 0's `busy` output and run through the dispatch wake logic and
-  `u_regs` to the record FIFO's flush marks. Timed with the partition's views,
-  as the sign-off and the flow's repair time the top, they meet it by
-  +0.063 ns, 0.18 ns more. Inside the partition `busy` leaves an
-  `sg13g2_sdfrbpq_1` that drives 0.093 pF and passes an `sg13g2_buf_1` output
-  buffer. Next: a stronger driver for the partition's `busy`, or a register
-  on the top's side of that path.
-- Release 1.0 is not tagged, since the block is not signed off. Once flat
-  timing passes, a release run of the head (about 2 h on this machine) gives
-  its figures, and its commit takes the tag.
+- A release run of the head (`make signoff`, about 2 h on this machine) must
+  pass before the block is signed off and release 1.0 is tagged. Its record
+  is `runs/signoff.csv` as renewed from the working-tree layout of fbc5b1d.
+- The two east partition gates reach their pins about 0.1 ns after the two
+  west ones, so the skew among the partition clock pins is 0.227 ns against
+  the 0.25 ns target (`make clock-tree`). The legalizer moved the gate of
+  `u_grid2` into the row of its pin buffer, because the trunk's repeater above
+  the inner partitions took the row that the gate was given. Placing each gate
+  and its buffer side by side would avoid that.
+- The partition's timing view is written for a sharp edge at its clock pin,
+  which the top drives with 0.08 to 0.09 ns of slew. Flat timing covers the
+  difference.
+- The block's Liberty models give `clk_core` a clock tree path of 1.47 to
+  1.60 ns at the slow corner, the range of the partition clock pins, while the
+  top's own registers take the clock 2.86 ns after the pin on average (trunk
+  report). Balance the SoC's tree against the trunk report.
 - The encoders and fire logic are placed at the east end of the strip, beside
   the registers that configure them and the fire-position table in the drain
   merge, not at the west end beside their pins. Fences stopped the
