@@ -9,8 +9,8 @@ the DMA, the AHB-Lite fabric and the two encoders, and clock it from the SoC
 PLL, the front end's ADC clock and the fabric clock. Ports, formats and
 registers are specified in ``interface.rst``.
 
-The figures on this page were read by ``make handoff`` from the layouts of
-commit fbc5b1d in a working tree, unless another command is named.
+The figures on this page were read by ``make handoff`` in the release run of
+commit 7ad5a8e (release 1.0), unless another command is named.
 
 Clocks
 ------
@@ -383,8 +383,8 @@ change before it.
 In ``shift`` the other functional pins are driven and strobed on ``clk_scan``
 with 10 ns each way, and no output is observed. The constraints take every
 input as driven by ``sg13g2_buf_2`` and every output as loaded by 15 fF. All
-budgets were met at sign-off (``signoff run signoff/puli_csa.toml`` on the
-working-tree layout of fbc5b1d, timing in both modes).
+budgets were met at sign-off (``signoff run signoff/puli_csa.toml --release``
+in the release run of 7ad5a8e, timing in both modes).
 
 Timing models
 -------------

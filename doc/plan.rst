@@ -309,8 +309,8 @@ Trunk latency after routing
 ``make handoff`` measures the trunk on the routed top with the flow's extracted
 parasitics (``scripts/trunk_latency.tcl``, one OpenROAD session per mode and
 corner) and writes ``build/handoff/puli_csa/puli_csa_trunk_latency.rpt``. The
-excerpt below is the functional mode at the slow corner, from the working-tree
-layout of commit fbc5b1d. It gives the rising ``clk_core`` edge from the block
+excerpt below is the functional mode at the slow corner, from the release run
+of commit 7ad5a8e. It gives the rising ``clk_core`` edge from the block
 pin, with the 5% derates.
 
 .. code-block:: text

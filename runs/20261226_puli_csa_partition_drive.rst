@@ -106,3 +106,16 @@ avoid the collision, and was not tried.
 The layout also times two more endpoints under exceptions than bae77c4 (258 against
 256) and one more in all (27,477), so the record of ``runs/signoff.csv``, which counts
 them exactly, had to be renewed from this layout before a release run could pass.
+
+Release run of 7ad5a8e
+----------------------
+
+A clean clone of 7ad5a8e, with ``runs/signoff.csv`` renewed from that layout, ran
+``make signoff`` in 6,671 s and then ``make handoff``. Its top database was the same, byte
+for byte, as the working tree's. Both levels gave SIGNOFF PASS with the release bars (29
+and 30 checks, the record among them), ``make checks`` passed all nine checks, and the
+scan shift simulation passed on all twelve chains::
+
+   SIGNOFF PASS puli_grid: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS puli_csa: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   == checks: 9 passed, failed: none

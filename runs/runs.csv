@@ -42,3 +42,4 @@ release-6,2026-12-26,both,make signoff,0.063,0.000,0.113,0,0,767658,bae77c4,clea
 csa-drive-a,2026-12-26,puli_csa,6_final,-0.076,-0.369,0.088,0,0,767693,6f724ac,buf_8 between each partition gate and its pin (pin slew 0.077 ns estimated); flow report; worst path from u_grid0/busy whose pin drove 0.123 pF to a buffer 378 um away; not kept alone
 csa-drive-b,2026-12-26,puli_csa,6_final,0.080,0.000,0.113,0,0,774112,6f724ac,plus 280 buf_8 at the partition output pins; flow report met; sign-off routing found three open trunk nets that the open-net stage had missed
 csa-drive-c,2026-12-26,puli_csa,6_final,0.081,0.000,0.113,0,0,774112,fbc5b1d,open-net stage reads its extraction back and routed the three nets again; sign-off routing and parasitics pass; flat timing passes (func +0.043 / +0.041 ns)
+release-8,2026-12-26,both,make signoff,0.081,0.000,0.030,0,0,774112,7ad5a8e,clean clone; SIGNOFF PASS with --release at both levels (29 and 30 checks; record passed); project checks 9 of 9 (flat timing func +0.043 ns); scan-sim passed; make signoff 6671 s; make handoff 23 files with manifest; 6837 s in all

@@ -19,27 +19,24 @@ AHB-Lite slave green, encoders and fire logic red. The halves of the strip are
 drawn larger in `doc/puli_csa_west.png` and `doc/puli_csa_east.png`, and the
 placed layout in `doc/puli_csa_placed*.png`.
 
-**Status: not signed off.** The release run of commit bae77c4, `make signoff`
-and then `make handoff` in a clean clone with `build/` empty, gave SIGNOFF PASS
-with the release bars at both levels, the scan shift simulation and eight of
-the project's nine checks. Flat timing of the whole block missed setup by
-0.119 ns on paths from a partition output, because the partition's timing
-view, written for a sharp clock edge, did not see the 0.48 ns edge at its
-clock pin. Commit fbc5b1d drives each partition clock pin through a buffer,
-buffers every partition output at its pin, and finds trunk nets that the
-router leaves open without a warning. On its working-tree layout flat timing
-passes (`func` setup +0.043 ns at the slow corner, hold +0.041 ns at the fast
-one), all nine project checks pass, and `signoff run --only` passed routing,
-parasitics, timing, clocks, electrical, power and static drop (run record
-`runs/20261226_puli_csa_partition_drive.rst`). No release run of that layout
-has completed, so the table below still gives the release run of bae77c4.
+**Status: signed off, release 1.0 (tag `v1.0` on 7ad5a8e).** The release run of commit 7ad5a8e,
+`make signoff` and then `make handoff` in a clean clone with `build/` empty,
+gave SIGNOFF PASS with the release bars at both levels: the partition with 29
+checks and the top with 30, each with its outline goal and the record. In the
+same run all nine of the project's checks and the scan shift simulation
+passed, and `make handoff` wrote its 23 files with their manifest
+(6,837 s in all). The release run of bae77c4 before it had missed
+flat timing by 0.119 ns, because the partition's timing view, written for a
+sharp clock edge, did not see the 0.48 ns edge at its clock pin. The top now
+drives each partition clock pin through a buffer and buffers every partition
+output at its pin (run record `runs/20261226_puli_csa_partition_drive.rst`).
 
 ## Targets and results
 
-Figures come from the release run of bae77c4 (`make signoff` in a clean
+Figures come from the release run of 7ad5a8e (`make signoff` in a clean
 clone: `signoff run signoff/NAME.toml --release` at each level, `make checks`,
-`make scan-sim SCAN_STAGE=6_final`). Its top gave the same figures as the
-working-tree build of the same commit, whose `--record` run wrote
+`make scan-sim SCAN_STAGE=6_final`). Its top database equals, byte for byte,
+that of the working-tree build of fbc5b1d, whose `--record` run renewed
 `runs/signoff.csv`.
 
 | Target | Requirement | Measured | Run |
@@ -51,21 +48,21 @@ working-tree build of the same commit, whose `--record` run wrote
 | Insertion, partition pin to sink | 2.7 ns | 1.527 ns | same (`clock_latency_ns`) |
 | Skew within a partition | 0.6 ns | 0.146 ns | same (`clock_skew_ns`) |
 | Partition outline (goal) | at most 1,530,000 um2 | 1,461.12 x 1,047.06 um, 1,529,880 um2; 56.0% at the floorplan, 59.7% placed | same (`die_area_um2`, `utilisation_pct`) |
-| Top setup, slow corner, 5% OCV | met | +0.063 ns (func), +14.550 ns (shift), TNS 0 | top sign-off, `--release` |
-| Top hold, fast corner | met | +0.117 ns (func), +0.113 ns (shift) | same |
-| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | worst 0.204 ns | same (`port_skew_ns`) |
-| Top clock-pin slew, typical corner | 150 ps | 75.9 ps | same (`clock_slew_ps`) |
+| Top setup, slow corner, 5% OCV | met | +0.081 ns (func), +14.503 ns (shift), TNS 0 | top sign-off, `--release` |
+| Top hold, fast corner | met | +0.113 ns (func), +0.030 ns (shift) | same |
+| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | worst 0.096 ns | same (`port_skew_ns`) |
+| Top clock-pin slew, typical corner | 150 ps | 66.1 ps | same (`clock_slew_ps`) |
 | Top DRC, LVS, antennas, routing | clean | 0 DRC markers, LVS clean, no open net | same |
-| Top static IR drop | 1.0% of the 3% | 0.40% | same (`ir_drop_pct`) |
-| Top power, typical corner, full-rate workload | | 306.9 mW, of which the partitions 4 x 56.5 mW | same (`power_mw`) |
-| Top outline (goal) | at most 7,850,000 um2 | 5,945.28 x 1,319.22 um, 7,843,132 um2; strip 249.5 um, cells 767,658 um2 | same (`die_area_um2`) |
-| Flat timing, both modes, slow and fast | met | **func setup -0.119 ns, missed** (see Open); func hold +0.041 ns, shift +14.550 / +0.073 ns (setup slow / hold fast) | `make flat-timing` |
-| Insertion, block pin to any core sink | 5.1 ns | 3.386 ns | `make clock-tree` |
-| Skew across `clk_core` | 0.8 ns | 0.678 ns | same |
-| Skew among partition clock pins | 0.25 ns | 0.129 ns | same |
+| Top static IR drop | 1.0% of the 3% | 0.41% | same (`ir_drop_pct`) |
+| Top power, typical corner, full-rate workload | | 307.2 mW, of which the partitions 4 x 56.5 mW | same (`power_mw`) |
+| Top outline (goal) | at most 7,850,000 um2 | 5,945.28 x 1,319.22 um, 7,843,132 um2; strip 249.5 um, cells 774,112 um2 | same (`die_area_um2`) |
+| Flat timing, both modes, slow and fast | met | func setup +0.043 ns (a path inside a partition), func hold +0.041 ns, shift +14.503 / +0.030 ns (setup slow / hold fast) | `make flat-timing` |
+| Insertion, block pin to any core sink | 5.1 ns | 3.114 ns | `make clock-tree` |
+| Skew across `clk_core` | 0.8 ns | 0.550 ns | same |
+| Skew among partition clock pins | 0.25 ns | 0.227 ns | same |
 | Insertion and skew within a partition | 2.7 ns and 0.6 ns | 1.638 ns and 0.262 ns (partition pin to sink, SRAM clock pins included) | same |
 | `clk_core` flops behind a regional gate | 85% | 98.9% (16007 of 16192) | `make clock-gating` |
-| Regional enables in one cycle, no exception | met | no exception covers them; setup slack 2.53 to 4.72 ns at slow, hold 0.98 to 1.81 ns at fast | `make gate-enables` |
+| Regional enables in one cycle, no exception | met | no exception covers them; setup slack 3.33 to 4.76 ns at slow, hold 1.00 to 1.64 ns at fast | `make gate-enables` |
 | Scan shift through every chain | 0s and 1s at every position | 12 chains (8 of the partitions, 4 of the top), 0 mismatches on the final netlists | `make scan-sim SCAN_STAGE=6_final` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 places at both levels | `make topmetal2` |
 | Lockup latch paths, whose hold `func` cuts | only scan data pins enabled by `scan_en` | every latch reaches only such pins | `make lockup-paths` |
@@ -149,19 +146,15 @@ testbenches (mutants and coverage included), the unbounded forwarding proof
 with its fault check, constraints for both modes, scan stitching with its
 shift simulation, both levels at the outline goals from RTL to GDS with their
 abstract and timing views, SIGNOFF PASS with the release bars at both levels
-from a clean checkout, the `clk_core` trunk with its dispatch H-tree and
+from a clean checkout (release 1.0), the `clk_core` trunk with its dispatch H-tree and
 ungated groups inside every clock target, the top's power grid inside its
 share of the static drop, netlists and layouts that do not depend on the
 checkout's path, the hand-off target with its trunk latency report and
 manifest, the integration notes, and the project's checks of the targets that
-`signoff` does not measure, all nine passing on the working-tree layout of
-fbc5b1d.
+`signoff` does not measure, all nine passing in the release run.
 
 Open:
 
-- A release run of the head (`make signoff`, about 2 h on this machine) must
-  pass before the block is signed off and release 1.0 is tagged. Its record
-  is `runs/signoff.csv` as renewed from the working-tree layout of fbc5b1d.
 - The two east partition gates reach their pins about 0.1 ns after the two
   west ones, so the skew among the partition clock pins is 0.227 ns against
   the 0.25 ns target (`make clock-tree`). The legalizer moved the gate of
