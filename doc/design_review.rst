@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, and
-again after the specification was written. Each finding below was shown with a
+The plan was reviewed against the requirements before design work started,
+again after the specification was written, and once more when release 1.1 moved
+the encoders and fire logic towards their pins (rows E1 to E10). Each finding below was shown with a
 concrete case. The table gives the case, its severity, the fix, and the test or
 run that covers it. Bench runs are named by their ``+test=`` argument, and
 ``grid`` and ``csa`` name the partition and top testbenches.
@@ -150,3 +151,84 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
      - The drain starts right behind its close token and takes results still in
        the pipeline by the S3 to S5 forwarding.
      - grid ``scan5``, csa ``rate5``
+   * - E1
+     - A fire with the dispatch region idle. Read as a one-cycle wake, the gate
+       opens only for edge F+2, when the holding register has no strobe left,
+       so the table never takes the fire. Read as a level until F+2, the stage
+       loads the fire twice and a close at F+3 counts it in both accumulations.
+       An encoder error pulse is gone before the first open edge.
+     - high
+     - The holding register is pending for cycles F and F+1, which opens edges
+       F+2 and F+3. A one-cycle strobe loads the stage at F+2 only, and the
+       table is written at F+3. An encoder error is held until an open dispatch
+       edge takes it.
+     - csa ``encoder`` (fire while idle, encoder error while idle), csa
+       ``rows`` (fire at the close), gating assertions in every run
+   * - E2
+     - Nothing keeps the encoders and fire logic at the west end. About 134 of
+       their nets lead east and 11 west, so the placer draws them east, and
+       ``fire_pulse`` then crosses the die after its last flop.
+     - high
+     - The synchronisers and the fire output flops are fenced beside their pins
+       through global placement. The rest of the unit is placed by timing,
+       because with all of it fenced west its nets overflowed the band under
+       the FIFO banks (12,429 global-route overflows).
+     - floorplan check (``pins`` held in full), sign-off slack at
+       ``fire_*``, run record of release 1.1
+   * - E3
+     - Fires in three consecutive cycles. "Not recorded in the cycle after
+       another" and "two cycles apart always recorded" disagree on the third.
+     - medium
+     - A fire in the cycle right after a recorded fire is not recorded, so every
+       second fire of a run is.
+     - csa ``encoder`` (five fires in a row)
+   * - E4
+     - ``PITCH`` = 1 and a backward step from ``phase`` 0. The new rule for
+       settings gave no fire there, while the grid-line rule fires.
+     - medium
+     - A backward step fires whenever its new ``phase`` is 0.
+     - csa ``encoder`` (``PITCH`` 1 back and forth)
+   * - E5
+     - A fire a few cycles before the close of its row. Which accumulation it
+       counts in depends on the record's wait in the FIFO, which the ports do
+       not show.
+     - medium
+     - The specification gives the outcome before the closing record's
+       transfer and after the closed row's header, and leaves the order free
+       in between.
+     - csa ``rows`` (fire at the close, 24 offsets, two entry states)
+   * - E6
+     - A step in the cycles around a ``PITCH``, ``BACKLASH`` or ``FILTER``
+       write. The bridge's latency is not given, so the step that first sees
+       the new value is not defined at the ports.
+     - low
+     - A step before the write's data phase uses the old value, one after it
+       the new value, and one during its wait states either.
+     - csa ``encoder`` (settings written during back steps, filter length
+       changed while a change is held)
+   * - E7
+     - A byte write of 0 to the upper byte of ``PITCH`` = 0x0100 leaves 0, and
+       "a write of 0 is ignored" can be read against the write data.
+     - medium
+     - A write that would leave ``P`` at 0 is ignored.
+     - csa ``encoder`` (``PITCH`` write leaving 0)
+   * - E8
+     - ``line``, ``phase`` and ``index`` reach the register read multiplexer,
+       not a flop, after the long wire, against the plan's rule.
+     - low
+     - The plan states the exception and its budget (about 2.5 of 8.08 ns).
+     - sign-off setup at the slow corner
+   * - E9
+     - "The RTL takes L + 5" fails at L = 0 and depends on where the edge falls
+       in the cycle.
+     - low
+     - The specification gives the bound, counted in core edges with L = 0
+       counted as 1, and the measured worst case.
+     - csa ``encoder`` (``bench_fire_latency_cycles_beyond_filter``)
+   * - E10
+     - A core reset with a fire in the holding register or the stage. The
+       header of the next accumulation of that tag must carry the position of a
+       previous accumulation that does not exist.
+     - low
+     - Every table entry resets free, with ``line``, ``index`` and both flags 0.
+     - csa ``resets`` (core reset with a fire pending)

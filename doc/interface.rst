@@ -353,14 +353,30 @@ Grid lines
    and wraps. ``c`` is kept as ``(line, phase)`` with ``0 <= phase < P``.
 
 From the input edge that completes the count to ``fire_pulse`` takes at most
-``L + 8`` core cycles. The RTL takes ``L + 5``.
+``L + 8`` core cycles, counted as core edges from the input edge and with ``L``
+of 0 counted as 1. The block takes ``L + 5`` at most.
+
+Settings written while the scan moves
+   The encoders and the fire logic keep their state when ``FILTER``,
+   ``BACKLASH`` or ``PITCH`` changes, and apply the new value from the cycle in
+   which it reaches them. A change already held for the new ``L`` cycles or
+   more is accepted in that cycle. The play is kept, so while it exceeds a new
+   ``B`` every forward raw step moves ``c`` up and every backward one reduces
+   the play. ``line`` and ``phase`` are kept under a new ``P``. A forward step
+   from a ``phase`` of ``P - 1`` or more moves to ``line + 1`` with ``phase`` 0
+   and fires. A backward step from ``phase`` 0 moves to ``line - 1`` with
+   ``phase`` ``P - 1``, and any other backward step counts ``phase`` down. A
+   backward step fires whenever its new ``phase`` is 0, so at ``P`` = 1 every
+   step fires.
 
 Fire-position table
 ~~~~~~~~~~~~~~~~~~~
 
 At each fire an ungated holding register takes the row tag, ``line`` and
-``index``. Two core edges later the fire-position table writes it into the
-entry of that tag. An entry is armed by the first fire after it was freed, and
+``index`` one core edge before ``fire_pulse`` rises, since the trigger passes
+an output stage at its pins. Three core edges after the holding register the
+fire-position table writes it into the entry of that tag. After a core reset
+every entry is free, with ``line``, ``index`` and both flags at 0. An entry is armed by the first fire after it was freed, and
 keeps that fire's ``line`` and ``index``. A further fire into an armed entry
 with the same ``line`` changes nothing. One with another ``line`` means that the
 tag has wrapped while its row is still open or unread. It is not recorded, and
@@ -370,8 +386,15 @@ When dispatch closes a row it takes the entry's ``line``, ``index`` and flags
 along with the tag to the drain merge, and frees the entry. If the close and a
 table write meet on one entry in one cycle, the closed row takes the old
 contents and the fire arms the freed entry for the next accumulation. A fire in
-the cycle right after another is not recorded and sets ``STATUS.overrun``.
-Fires two or more core cycles apart are always recorded. An armed entry whose
+the cycle right after a recorded fire is not recorded and sets
+``STATUS.overrun``, so in a run of fires in consecutive cycles every second one
+is recorded. Fires two or more core cycles apart are always recorded.
+
+Seen from the ports, a fire counts in the accumulation that a record closes if
+its ``fire_pulse`` rises no later than that record's transfer on ``rec_*``, and
+in the next accumulation of the tag if it rises after the closed row's header
+has left on ``drain_*``. Between the two the order is free, since it depends on
+how long the record waits in the FIFO. An armed entry whose
 fire got no records stays armed, so the next fire of that tag with another
 ``line`` reports an overrun.
 
@@ -439,7 +462,8 @@ byte or a halfword change only the addressed bytes.
      - ``PITCH``
      - RW
      - 16
-     - [15:0] counts per grid line ``P``. A write of 0 is ignored.
+     - [15:0] counts per grid line ``P``. A write that would leave ``P`` at 0
+       is ignored.
    * - 0x024
      - ``SCAN_POSITION``
      - RO
@@ -456,10 +480,15 @@ byte or a halfword change only the addressed bytes.
      - 0x0100
      - [15:0] Q8.8 gain of beam ``b``, 0 to 63
 
-Fields not listed read zero and ignore writes. Changing ``FILTER``,
-``BACKLASH`` or ``PITCH`` while an encoder moves, or a gain while records of
-that beam are in flight, takes effect within a few cycles, and which record or
-count sees the new value first is not defined.
+Fields not listed read zero and ignore writes. A write takes effect in the
+core during the transfer's wait states, before the slave ends its data phase.
+``FILTER``, ``BACKLASH`` and ``PITCH`` reach the encoders and the fire logic
+one core cycle after the register takes them. A step or an input change before
+the data phase of the write uses the old value, one after the data phase has
+ended uses the new value, and one in between may use either. What a new value
+does to a scan in motion is given under the encoders and fire. A gain changed
+while records of that beam are in flight takes effect within a few cycles, and
+which record sees the new gain first is not defined.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~

@@ -2,6 +2,7 @@
 # Puli-CSA reference model
 
 import argparse
+import copy
 import pathlib
 import random
 import sys
@@ -207,8 +208,11 @@ class Block:
         self.index = 0
         self.fire_row = 0
         self.fires = []
-        self.holding = None
+        self.held_cycle = None
+        self.table_writes = []
         self.cycle = 0
+        self.arriving = (self.filter, self.backlash, self.pitch)
+        self.applied = self.arriving
         self.drain = []
         self.scan.reset()
         self.index_axis.reset()
@@ -274,45 +278,58 @@ class Block:
     # encoders, backlash, grid lines and fire
 
     def tick(self, scan_a=0, scan_b=0, index_a=0, index_b=0):
-        """Advance one core cycle of the ungated logic and return the fire row, or None."""
-        if self.holding is not None and self.cycle >= self.holding[3]:
-            self._table_write(*self.holding[:3])
-            self.holding = None
+        """Advance one core cycle of the ungated logic and return the fire row, or None.
 
-        step, error = self.index_axis.tick((index_a, index_b), bits(self.filter, 15, 8))
+        Records, closes and register writes issued between two ticks act in the cycle of the next tick.
+        A close in the cycle of a table write takes the entry before the write.
+        """
+        while self.table_writes and self.table_writes[0][0] <= self.cycle:
+            self._table_write(*self.table_writes.pop(0)[1:])
+
+        # FILTER, BACKLASH and PITCH reach the encoders two cycles after the write
+        scan_length, backlash, pitch = bits(self.applied[0], 7, 0), self.applied[1], self.applied[2]
+        index_length = bits(self.applied[0], 15, 8)
+        self.applied = self.arriving
+        self.arriving = (self.filter, self.backlash, self.pitch)
+
+        step, error = self.index_axis.tick((index_a, index_b), index_length)
         self.index_error |= error
         self.index = (self.index + step) & 0xFFFF
 
-        step, error = self.scan.tick((scan_a, scan_b), bits(self.filter, 7, 0))
+        step, error = self.scan.tick((scan_a, scan_b), scan_length)
         self.scan_error |= error
-        fired = self._scan_step(step) if step else None
+        fired = self._scan_step(step, backlash, pitch) if step else None
         if fired is not None:
             self.fire_row = fired
             self.fires.append((self.cycle, fired, self.line, self.index))
-            if self.holding is not None:
+
+            # the holding register is busy for one cycle after it takes a fire
+            if self.held_cycle == self.cycle - 1:
                 self.overrun = True
             else:
-                self.holding = (fired, self.line, self.index, self.cycle + 2)
+                self.held_cycle = self.cycle
+                self.table_writes.append((self.cycle + 3, fired, self.line, self.index))
         self.cycle += 1
         return fired
 
-    def _scan_step(self, step):
-        # backlash: the corrected position moves only when the raw one leaves c to c+B
-        play = self.play + step
-        if 0 <= play <= self.backlash:
-            self.play = play
+    def _scan_step(self, step, backlash, pitch):
+        # backlash: play is r - c, kept when B changes, so it may stand above a new B
+        if step > 0 and self.play < backlash:
+            self.play += 1
             return None
-        self.play = min(max(play, 0), self.backlash)
+        if step < 0 and self.play > 0:
+            self.play -= 1
+            return None
 
-        # grid line crossing
+        # grid line crossing, with line and phase kept when P changes
         if step > 0:
             self.phase += 1
-            if self.phase >= self.pitch:
+            if self.phase >= pitch:
                 self.phase = 0
                 self.line = (self.line + 1) & 0xFFFF
         elif self.phase == 0:
             self.line = (self.line - 1) & 0xFFFF
-            self.phase = self.pitch - 1
+            self.phase = pitch - 1
         else:
             self.phase -= 1
         return self.line % ROWS if self.phase == 0 else None
@@ -392,7 +409,6 @@ class Block:
             self.filter = value & 0xFFFF
         elif word == 0x01C:
             self.backlash = value & 0xFFF
-            self.play = min(self.play, self.backlash)
         elif word == 0x020 and value & 0xFFFF:
             self.pitch = value & 0xFFFF
         elif 0x100 <= word < 0x200:
@@ -500,18 +516,124 @@ def selftest():
     block.write(0x00C, 1)
     expect("snapshot at close, then stale", headers_of(block)[-2:], [(0, 40, 40), (1, 40, 40)])
 
-    # holding register
-    for spacing, wanted in ((2, (5, False)), (1, (3, True))):
-        block = Block()
-        block.write(0x018, 0)
-        block.write(0x020, 1)
-        for count in range(1, 6):
-            for _ in range(spacing):
-                block.tick(*sequence[count % 4])
+    # settings and the ungated logic
+    def settled(block):
         for _ in range(4):
-            block.tick(*sequence[5 % 4])
+            block.tick(*block.inputs)
+        return block
+
+    def fresh(filter_value, pitch, backlash=0):
+        block = Block()
+        block.inputs = (0, 0)
+        block.position = 0
+        block.write(0x018, filter_value)
+        block.write(0x020, pitch)
+        block.write(0x01C, backlash)
+        return settled(block)
+
+    def walk(block, counts):
+        for _ in range(abs(counts)):
+            block.position += 1 if counts > 0 else -1
+            block.inputs = sequence[block.position % 4]
+            settled(block)
+        return block
+
+    def ticks_to_step(block, limit=400):
+        before = (block.line, block.phase, block.play)
+        for count in range(1, limit):
+            block.tick(*block.inputs)
+            if (block.line, block.phase, block.play) != before:
+                return count
+        return None
+
+    def begin_step(block):
+        block.position += 1
+        block.inputs = sequence[block.position % 4]
+        return block
+
+    # a step in the cycle after a PITCH write uses the old pitch
+    base = walk(fresh(0, 4), 2)
+    delay = ticks_to_step(begin_step(copy.deepcopy(base)))
+    for gap, wanted in ((0, (0, 3)), (1, (0, 3)), (2, (1, 0))):
+        block = begin_step(copy.deepcopy(base))
+        for _ in range(delay - gap - 1):
+            block.tick(*block.inputs)
+        block.write(0x020, 2)
+        for _ in range(gap + 1):
+            block.tick(*block.inputs)
+        expect(f"step {gap} cycles after a PITCH write", (block.line, block.phase), wanted)
+
+    # a change held for the new filter length or more is taken when the length arrives
+    block = begin_step(fresh(200, 1))
+    for _ in range(100):
+        block.tick(*block.inputs)
+    block.write(0x018, 20)
+    expect("held change taken when a shorter length arrives", ticks_to_step(block), 3)
+    block = begin_step(fresh(200, 1))
+    for _ in range(5):
+        block.tick(*block.inputs)
+    block.write(0x018, 120)
+    taken = ticks_to_step(block) + 5
+    expect("held change counted from its start", taken, ticks_to_step(begin_step(fresh(120, 1))))
+    block = begin_step(fresh(60, 1))
+    for _ in range(5):
+        block.tick(*block.inputs)
+    block.write(0x018, 200)
+    expect("longer length applies to a held change", ticks_to_step(block) + 5, ticks_to_step(begin_step(fresh(200, 1))))
+
+    # play kept above a new backlash
+    block = walk(fresh(0, 16, 8), 10)
+    walk(block, -3)
+    block.write(0x01C, 2)
+    trail = [(block.phase, block.play)]
+    for counts in (1, -4, -2):
+        walk(block, counts)
+        trail.append((block.phase, block.play))
+    expect("play above a new backlash", trail, [(2, 5), (3, 5), (3, 1), (2, 0)])
+
+    # line and phase kept under a smaller pitch
+    block = walk(fresh(0, 16), 10)
+    block.write(0x020, 4)
+    walk(block, 1)
+    expect("forward from a phase above a new pitch", (block.line, block.phase, block.fires[-1][1]), (1, 0, 1))
+    block = walk(fresh(0, 16), 14)
+    block.write(0x020, 4)
+    walk(block, -10)
+    fires = len(block.fires)
+    walk(block, -4)
+    expect("backward from a phase above a new pitch", (block.line, block.phase, block.fires[fires:]), (0, 0, [(block.fires[-1][0], 0, 0, 0)]))
+    walk(block, -1)
+    expect("backward below line 0 with the new pitch", (block.line, block.phase), (0xFFFF, 3))
+
+    # holding register: a fire right after a recorded one is lost, two cycles apart both are kept
+    for spacing, count, wanted in ((1, 2, (1, True)), (2, 2, (2, False)), (1, 5, (3, True))):
+        block = fresh(0, 1)
+        for position in range(1, count + 1):
+            block.inputs = sequence[position % 4]
+            for _ in range(spacing):
+                block.tick(*block.inputs)
+        settled(settled(block))
         armed = sum(entry.armed for entry in block.table)
-        expect(f"fires {spacing} cycles apart", (armed, block.overrun), wanted)
+        cycles = [cycle for cycle, _, _, _ in block.fires]
+        expect(f"{count} fires {spacing} cycles apart", (cycles[1] - cycles[0], armed, block.overrun), (spacing, *wanted))
+
+    # table write three cycles after the fire, against a close of its row in the cycles around it
+    for distance in range(1, 6):
+        block = fresh(0, 2)
+        walk(block, 1)
+        block.record(Record(0, 1, 1, 1, 1, 1).pack())
+        begin_step(block)
+        while not block.tick(*block.inputs):
+            pass
+        for _ in range(distance - 1):
+            block.tick(*block.inputs)
+        block.record(Record(0, 2, 1, 1, 1, 1).pack())
+        settled(block)
+        block.record(Record(0, 1, 1, 1, 1, 1).pack())
+        block.write(0x00C, 1)
+        stale = [bits(data, 62, 62) for _, data in block.drain[::COLUMNS + 1]]
+        wanted = [1, 1, 0] if distance <= 3 else [0, 1, 1]
+        expect(f"close {distance} cycles after the fire", stale, wanted)
 
     # registers
     block = Block()

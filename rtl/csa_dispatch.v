@@ -153,6 +153,7 @@ module csa_dispatch (
     reg  [5:0]  current_row;
     reg         column_wait;
     reg         quiet_before;
+    reg         quiet_earlier;
 
     wire        head_record;
     wire        head_drop;
@@ -197,18 +198,21 @@ module csa_dispatch (
     assign quiet = (out_head_valid == 4'd0) & (out_spare_valid == 4'd0) & ~close_valid & merge_idle &
                    (grid_busy == 4'd0);
 
-    // Apply new columns only after two quiet cycles, in case a partition raises busy one cycle late
-    assign columns_apply = column_wait & quiet & quiet_before;
+    // Apply new columns only after two quiet cycles, in case a partition raises busy one cycle late.
+    // Both are taken from flops, because the partitions' busy outputs would otherwise run through
+    // the registers into the record FIFO's flush mark in one cycle, across the whole strip.
+    assign columns_apply = column_wait & quiet_before & quiet_earlier;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            open_rows    <= 64'd0;
-            current_row  <= 6'd0;
-            column_wait  <= 1'b0;
-            quiet_before <= 1'b0;
-            close_valid  <= 1'b0;
-            close_row    <= 6'd0;
-            dropped      <= 1'b0;
+            open_rows     <= 64'd0;
+            current_row   <= 6'd0;
+            column_wait   <= 1'b0;
+            quiet_before  <= 1'b0;
+            quiet_earlier <= 1'b0;
+            close_valid   <= 1'b0;
+            close_row     <= 6'd0;
+            dropped       <= 1'b0;
         end else begin
             if (emit_close) begin
                 open_rows[row_to_close] <= 1'b0;
@@ -222,10 +226,11 @@ module csa_dispatch (
             end else if (columns_apply) begin
                 column_wait <= 1'b0;
             end
-            quiet_before <= column_wait & quiet;
-            close_valid  <= emit_close;
-            close_row    <= row_to_close;
-            dropped      <= drop;
+            quiet_before  <= column_wait & quiet;
+            quiet_earlier <= column_wait & quiet_before;
+            close_valid   <= emit_close;
+            close_row     <= row_to_close;
+            dropped       <= drop;
         end
     end
 

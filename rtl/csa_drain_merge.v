@@ -14,6 +14,7 @@ module csa_drain_merge (
     input  wire [15:0]  table_index,
     input  wire         table_lost,
     output wire         overrun,
+    output wire         table_pending,
 
     input  wire [6:0]   columns,
 
@@ -29,6 +30,35 @@ module csa_drain_merge (
 
     output wire         busy
 );
+
+    // table write stage
+    // The fire holding register sits at the west end of the strip. Its wires end here, and the
+    // table takes the fire one edge later.
+
+    reg        stage_write;
+    reg [5:0]  stage_row;
+    reg [15:0] stage_line;
+    reg [15:0] stage_index;
+    reg        stage_lost;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_write <= 1'b0;
+        end else begin
+            stage_write <= table_write;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (table_write) begin
+            stage_row   <= table_row;
+            stage_line  <= table_line;
+            stage_index <= table_index;
+            stage_lost  <= table_lost;
+        end
+    end
+
+    assign table_pending = stage_write;
 
     // fire-position table
 
@@ -48,13 +78,13 @@ module csa_drain_merge (
             wire        close_hit;
             wire        arm;
 
-            assign fire_hit  = table_write & (table_row == entry);
+            assign fire_hit  = stage_write & (stage_row == entry);
             assign close_hit = close_valid & (close_row == entry);
 
             // A fire that meets the close of its entry starts the next accumulation
             assign arm = fire_hit & (~armed_entry | close_hit);
 
-            assign wrapped[entry] = fire_hit & armed_entry & ~close_hit & (line_entry != table_line);
+            assign wrapped[entry] = fire_hit & armed_entry & ~close_hit & (line_entry != stage_line);
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -66,8 +96,8 @@ module csa_drain_merge (
                     if (arm) begin
                         armed_entry   <= 1'b1;
                         overrun_entry <= 1'b0;
-                        line_entry    <= table_line;
-                        index_entry   <= table_index;
+                        line_entry    <= stage_line;
+                        index_entry   <= stage_index;
                     end else if (wrapped[entry]) begin
                         overrun_entry <= 1'b1;
                     end else if (close_hit) begin
@@ -83,7 +113,7 @@ module csa_drain_merge (
         end
     endgenerate
 
-    assign overrun = (table_write & table_lost) | (wrapped != 64'd0);
+    assign overrun = (stage_write & stage_lost) | (wrapped != 64'd0);
 
     // header queue, one entry per closed row
 

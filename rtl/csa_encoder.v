@@ -1,7 +1,8 @@
 // Quadrature encoder input
 
 module csa_encoder #(
-    parameter integer COUNT_POSITION = 0
+    parameter integer   COUNT_POSITION = 0,
+    parameter     [7:0] LENGTH_RESET   = 8'd4
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -15,6 +16,20 @@ module csa_encoder #(
     output reg         error_pending,
     output wire [15:0] position
 );
+
+    // copy the filter length beside the filter
+    // The registers sit at the far end of the strip. Taking their value one cycle late leaves that
+    // wire a whole cycle and keeps the filter beside the encoder pins.
+
+    reg [7:0] length;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            length <= LENGTH_RESET;
+        end else begin
+            length <= filter_length;
+        end
+    end
 
     // synchronise both inputs
 
@@ -43,7 +58,7 @@ module csa_encoder #(
 
             assign differs   = synced[channel] != level;
             assign held_next = {1'b0, held} + 9'd1;
-            assign take      = differs & (held_next >= {1'b0, filter_length});
+            assign take      = differs & (held_next >= {1'b0, length});
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin

@@ -22,6 +22,25 @@ module csa_fire (
     output wire        wake
 );
 
+    `include "puli_config.vh"
+
+    // copy the settings beside the fire logic
+    // The registers sit at the far end of the strip. Taking their values one cycle late leaves
+    // those wires a whole cycle and keeps this logic beside the encoder and fire pins.
+
+    reg [11:0] backlash_copy;
+    reg [15:0] pitch_copy;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            backlash_copy <= BACKLASH_RESET;
+            pitch_copy    <= PITCH_RESET;
+        end else begin
+            backlash_copy <= backlash;
+            pitch_copy    <= pitch;
+        end
+    end
+
     // backlash: play is the raw position less the corrected one, 0 to B
 
     reg [11:0] play;
@@ -34,9 +53,9 @@ module csa_fire (
             move_up   <= 1'b0;
             move_down <= 1'b0;
         end else begin
-            move_up   <= step_up & (play >= backlash);
+            move_up   <= step_up & (play >= backlash_copy);
             move_down <= step_down & (play == 12'd0);
-            if (step_up && play < backlash) begin
+            if (step_up && play < backlash_copy) begin
                 play <= play + 12'd1;
             end else if (step_down && play != 12'd0) begin
                 play <= play - 12'd1;
@@ -52,22 +71,24 @@ module csa_fire (
     wire [15:0] line_down;
     wire        fire;
     wire [15:0] line_fire;
+    reg         fire_strobe;
+    reg  [5:0]  fire_tag;
 
     assign phase_up   = {1'b0, phase} + 17'd1;
-    assign wrap_up    = phase_up >= {1'b0, pitch};
-    assign phase_down = (phase == 16'd0) ? pitch - 16'd1 : phase - 16'd1;
+    assign wrap_up    = phase_up >= {1'b0, pitch_copy};
+    assign phase_down = (phase == 16'd0) ? pitch_copy - 16'd1 : phase - 16'd1;
     assign line_down  = (phase == 16'd0) ? line - 16'd1 : line;
     assign fire       = (move_up & wrap_up) | (move_down & (phase_down == 16'd0));
     assign line_fire  = move_up ? line + 16'd1 : line_down;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            line       <= 16'd0;
-            phase      <= 16'd0;
-            fire_pulse <= 1'b0;
-            fire_row   <= 6'd0;
+            line        <= 16'd0;
+            phase       <= 16'd0;
+            fire_strobe <= 1'b0;
+            fire_tag    <= 6'd0;
         end else begin
-            fire_pulse <= fire;
+            fire_strobe <= fire;
             if (move_up) begin
                 if (wrap_up) begin
                     phase <= 16'd0;
@@ -80,12 +101,26 @@ module csa_fire (
                 line  <= line_down;
             end
             if (fire) begin
-                fire_row <= line_fire[5:0];
+                fire_tag <= line_fire[5:0];
             end
         end
     end
 
-    // holding register, written into the table two edges after the fire
+    // output stage beside the fire pins
+    // The fire logic stands with the registers that configure it, far from the fire pins, so
+    // the trigger passes one more flop, placed at the pins, and leaves the block from there.
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fire_pulse <= 1'b0;
+            fire_row   <= 6'd0;
+        end else begin
+            fire_pulse <= fire_strobe;
+            fire_row   <= fire_tag;
+        end
+    end
+
+    // holding register, written into the table three edges after the fire
 
     reg hold_pending;
     reg hold_age;

@@ -37,6 +37,8 @@ module csa_regs (
     input  wire [15:0] index_position
 );
 
+    `include "puli_config.vh"
+
     localparam [9:0] ADDRESS_ID        = 10'd0;
     localparam [9:0] ADDRESS_COLUMNS   = 10'd1;
     localparam [9:0] ADDRESS_DISTANCE  = 10'd2;
@@ -161,9 +163,9 @@ module csa_regs (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             distance <= 5'd1;
-            filter   <= 16'h0404;
-            backlash <= 12'd0;
-            pitch    <= 16'd16;
+            filter   <= FILTER_RESET;
+            backlash <= BACKLASH_RESET;
+            pitch    <= PITCH_RESET;
         end else begin
             if (write_distance) begin
                 distance <= distance_merged[4:0] | 5'd1;

@@ -43,6 +43,8 @@ module puli_csa (
     output wire [11:0] scan_out
 );
 
+    `include "puli_config.vh"
+
     // clock roots
 
     wire clk_core_root;
@@ -162,7 +164,7 @@ module puli_csa (
     wire        table_lost;
     wire        fire_wake;
 
-    csa_encoder #(.COUNT_POSITION(0)) u_encoder_scan (
+    csa_encoder #(.COUNT_POSITION(0), .LENGTH_RESET(FILTER_RESET[7:0])) u_encoder_scan (
         .clk            (clk_core_root),
         .rst_n          (rst_core_sync_n),
         .enc_a          (enc_scan_a),
@@ -175,7 +177,7 @@ module puli_csa (
         .position       ()
     );
 
-    csa_encoder #(.COUNT_POSITION(1)) u_encoder_index (
+    csa_encoder #(.COUNT_POSITION(1), .LENGTH_RESET(FILTER_RESET[15:8])) u_encoder_index (
         .clk            (clk_core_root),
         .rst_n          (rst_core_sync_n),
         .enc_a          (enc_index_a),
@@ -333,6 +335,7 @@ module puli_csa (
     // drain merge
 
     wire         overrun;
+    wire         table_pending;
     wire [3:0]   grid_drain_valid;
     wire [255:0] grid_drain_data;
     wire [3:0]   grid_drain_last;
@@ -352,6 +355,7 @@ module puli_csa (
         .table_index     (table_index),
         .table_lost      (table_lost),
         .overrun         (overrun),
+        .table_pending   (table_pending),
         .columns         (columns),
         .grid_drain_valid(merge_drain_valid),
         .grid_drain_data (grid_drain_data),
@@ -469,7 +473,7 @@ module puli_csa (
         .dispatch_busy   (dispatch_busy),
         .merge_busy      (merge_busy),
         .bridge_wake     (bridge_wake),
-        .fire_wake       (fire_wake),
+        .fire_wake       (fire_wake | table_pending),
         .error_wake      (scan_error | index_error),
         .grid_drain_valid(grid_drain_valid),
         .grid_demand     (grid_demand),
@@ -579,6 +583,7 @@ module puli_csa (
             assert (!(fifo_valid && fifo_ready) || enable_dispatch);
             assert (!access || enable_dispatch);
             assert (!table_write || enable_dispatch);
+            assert (!table_pending || enable_dispatch);
         end
     end
 

@@ -34,6 +34,11 @@ int     acq_release_edges = 0;
 always @(posedge clk_core)
   core_edges <= core_edges + 1;
 
+realtime core_edge_time = 0;
+
+always @(posedge clk_core)
+  core_edge_time = $realtime;
+
 always @(posedge clk_acq)
   acq_edges <= acq_edges + 1;
 
@@ -152,22 +157,28 @@ function automatic void compare_beats();
   end
 endfunction
 
+// Every header taken, for tests that judge one row on its own
+logic [63:0] headers_seen[$];
+
 initial begin : drain_monitor
   logic        waiting;
   logic [63:0] waiting_data;
   logic        waiting_last;
   logic [68:0] from_file;
   logic        in_reset_before;
+  logic        row_start;
   waiting = 0;
   waiting_data = 0;
   waiting_last = 0;
   in_reset_before = 1;
+  row_start = 1;
   forever begin
     @(negedge clk_core);
     if (!rst_core_n) begin
       if (drain_valid && in_reset_before)
         fail("drain_valid is high while the core is in reset");
       waiting = 0;
+      row_start = 1;
     end else begin
       if (reset_done && $isunknown({drain_valid, drain_last}))
         fail("drain_valid or drain_last is unknown");
@@ -175,6 +186,9 @@ initial begin : drain_monitor
         fail("a drain beat was withdrawn or changed previous it was taken");
       if (drain_valid && drain_ready) begin
         beats_seen.push_back({drain_last, drain_data});
+        if (row_start)
+          headers_seen.push_back(drain_data);
+        row_start = drain_last;
         if (check_against_file) begin
           from_file = file_beats[file_beat_position];
           if (file_beat_position >= file_beat_count)
@@ -191,6 +205,22 @@ initial begin : drain_monitor
       compare_beats();
     end
     in_reset_before = !rst_core_n;
+  end
+end
+
+// Note the core edge of the first beat taken after the watch is set
+logic    header_watch = 0;
+longint  header_edge = 0;
+realtime header_time = 0;
+
+initial begin : header_monitor
+  forever begin
+    @(negedge clk_core);
+    if (header_watch && drain_valid && drain_ready) begin
+      header_edge = core_edges;
+      header_time = core_edge_time;
+      header_watch = 0;
+    end
   end
 end
 
@@ -261,28 +291,46 @@ task automatic wait_drain(input string what, input int timeout_us = 200);
 endtask
 
 // Fire monitor
+// A fire counts towards the latency figures when its input edge, not a FILTER write, completed the count.
 typedef struct packed {
   logic [5:0]  tag;
   logic [15:0] line;
   logic [15:0] index;
   logic [63:0] edge_count;
+  logic [15:0] earliest;
   logic [15:0] bound;
   logic        lost;
+  logic        measured;
+  logic [7:0]  length;
 } fire_t;
 
-fire_t fires_expected[$];
-logic  next_fire_lost = 0;
-int    fire_latency_max = 0;
-int    fires_seen = 0;
+fire_t  fires_expected[$];
+fire_t  fires_held[$];
+logic   fires_held_back = 0;
+logic   next_fire_lost = 0;
+int     fire_latency_max = 0;
+int     fires_seen = 0;
+longint last_fire_edge = 0;
+longint previous_fire_edge = 0;
+longint fire_edges[$];
+realtime last_fire_time = 0;
 
+// Latency by filter length, in core cycles from the input edge that completes the count
+int latency_count [256];
+int latency_least [256];
+int latency_most [256];
+
+// Fires come in consecutive cycles only where every second one is lost
 initial begin : fire_monitor
   logic       previous;
+  logic       previous_lost;
   logic       row_known;
   logic [5:0] row_held;
   fire_t      wanted;
   int         latency;
   logic       in_reset_before;
   previous = 0;
+  previous_lost = 0;
   row_known = 0;
   row_held = 0;
   in_reset_before = 1;
@@ -292,14 +340,16 @@ initial begin : fire_monitor
       if (fire_pulse && in_reset_before)
         fail("fire_pulse is high while the core is in reset");
       previous = 0;
+      previous_lost = 0;
       row_known = 0;
     end else begin
       if (reset_done && $isunknown({fire_pulse, fire_row}))
         fail("fire_pulse or fire_row is unknown");
       if (fire_pulse) begin
         fires_seen++;
-        if (previous && !(fires_expected.size() > 0 && fires_expected[0].lost))
+        if (previous && !previous_lost && !(fires_expected.size() > 0 && fires_expected[0].lost))
           fail("fire_pulse is high for two cycles in a row");
+        previous_lost = fires_expected.size() > 0 && fires_expected[0].lost;
         if (fires_expected.size() == 0) begin
           fail($sformatf("unexpected fire of row %0d", fire_row));
         end else begin
@@ -309,13 +359,28 @@ initial begin : fire_monitor
             fail($sformatf("fire_row is %0d, expected %0d (line %0d)", fire_row, wanted.tag, wanted.line));
           if (latency > int'(wanted.bound))
             fail($sformatf("fire latency %0d core cycles is over the bound of %0d", latency, wanted.bound));
+          if (latency < int'(wanted.earliest))
+            fail($sformatf("fire latency %0d core cycles is under the filter's %0d", latency, wanted.earliest));
           if (latency > fire_latency_max)
             fire_latency_max = latency;
+          if (wanted.measured) begin
+            if (latency_count[wanted.length] == 0 || latency < latency_least[wanted.length])
+              latency_least[wanted.length] = latency;
+            if (latency_count[wanted.length] == 0 || latency > latency_most[wanted.length])
+              latency_most[wanted.length] = latency;
+            latency_count[wanted.length]++;
+          end
           if (wanted.lost)
             model_overrun = 1;
+          else if (fires_held_back)
+            fires_held.push_back(wanted);
           else
             model_fire(int'(wanted.tag), wanted.line, wanted.index);
         end
+        fire_edges.push_back(core_edges);
+        previous_fire_edge = last_fire_edge;
+        last_fire_edge = core_edges;
+        last_fire_time = core_edge_time;
         row_held = fire_row;
         row_known = 1;
       end else if (row_known && fire_row != row_held) begin
@@ -361,20 +426,34 @@ task automatic encoder_align();
   #(core_period * 0.3);
 endtask
 
-task automatic scan_step(input int direction, input int hold);
+// Step the scan axis with its own latency bound, for a FILTER written while the step is held
+// A filter length of 0 acts as 1.
+int scan_steps_taken = 0;
+
+task automatic scan_step_within(input int direction, input int hold, input int length, input int bound, input logic measured);
   fire_t fire;
   {enc_scan_a, enc_scan_b} = quadrature_next({enc_scan_a, enc_scan_b}, direction);
+  scan_steps_taken++;
   if (model_scan_step(direction)) begin
     fire.tag = model_scan_line[5:0];
     fire.line = model_scan_line;
     fire.index = model_index_position;
     fire.edge_count = core_edges;
-    fire.bound = 16'(model_filter[7:0]) + 16'd8;
+    fire.earliest = 16'(length < 1 ? 1 : length);
+    fire.bound = 16'(bound);
     fire.lost = next_fire_lost;
+    fire.measured = measured;
+    fire.length = 8'(length);
     fires_expected.push_back(fire);
     next_fire_lost = 0;
   end
   #(core_period * hold);
+endtask
+
+task automatic scan_step(input int direction, input int hold);
+  int length;
+  length = int'(model_filter[7:0]);
+  scan_step_within(direction, hold, length, (length < 1 ? 1 : length) + 8, 1);
 endtask
 
 task automatic scan_move(input int counts, input int hold);

@@ -222,11 +222,14 @@ function automatic logic expect_error(input logic [11:0] address, input logic [2
 endfunction
 
 // Move the scan axis one count and tell whether it stepped onto a grid line
+// The play is kept when BACKLASH is written, so it may stand above the new B.
 function automatic logic model_scan_step(input int direction);
-  int play;
-  play = model_play + direction;
-  if (play >= 0 && play <= int'(model_backlash)) begin
-    model_play = play;
+  if (direction > 0 && model_play < int'(model_backlash)) begin
+    model_play++;
+    return 0;
+  end
+  if (direction < 0 && model_play > 0) begin
+    model_play--;
     return 0;
   end
   if (direction > 0) begin

@@ -265,6 +265,42 @@ task automatic core_reset_taken(input string what);
   model_reset();
 endtask
 
+// Wait until nothing is in flight and no register is accessed, so that every regional gate can close
+task automatic wait_block_idle(input string what);
+  int quiet;
+  if (records_to_send.size() > 0 || rec_valid)
+    send_and_settle();
+  wait_status_idle(what);
+  quiet = 0;
+  for (int cycle = 0; cycle < 20000 && quiet < 200; cycle++) begin
+    @(negedge clk_core);
+    quiet = (drain_valid || fires_expected.size() > 0) ? 0 : quiet + 1;
+  end
+  if (quiet < 200 || expected_beats.size() > 0)
+    fail($sformatf("%s: the block never went idle", what));
+endtask
+
+task automatic wait_headers(input int count, input string what);
+  for (int cycle = 0; cycle < 5000 && headers_seen.size() < count; cycle++)
+    @(negedge clk_core);
+  if (headers_seen.size() < count)
+    fail($sformatf("%s: %0d of %0d headers arrived", what, headers_seen.size(), count));
+endtask
+
+// Judge one header field by field, with the overrun bit expected clear unless it is left out
+function automatic void check_header(input string what, input logic [63:0] header, input int tag, input logic stale,
+                                     input logic [15:0] line, input logic [15:0] index, input logic judge_overrun = 1);
+  logic [63:0] wanted;
+  wanted = {1'b0, stale, 24'b0, 6'(tag), line, index};
+  if (!judge_overrun)
+    wanted[63] = header[63];
+  if (header !== wanted)
+    fail($sformatf("%s: header %h, expected row %0d with overrun %b, stale %b, line %h and index %h", what, header, tag,
+                   wanted[63], stale, line, index));
+  else
+    $display("[%0.1f ns] %s: header of row %0d has stale %b, line %h and index %h", $realtime, what, tag, stale, line, index);
+endfunction
+
 // Sustained workload from the model's files
 logic [64:0] file_records [65536];
 logic [16:0] file_gains [64];
@@ -562,6 +598,9 @@ task automatic test_encoder();
   wait_fires("reverse steps");
   reg_check(REG_SCAN_POSITION);
 
+  pitch_one_back_and_forth();
+  pitch_write_leaving_zero();
+
   $display("[%0.1f ns] encoder: both scan inputs change at once", $realtime);
   {enc_scan_a, enc_scan_b} = ~{enc_scan_a, enc_scan_b};
   model_scan_error = 1;
@@ -610,6 +649,7 @@ task automatic test_encoder();
   next_fire_lost = 1;
   scan_step(1, 6);
   wait_fires("fires one cycle apart");
+  check_fire_spacing(1);
   reg_check(REG_STATUS);
   records_to_send.push_back(random_record(2, int'(model_scan_line[5:0] - 6'd1)));
   records_to_send.push_back(random_record(3, int'(model_scan_line[5:0])));
@@ -618,6 +658,23 @@ task automatic test_encoder();
   wait_drain("fires one cycle apart");
   reg_write(REG_STATUS, 32'h10);
   reg_check(REG_STATUS);
+
+  // Fires two cycles apart are both recorded, with no overrun
+  $display("[%0.1f ns] encoder: fires two cycles apart", $realtime);
+  encoder_align();
+  scan_step(1, 2);
+  scan_step(1, 6);
+  wait_fires("fires two cycles apart");
+  check_fire_spacing(2);
+  reg_check(REG_STATUS);
+  records_to_send.push_back(random_record(2, int'(model_scan_line[5:0] - 6'd1)));
+  records_to_send.push_back(random_record(3, int'(model_scan_line[5:0])));
+  send_and_settle();
+  reg_write(REG_FLUSH, 1);
+  wait_drain("fires two cycles apart");
+  reg_check(REG_STATUS);
+
+  five_fires_in_a_row();
   reg_write(REG_FILTER, 32'h0A0C);
   encoder_align();
   encoder_glitch(0, 10);
@@ -682,9 +739,448 @@ task automatic test_encoder();
     end
   end
   wait_fires("random walk");
+  reg_check_all("after the random walk");
+
+  settings_while_moving();
   reg_check_all("end of the encoder run");
   $display("[%0.1f ns] encoder: %0d fires, longest latency %0d core cycles", $realtime, fires_seen, fire_latency_max);
+  report_fire_latency();
 endtask
+
+task automatic check_fire_spacing(input int cycles);
+  if (last_fire_edge - previous_fire_edge != cycles)
+    fail($sformatf("the last two fires came %0d core cycles apart, not %0d", last_fire_edge - previous_fire_edge, cycles));
+endtask
+
+// Every step fires on a pitch of one, each backward step from phase 0 included
+task automatic pitch_one_back_and_forth();
+  int          walk [$];
+  int          length;
+  int          fires_before;
+  logic [15:0] line;
+  logic [31:0] value;
+
+  $display("[%0.1f ns] encoder: back and forth on a pitch of one, across line 0 (E4)", $realtime);
+  reg_write(REG_PITCH, 1);
+  length = int'(model_filter[7:0]);
+
+  // Walk with reversals down through line 0 and back, reading the position every six steps
+  walk = '{1, -1, 1, -1, -1, 1, -1, -1, -1, -1, -1, -1, -1, -1, 1, -1, 1, 1, -1, 1, 1, 1, 1, 1};
+  line = model_scan_line;
+  fires_before = fires_seen;
+  encoder_align();
+  foreach (walk[step]) begin
+    scan_step(walk[step], length + 2);
+    line = line + 16'(walk[step]);
+    if (step % 6 == 5) begin
+      wait_fires("back and forth on a pitch of one");
+      reg_read(REG_SCAN_POSITION, value);
+      if (value != {line, 16'h0000})
+        fail($sformatf("SCAN_POSITION reads %h after %0d steps back and forth, expected line %h at phase 0", value, step + 1, line));
+      encoder_align();
+    end
+  end
+  if (fires_seen - fires_before != walk.size())
+    fail($sformatf("%0d steps on a pitch of one gave %0d fires", walk.size(), fires_seen - fires_before));
+endtask
+
+// A write whose result would leave PITCH at 0 is ignored as a whole
+task automatic pitch_write_leaving_zero();
+  int          length;
+  int          fires_before;
+  logic [31:0] value;
+
+  $display("[%0.1f ns] encoder: byte and halfword writes that would leave PITCH 0100 at 0 (E7)", $realtime);
+  length = int'(model_filter[7:0]);
+
+  // Write 0 to the upper byte and to the lower halfword, with other lanes that are not 0
+  reg_write(REG_PITCH, 32'h0100);
+  bus_clear();
+  bus_add(BUS_NONSEQ, REG_PITCH + 1, 1, 3'd0, 32'hA5A5_00A5);
+  bus_add(BUS_NONSEQ, REG_PITCH, 1, 3'd1, 32'h5A5A_0000);
+  bus_run("writes that would leave PITCH at 0");
+  reg_read(REG_PITCH, value);
+  if (value != 32'h0100)
+    fail($sformatf("PITCH reads %h after writes that would leave it at 0, not 0100", value));
+
+  // Scan two grid lines of 256 counts
+  fires_before = fires_seen;
+  encoder_align();
+  scan_move(512, length + 2);
+  wait_fires("two lines of 256 counts");
+  if (fires_seen - fires_before != 2)
+    fail($sformatf("512 counts on a pitch of 256 gave %0d fires", fires_seen - fires_before));
+  reg_check(REG_SCAN_POSITION);
+
+  // Write 0 to the upper byte of 0102, which leaves 2 and is taken
+  $display("[%0.1f ns] encoder: a byte write of 0 to the upper byte of PITCH 0102 is taken", $realtime);
+  reg_write(REG_PITCH, 32'h0102);
+  bus_clear();
+  bus_add(BUS_NONSEQ, REG_PITCH + 1, 1, 3'd0, 32'hA5A5_00A5);
+  bus_run("byte write that leaves PITCH at 2");
+  reg_read(REG_PITCH, value);
+  if (value != 32'h0002)
+    fail($sformatf("PITCH reads %h after a byte write of 0 to its upper byte, not 0002", value));
+
+  // Scan two grid lines of 2 counts
+  fires_before = fires_seen;
+  encoder_align();
+  scan_move(4, length + 2);
+  wait_fires("two lines of 2 counts");
+  if (fires_seen - fires_before != 2)
+    fail($sformatf("4 counts on a pitch of 2 gave %0d fires", fires_seen - fires_before));
+  reg_check(REG_SCAN_POSITION);
+  reg_write(REG_PITCH, 1);
+endtask
+
+// In a run of fires in consecutive cycles every second one is recorded, and the others set STATUS.overrun
+task automatic five_fires_in_a_row();
+  int          first_tag;
+  int          found;
+  int          row_beats;
+  logic [15:0] base_line;
+  logic [15:0] index;
+  logic [31:0] earlier [5];
+  logic [31:0] status;
+  beat_t       beat;
+
+  $display("[%0.1f ns] encoder: five fires in consecutive cycles (E3)", $realtime);
+
+  // Close a row of each of the five tags ahead, so that every entry is free and its last line and index are known
+  first_tag = int'(model_scan_line[5:0] + 6'd1);
+  headers_seen.delete();
+  for (int fire = 0; fire < 5; fire++)
+    records_to_send.push_back(random_record(fire, (first_tag + fire) % 64));
+  send_and_settle();
+  reg_write(REG_FLUSH, 1);
+  wait_drain("rows ahead of the five fires");
+  for (int fire = 0; fire < 5; fire++) begin
+    found = -1;
+    foreach (headers_seen[number])
+      if (int'(headers_seen[number][37:32]) == (first_tag + fire) % 64)
+        found = number;
+    if (found < 0)
+      fail($sformatf("no header of row %0d came ahead of the five fires", (first_tag + fire) % 64));
+    earlier[fire] = found < 0 ? 32'b0 : headers_seen[found][31:0];
+  end
+
+  // Take five forward steps one core cycle apart on a pitch of one
+  base_line = model_scan_line;
+  index = model_index_position;
+  fire_edges.delete();
+  encoder_align();
+  for (int fire = 0; fire < 5; fire++) begin
+    next_fire_lost = fire % 2 == 1;
+    scan_step(1, fire == 4 ? 6 : 1);
+  end
+  wait_fires("five fires in consecutive cycles");
+  if (fire_edges.size() != 5 || fire_edges[fire_edges.size() - 1] - fire_edges[0] != 4)
+    fail($sformatf("%0d fires came, not five in consecutive core cycles", fire_edges.size()));
+  reg_read(REG_STATUS, status);
+  if (!status[4])
+    fail($sformatf("STATUS is %h after fires in consecutive cycles, with overrun clear", status));
+
+  // Send one record of each fired row and flush, holding the comparison until the headers are judged
+  records_held_back = 1;
+  compare_held = 1;
+  headers_seen.delete();
+  for (int fire = 0; fire < 5; fire++)
+    records_to_send.push_back(random_record(5 + fire, (first_tag + fire) % 64));
+  send_and_settle();
+  raw_write(REG_FLUSH, 1);
+  wait_headers(5, "five fires in consecutive cycles");
+  row_beats = model_columns + 1;
+  for (int cycle = 0; cycle < 2000 && beats_seen.size() < 5 * row_beats; cycle++)
+    @(negedge clk_core);
+
+  // Rows of the first, third and fifth fire carry that fire, and the others keep their last line and index
+  // The overrun bit of a row whose fire was lost in a run is left unjudged, since only STATUS.overrun is defined for it.
+  for (int fire = 0; fire < 5 && fire < headers_seen.size(); fire++)
+    if (fire % 2 == 0)
+      check_header("five fires in consecutive cycles", headers_seen[fire], (first_tag + fire) % 64, 0,
+                   base_line + 16'(fire + 1), index);
+    else
+      check_header("five fires in consecutive cycles", headers_seen[fire], (first_tag + fire) % 64, 1,
+                   earlier[fire][31:16], earlier[fire][15:0], 0);
+  if (headers_seen.size() >= 4)
+    $display("[%0.1f ns] encoder: overrun bits %b and %b in the rows of the second and fourth fire", $realtime,
+             headers_seen[1][63], headers_seen[3][63]);
+
+  // Feed the reference, taking the unjudged bits as seen, and compare every beat
+  foreach (records_held[number])
+    model_record(records_held[number]);
+  model_flush();
+  for (int fire = 1; fire < 5; fire += 2)
+    if (fire < headers_seen.size() && fire * row_beats < expected_beats.size()) begin
+      beat = expected_beats[fire * row_beats];
+      beat.data[63] = headers_seen[fire][63];
+      expected_beats[fire * row_beats] = beat;
+    end
+  records_held.delete();
+  records_held_time.delete();
+  records_held_back = 0;
+  compare_held = 0;
+  wait_drain("five fires in consecutive cycles");
+  reg_check(REG_STATUS);
+  reg_write(REG_STATUS, 32'h10);
+  reg_check(REG_STATUS);
+endtask
+
+// Print the latency at each filter length and the worst excess over the length, with 0 counted as 1
+task automatic report_fire_latency();
+  int lengths;
+  int beyond;
+  int limit;
+  lengths = 0;
+  beyond = -1;
+  limit = 256;
+  for (int length = 0; length < limit; length++)
+    if (latency_count[length] > 0) begin
+      lengths++;
+      $display("[%0.1f ns] encoder: filter length %0d, %0d fires, %0d to %0d core cycles from the input edge",
+               $realtime, length, latency_count[length], latency_least[length], latency_most[length]);
+      if (latency_most[length] - (length < 1 ? 1 : length) > beyond)
+        beyond = latency_most[length] - (length < 1 ? 1 : length);
+    end
+  if (lengths < 2)
+    fail($sformatf("fire latency measured at %0d filter lengths", lengths));
+  $display("FIGURE fire_latency_cycles_beyond_filter %0d", beyond);
+endtask
+
+// Write a register while the scan axis takes steps whose outcome does not depend on the new value
+task automatic write_while_stepping(input logic [11:0] address, input logic [31:0] value, input int counts);
+  longint write_start;
+  longint write_end;
+  int     steps_before;
+  int     steps_inside;
+  encoder_align();
+  steps_before = scan_steps_taken;
+  steps_inside = 0;
+  write_start = core_edges;
+  write_end = core_edges;
+  fork
+    begin
+      reg_write(address, value);
+      write_end = core_edges;
+      steps_inside = scan_steps_taken - steps_before;
+    end
+    scan_move(counts, 4);
+  join
+  $display("[%0.1f ns] encoder: write of %0h to %h took %0d core cycles, with %0d of %0d steps taken before it completed",
+           $realtime, value, address, write_end - write_start, steps_inside, counts < 0 ? -counts : counts);
+  if (steps_inside < 2 || steps_inside >= (counts < 0 ? -counts : counts))
+    fail("the register write did not fall among the steps");
+endtask
+
+// FILTER, BACKLASH and PITCH written while the scan moves
+task automatic settings_while_moving();
+  longint write_start;
+  longint write_end;
+  longint step_edge;
+
+  $display("[%0.1f ns] encoder: PITCH written below the phase while the scan moves", $realtime);
+  reg_write(REG_FILTER, 32'h0101);
+  reg_write(REG_BACKLASH, 0);
+  reg_write(REG_PITCH, 16);
+  encoder_align();
+  while (model_play > 0)
+    scan_step(-1, 4);
+  while (model_scan_phase != 14)
+    scan_step(1, 4);
+  wait_fires("phase 14");
+  reg_check(REG_SCAN_POSITION);
+
+  // Steps back from phase 14 count the phase down under either pitch
+  write_while_stepping(REG_PITCH, 4, -8);
+  wait_fires("steps back during the PITCH write");
+  reg_check(REG_SCAN_POSITION);
+  encoder_align();
+  scan_move(-1, 4);
+  reg_check(REG_SCAN_POSITION);
+  scan_move(1, 4);
+  wait_fires("forward from phase 5 under a pitch of 4");
+  reg_check(REG_SCAN_POSITION);
+  encoder_align();
+  scan_move(-1, 4);
+  reg_check(REG_SCAN_POSITION);
+  scan_move(1, 4);
+  wait_fires("back and forward across the line");
+  reg_check(REG_SCAN_POSITION);
+
+  $display("[%0.1f ns] encoder: steps back to the line from a phase above the new pitch", $realtime);
+  reg_write(REG_PITCH, 16);
+  encoder_align();
+  while (model_scan_phase != 15)
+    scan_step(1, 4);
+  wait_fires("phase 15");
+  write_while_stepping(REG_PITCH, 5, -8);
+  reg_check(REG_SCAN_POSITION);
+  encoder_align();
+  scan_move(-6, 4);
+  reg_check(REG_SCAN_POSITION);
+  scan_move(-1, 4);
+  wait_fires("phase 1 down to the line");
+  reg_check(REG_SCAN_POSITION);
+  encoder_align();
+  scan_move(-1, 4);
+  reg_check(REG_SCAN_POSITION);
+  scan_move(-4, 4);
+  wait_fires("a full pitch of 5 back");
+  reg_check(REG_SCAN_POSITION);
+
+  // Steps back from a play of 12 reduce the play under either backlash
+  $display("[%0.1f ns] encoder: BACKLASH written below the play while the scan moves", $realtime);
+  reg_write(REG_PITCH, 4);
+  reg_write(REG_BACKLASH, 12);
+  encoder_align();
+  scan_move(15, 4);
+  wait_fires("forward beyond a play of 12");
+  reg_check(REG_SCAN_POSITION);
+  write_while_stepping(REG_BACKLASH, 2, -8);
+  reg_check(REG_SCAN_POSITION);
+  encoder_align();
+  for (int count = 0; count < 5; count++) begin
+    scan_move(1, 4);
+    wait_fires("forward with the play above the backlash");
+    reg_check(REG_SCAN_POSITION);
+    encoder_align();
+  end
+  scan_move(-2, 4);
+  reg_check(REG_SCAN_POSITION);
+  scan_move(-3, 4);
+  wait_fires("back through the new play");
+  reg_check(REG_SCAN_POSITION);
+  encoder_align();
+  scan_move(2, 4);
+  scan_move(1, 4);
+  wait_fires("forward through the new play");
+  reg_check(REG_SCAN_POSITION);
+
+  // A pitch of one fires at every count, so each fire shows when its step was taken
+  $display("[%0.1f ns] encoder: a shorter FILTER reaching a change held longer than it", $realtime);
+  reg_write(REG_BACKLASH, 0);
+  encoder_align();
+  while (model_play > 0)
+    scan_step(-1, 4);
+  reg_write(REG_PITCH, 1);
+  reg_write(REG_FILTER, 32'h01FA);
+  encoder_align();
+  step_edge = core_edges;
+  scan_step_within(1, 150, 0, 258, 0);
+  write_start = core_edges;
+  reg_write(REG_FILTER, 32'h013C);
+  write_end = core_edges;
+  wait_fires("filter of 250 cut to 60");
+  $display("[%0.1f ns] encoder: the change held %0d core cycles when the write started, the write took %0d, the fire came %0d after it started",
+           $realtime, write_start - step_edge, write_end - write_start, last_fire_edge - write_start);
+  if (last_fire_edge <= write_start || last_fire_edge > write_end + 10)
+    fail($sformatf("the held change fired %0d core cycles after the FILTER write started, which took %0d",
+                   last_fire_edge - write_start, write_end - write_start));
+  if (write_end - write_start + 10 >= 60)
+    fail("the FILTER write took too long to tell a taken change from a restarted count");
+  reg_check(REG_SCAN_POSITION);
+
+  $display("[%0.1f ns] encoder: FILTER written shorter and longer while a change is held", $realtime);
+  reg_write(REG_FILTER, 32'h01FA);
+  encoder_align();
+  step_edge = core_edges;
+  scan_step_within(1, 0, 120, 128, 1);
+  reg_write(REG_FILTER, 32'h0178);
+  if (core_edges + 2 - step_edge >= 120)
+    fail("the FILTER write of 120 arrived after the change had held that long");
+  wait_fires("filter of 250 cut to 120");
+  reg_write(REG_FILTER, 32'h013C);
+  encoder_align();
+  step_edge = core_edges;
+  scan_step_within(1, 0, 200, 208, 1);
+  reg_write(REG_FILTER, 32'h01C8);
+  if (core_edges + 2 - step_edge >= 60)
+    fail("the FILTER write of 200 arrived after the change had held for the old 60");
+  wait_fires("filter of 60 raised to 200");
+  reg_check(REG_SCAN_POSITION);
+  reg_write(REG_FILTER, 32'h0303);
+endtask
+
+// A fire with every regional gate closed must still reach the table
+task automatic fire_while_idle();
+  int          tag;
+  logic [15:0] line;
+  logic [15:0] index;
+
+  $display("[%0.1f ns] rows: a fire with the block idle, then its records and a record that closes the row (E1)", $realtime);
+  reg_write(REG_DISTANCE, 1);
+  reg_write(REG_PITCH, 4);
+
+  // Walk to the count before a grid line
+  encoder_align();
+  index_move(3, 6);
+  while (model_scan_phase != 3)
+    scan_step(1, 6);
+  wait_fires("up to the count before a line");
+  tag = int'(model_scan_line[5:0] + 6'd1);
+  line = model_scan_line + 16'd1;
+  index = model_index_position;
+
+  // Close a row of the tag first, so that the fire finds its entry free
+  records_to_send.push_back(random_record(3, tag));
+  send_and_settle();
+  reg_write(REG_FLUSH, 1);
+  wait_drain("row ahead of the fire while idle");
+
+  // Fire once with every gate closed, and let the block fall idle again
+  wait_block_idle("fire while idle");
+  encoder_align();
+  scan_step(1, 6);
+  wait_fires("fire while idle");
+  core_cycles(100);
+
+  // Send records of the fired row and one that closes it
+  headers_seen.delete();
+  queue_random_row(tag, 6, 64, 20);
+  records_to_send.push_back(random_record(7, (tag + 1) % 64));
+  send_and_settle();
+  wait_headers(1, "fire while idle");
+  if (headers_seen.size() > 0)
+    check_header("fire while idle", headers_seen[0], tag, 0, line, index);
+  reg_write(REG_FLUSH, 1);
+  wait_drain("fire while idle");
+endtask
+
+// An encoder error with every regional gate closed must still reach STATUS
+task automatic encoder_error_while_idle();
+  logic [31:0] status;
+
+  $display("[%0.1f ns] rows: encoder errors with the block idle (E1)", $realtime);
+
+  // Change both scan inputs at once with every gate closed
+  wait_block_idle("scan encoder error while idle");
+  encoder_align();
+  {enc_scan_a, enc_scan_b} = ~{enc_scan_a, enc_scan_b};
+  model_scan_error = 1;
+  core_cycles(100);
+  reg_read(REG_STATUS, status);
+  if (!status[5])
+    fail($sformatf("STATUS is %h after a scan encoder error with the block idle, with bit 5 clear", status));
+  reg_check(REG_SCAN_POSITION);
+  reg_write(REG_STATUS, 32'h20);
+
+  // Change both index inputs at once with every gate closed
+  wait_block_idle("index encoder error while idle");
+  encoder_align();
+  {enc_index_a, enc_index_b} = ~{enc_index_a, enc_index_b};
+  model_index_error = 1;
+  core_cycles(100);
+  reg_read(REG_STATUS, status);
+  if (!status[6])
+    fail($sformatf("STATUS is %h after an index encoder error with the block idle, with bit 6 clear", status));
+  reg_check(REG_INDEX_POSITION);
+  reg_write(REG_STATUS, 32'h40);
+  reg_check(REG_STATUS);
+endtask
+
+// Steps of the fire-at-close sweep, in core cycles from the closing record's transfer
+localparam int SWEEP_FIRST = -11;
+localparam int SWEEP_LAST = 12;
 
 // Row open and close, flush, the fire-position table and column changes
 // Local columns written just ahead of a close, -1 for none
@@ -720,6 +1216,9 @@ task automatic test_rows();
   send_and_settle();
   reg_write(REG_FLUSH, 1);
   wait_drain("fire while idle");
+
+  fire_while_idle();
+  encoder_error_while_idle();
 
   $display("[%0.1f ns] rows: reversals inside and beyond a close distance of 5 (R9)", $realtime);
   reg_write(REG_DISTANCE, 5);
@@ -1025,9 +1524,278 @@ task automatic test_rows();
     end
   end
   reg_write(REG_STATUS, 32'h10);
+  reg_check(REG_STATUS);
+
+  fire_at_close_sweep();
   reg_write(REG_COLUMNS, 64);
   wait_status_idle("COLUMNS 64");
   reg_check_all("end of the rows run");
+endtask
+
+// Fire on a row around the cycle in which dispatch closes it
+// A fire that rises no later than the closing record's transfer belongs to the closed row, and one that rises
+// after the closed row's header has left belongs to the next accumulation. Either is allowed in between.
+localparam int ZONE_AHEAD = 0;
+localparam int ZONE_FREE = 1;
+localparam int ZONE_BEHIND = 2;
+
+int sweep_distance [$];
+int sweep_took [$];
+int sweep_zone [$];
+int sweep_wrapped [$];
+
+task automatic fire_at_close(input int offset, input logic wrapped, input logic running);
+  int          tag;
+  int          distance;
+  int          zone;
+  int          closing_slot;
+  logic        took;
+  logic [63:0] header;
+  logic [63:0] leading;
+  logic [63:0] closing;
+  longint      fire_edge;
+  realtime     fire_time;
+  realtime     transfer_time;
+  realtime     step_time;
+  fire_t       fire;
+
+  // Open the row with one record, its entry free or armed with the line 64 lines back
+  tag = int'(model_scan_line[5:0]);
+  encoder_align();
+  if (wrapped) begin
+    index_step(1, 4);
+    records_to_send.push_back(random_record(0, tag));
+    send_and_settle();
+    scan_move(63, 3);
+    wait_fires("walk to the line before the wrap");
+    reg_write(REG_STATUS, 32'h10);
+  end else begin
+    scan_step(-1, 4);
+    index_step(1, 4);
+    wait_fires("step back from the line");
+    records_to_send.push_back(random_record(0, tag));
+    send_and_settle();
+  end
+
+  // Send the record that closes the row and take the step that fires on it, offset cycles apart
+  // The transfer is placed on a clk_acq edge 2.5 to 4.2 ns after a clk_core edge, so that it crosses the FIFO
+  // in the same number of core cycles every time and each offset moves the fire by one cycle against it.
+  // A running trial sends a record of the open row two clk_acq cycles ahead, so that the dispatch region has
+  // taken it and is still clocked when the closing record arrives.
+  records_held_back = 1;
+  compare_held = 1;
+  fires_held_back = 1;
+  header_watch = 1;
+  closing = random_record(1, (tag + 1) % 64);
+  leading = running ? random_record(1, tag) : 64'd0;
+  closing_slot = running ? 1 : 0;
+  do
+    @(posedge clk_acq);
+  while ($realtime - core_edge_time < 2.5 || $realtime - core_edge_time >= 4.2);
+  transfer_time = $realtime + 100.0;
+  step_time = transfer_time - ($realtime - core_edge_time) + (offset + 0.3) * core_period;
+  fork
+    begin
+      #(transfer_time - 35.0 - $realtime);
+      if (running)
+        records_to_send.push_back(leading);
+      #20.0;
+      records_to_send.push_back(closing);
+    end
+    begin
+      #(step_time - $realtime);
+      scan_step(1, 0);
+    end
+  join
+  send_and_settle();
+  wait_fires("fire at the close");
+  fire_edge = last_fire_edge;
+  fire_time = last_fire_time;
+
+  // Start the next accumulation of the row and close it
+  records_to_send.push_back(random_record(0, tag));
+  send_and_settle();
+  raw_write(REG_FLUSH, 1);
+  for (int cycle = 0; cycle < 2000 && beats_seen.size() < 3 * (model_columns + 1); cycle++)
+    @(negedge clk_core);
+  fires_held_back = 0;
+  if (header_watch || beats_seen.size() != 3 * (model_columns + 1) || fires_held.size() != 1 || records_held.size() != closing_slot + 2) begin
+    fail($sformatf("fire at the close: %0d beats, %0d fires and %0d records seen", beats_seen.size(), fires_held.size(),
+                   records_held.size()));
+    header_watch = 0;
+    fires_held.delete();
+    records_held.delete();
+    records_held_time.delete();
+    beats_seen.delete();
+    records_held_back = 0;
+    compare_held = 0;
+    return;
+  end
+
+  // Class the trial by the closed row's header and hold it to the rule of its zone
+  // The record source notes a transfer half a nanosecond after its clk_acq edge.
+  header = beats_seen[0][63:0];
+  took = wrapped ? header[63] : !header[62];
+  if (records_held_time[closing_slot] - 0.5 - transfer_time > 0.1 || records_held_time[closing_slot] - 0.5 - transfer_time < -0.1)
+    fail($sformatf("fire at the close: the closing record was taken %0.1f ns from its planned edge",
+                   records_held_time[closing_slot] - 0.5 - transfer_time));
+  if (running && (records_held_time[1] - records_held_time[0] - 20.0 > 0.1 || records_held_time[1] - records_held_time[0] - 20.0 < -0.1))
+    fail($sformatf("fire at the close: the leading record was taken %0.1f ns ahead of the closing record, not 20.0",
+                   records_held_time[1] - records_held_time[0]));
+  zone = fire_time <= transfer_time ? ZONE_AHEAD : fire_time > header_time ? ZONE_BEHIND : ZONE_FREE;
+  if (int'(header[37:32]) != tag)
+    fail($sformatf("fire at the close: the first header is of row %0d, not %0d", header[37:32], tag));
+  if (zone == ZONE_AHEAD && !took)
+    fail($sformatf("fire at the close: a fire %0.1f ns ahead of the closing record's transfer was left to the next accumulation",
+                   transfer_time - fire_time));
+  if (zone == ZONE_BEHIND && took)
+    fail($sformatf("fire at the close: a fire %0.1f ns after the closed row's header went into that row", fire_time - header_time));
+
+  // Feed the reference in the order seen and compare every beat
+  fire = fires_held.pop_front();
+  if (running)
+    model_record(records_held[0]);
+  if (took)
+    model_fire(int'(fire.tag), fire.line, fire.index);
+  model_record(records_held[closing_slot]);
+  if (!took)
+    model_fire(int'(fire.tag), fire.line, fire.index);
+  model_record(records_held[closing_slot + 1]);
+  model_flush();
+  records_held.delete();
+  records_held_time.delete();
+  records_held_back = 0;
+  compare_held = 0;
+  core_cycles(2);
+  if (expected_beats.size() > 0 || beats_seen.size() > 0)
+    fail($sformatf("fire at the close: %0d beats expected and %0d seen are left over", expected_beats.size(), beats_seen.size()));
+  expected_beats.delete();
+  beats_seen.delete();
+  reg_check(REG_STATUS);
+  if (model_overrun)
+    reg_write(REG_STATUS, 32'h10);
+
+  distance = int'(header_edge - fire_edge);
+  sweep_distance.push_back(distance);
+  sweep_took.push_back(int'(took));
+  sweep_zone.push_back(zone);
+  sweep_wrapped.push_back(int'(wrapped));
+  $display("[%0.1f ns] rows: %0s, dispatch %0s, step %0d core cycles from the transfer, fire %0.1f ns after the transfer and %0d cycles ahead of the header, %0s",
+           $realtime, wrapped ? "armed entry, line 64 on" : "free entry", running ? "running" : "idle", offset,
+           fire_time - transfer_time, distance,
+           took ? "the closed row took it" : "the next accumulation took it");
+
+  // Walk back, so that the last fire arms the entry again with the first line
+  if (wrapped) begin
+    encoder_align();
+    scan_move(-64, 3);
+    wait_fires("walk back");
+  end
+endtask
+
+// Check that the fires covered every cycle from ahead of the transfer to behind the header, and find where the
+// outcome changed
+task automatic check_sweep(input logic wrapped);
+  int    lowest_ahead;
+  int    highest_behind;
+  int    highest_left;
+  int    lowest_took;
+  int    ahead;
+  int    behind;
+  logic  hit;
+  string hits;
+  string missed;
+  lowest_ahead = 1000;
+  highest_behind = -1000;
+  highest_left = -1000;
+  lowest_took = 1000;
+  ahead = 0;
+  behind = 0;
+  hits = "";
+  foreach (sweep_distance[trial])
+    if (sweep_wrapped[trial] == int'(wrapped)) begin
+      hits = {hits, $sformatf(" %0d", sweep_distance[trial])};
+      if (sweep_zone[trial] == ZONE_AHEAD) begin
+        ahead++;
+        if (sweep_distance[trial] < lowest_ahead)
+          lowest_ahead = sweep_distance[trial];
+      end
+      if (sweep_zone[trial] == ZONE_BEHIND) begin
+        behind++;
+        if (sweep_distance[trial] > highest_behind)
+          highest_behind = sweep_distance[trial];
+      end
+      if (sweep_took[trial] && sweep_distance[trial] < lowest_took)
+        lowest_took = sweep_distance[trial];
+      if (!sweep_took[trial] && sweep_distance[trial] > highest_left)
+        highest_left = sweep_distance[trial];
+    end
+  $display("[%0.1f ns] rows: %0s: %0d fires ahead of the transfer, %0d behind the header, cycles ahead of the header by trial:%0s",
+           $realtime, wrapped ? "armed entry" : "free entry", ahead, behind, hits);
+  if (ahead < 2 || behind < 2) begin
+    fail($sformatf("fire at the close: %0d fires came ahead of the closing record and %0d behind the header, at least 2 of each are wanted",
+                   ahead, behind));
+    return;
+  end
+
+  // Every cycle between the last fire behind the header and the first ahead of the transfer must have had a fire
+  missed = "";
+  for (int distance = highest_behind; distance <= lowest_ahead; distance++) begin
+    hit = 0;
+    foreach (sweep_distance[trial])
+      if (sweep_wrapped[trial] == int'(wrapped) && sweep_distance[trial] == distance)
+        hit = 1;
+    if (!hit)
+      missed = {missed, $sformatf(" %0d", distance)};
+  end
+  if (missed != "")
+    fail($sformatf("fire at the close: no fire came this many cycles ahead of the header:%0s", missed));
+
+  // The table write met the close in the highest left trial, if the outcome changed once
+  if (highest_left < lowest_took)
+    $display("[%0.1f ns] rows: %0s: the closed row took every fire from %0d cycles ahead of the header, so the table write met the close at %0d, with the fire %0d to %0d cycles from the close",
+             $realtime, wrapped ? "armed entry" : "free entry", lowest_took, highest_left,
+             highest_behind - highest_left - 3, lowest_ahead - highest_left - 3);
+  else
+    $display("[%0.1f ns] rows: %0s: the outcome changed more than once between %0d and %0d cycles ahead of the header",
+             $realtime, wrapped ? "armed entry" : "free entry", lowest_took, highest_left);
+endtask
+
+task automatic fire_at_close_sweep();
+  $display("[%0.1f ns] rows: a fire on a row around the cycle in which dispatch closes it", $realtime);
+  reg_write(REG_FLUSH, 1);
+  wait_drain("before the fire at the close");
+  reg_write(REG_DISTANCE, 1);
+  reg_write(REG_FILTER, 32'h0101);
+  reg_write(REG_BACKLASH, 0);
+  reg_write(REG_PITCH, 1);
+  drain_stall_percent = 0;
+  sweep_distance.delete();
+  sweep_took.delete();
+  sweep_zone.delete();
+  sweep_wrapped.delete();
+
+  // Sweep with the dispatch region stopped, then running
+  // In a stopped region the header leaves a cycle later unless the fire's own wake has opened the region
+  // before the closing record arrives, so the idle trials skip one distance and repeat another. The running
+  // trials keep the region clocked, and there each step moves the fire by exactly one cycle against the header.
+  for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++)
+    fire_at_close(offset, 0, 0);
+  for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++)
+    fire_at_close(offset, 0, 1);
+  check_sweep(0);
+
+  // Arm the row's entry with a fire on its line, then fire on the line 64 further on around the close
+  encoder_align();
+  scan_step(-1, 4);
+  scan_step(1, 4);
+  wait_fires("arm the entry");
+  for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++)
+    fire_at_close(offset, 1, 0);
+  for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++)
+    fire_at_close(offset, 1, 1);
+  check_sweep(1);
+  wait_drain("after the fire at the close");
 endtask
 
 // Fabric reset in a chosen cycle of a register write, then a transfer in the first cycle after it
@@ -1193,6 +1961,62 @@ task automatic all_resets_mid_traffic();
   reg_check(REG_BACKLASH);
 endtask
 
+// A core reset before or after the table takes a fire leaves the tag's entry free, with line and index 0
+task automatic core_reset_with_fire_pending(input int delay);
+  int      tag;
+  realtime asserted;
+  string   place;
+
+  place = delay == 1 ? "holding register" : delay == 2 ? "table's write stage" : "table";
+  $display("[%0.1f ns] resets: core reset %0d core cycles after a fire, with the fire in the %s (E10)", $realtime, delay, place);
+  reg_write(REG_FILTER, 32'h0101);
+  reg_write(REG_BACKLASH, 0);
+  reg_write(REG_PITCH, 1);
+  reg_write(REG_DISTANCE, 1);
+
+  // Stop the scan axis one step short of 00 and the index axis at 00, so that nothing counts at the release
+  encoder_align();
+  while ({enc_scan_a, enc_scan_b} != 2'b01 || model_scan_line < 5)
+    scan_step(1, 4);
+  while ({enc_index_a, enc_index_b} != 2'b00 || model_index_position == 0)
+    index_step(1, 4);
+  wait_fires("walk before the core reset");
+  tag = int'(model_scan_line[5:0] + 6'd1);
+  wait_block_idle("fire before the core reset");
+
+  // Fire, then assert the core reset 2.5 ns past the core edge that comes delay cycles after the fire
+  encoder_align();
+  scan_step(1, 0);
+  for (int cycle = 0; cycle < 20 && !fire_pulse; cycle++) begin
+    @(posedge clk_core);
+    #0.1;
+  end
+  if (!fire_pulse) begin
+    fail("the step before the core reset did not fire");
+    return;
+  end
+  #(core_period * (delay + 0.3));
+  asserted = $realtime;
+  rst_core_n = 0;
+  core_reset_taken("fire before the core reset");
+  #(asserted + 120.0 - $realtime);
+  rst_core_n = 1;
+
+  // Send records of the fired tag and a record that closes its row
+  core_cycles(20);
+  headers_seen.delete();
+  queue_random_row(tag, 4, 64, 0);
+  records_to_send.push_back(random_record(9, (tag + 1) % 64));
+  send_and_settle();
+  wait_headers(1, "fire before the core reset");
+  if (headers_seen.size() > 0)
+    check_header("fire before the core reset", headers_seen[0], tag, 1, 16'h0000, 16'h0000);
+  reg_check(REG_SCAN_POSITION);
+  reg_check(REG_INDEX_POSITION);
+  reg_write(REG_FLUSH, 1);
+  wait_drain("fire before the core reset");
+endtask
+
 // Resets of each domain in mid-traffic
 task automatic test_resets();
   int   performed;
@@ -1229,6 +2053,9 @@ task automatic test_resets();
   send_and_settle();
   reg_write(REG_FLUSH, 1);
   wait_drain("after all resets");
+
+  for (int delay = 1; delay <= 3; delay++)
+    core_reset_with_fire_pending(delay);
   reg_check_all("end of the reset run");
 endtask
 
