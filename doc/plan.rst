@@ -183,6 +183,73 @@ applies each patch in ``tests/cases/forwarding_faults`` and runs the proof with
      - S4 is taken over S3 when both match
      - drained word, step 6
 
+Encoders and fire
+~~~~~~~~~~~~~~~~~
+
+The encoder inputs enter on the south edge at the west margin and the fire
+trigger leaves on the west edge, while the registers that configure the
+encoders and the fire logic, and the fire-position table that the fire logic
+writes, lie in the east half of the strip. The encoder synchronisers and an
+output stage of the fire trigger (``fire_pulse``, ``fire_row``) stand at the
+west end beside their pins, so that no asynchronous input and no trigger
+crosses the strip after its last flop. The filters, the quadrature decode, the
+backlash correction, the grid-line logic and the fire holding register lie
+between, where the timing-driven placer puts them.
+
+Every signal between those parts and the rest of the strip leaves a flop and
+reaches a flop, with at most a comparator or an OR gate at the far end, so
+that it can run the length of the strip in one cycle.
+
+.. list-table:: Signals of the encoders and fire logic that cross the strip
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+   * - filter length, backlash, pitch
+     - registers
+     - a copy beside each encoder and beside the fire logic, taken every core
+       cycle
+   * - row tag, ``line``, ``index``, lost flag
+     - fire holding register
+     - a write stage at the table in the drain merge
+   * - ``line``, ``phase``, ``index``
+     - fire logic and index encoder
+     - register read multiplexer
+   * - encoder errors, holding register's wake
+     - encoder and fire flops
+     - status flags and the dispatch enable
+   * - synchronised encoder inputs
+     - synchronisers at the west end
+     - glitch filters
+   * - ``fire_pulse``, ``fire_row``
+     - fire logic
+     - output stage at the west end
+
+The copies make a new setting act one core cycle after the register takes it,
+and the write stage makes the table take a fire three core edges after the
+holding register. The holding register is pending for the two cycles after the
+fire (F), so its wake opens the dispatch gate for edges F+2 and F+3. Its
+one-cycle write strobe loads the stage at F+2 only, and the stage writes the
+table at F+3. The stage's own valid bit is a demand too, which only adds an
+idle edge. An encoder error is held until an open dispatch edge takes it into
+``STATUS``. The output stage adds one cycle to the encoder-to-fire path, which
+takes ``L + 5`` cycles at most. The outcome of a fire that meets the close of
+its row, of fires in consecutive cycles and of settings written while the scan
+moves is given in the interface page.
+
+The register read multiplexer is the one place where a long wire meets more
+than a gate. ``line``, ``phase`` and ``index`` pass about five levels of the
+multiplexer after up to 5.7 mm of wire, about 2.5 ns of 8.08 ns at the slow
+corner, so they are not copied.
+
+The whole unit was first meant to stand at the west end. Fenced there through
+global placement, its 140 nets to the registers and the table overflowed the
+band under the FIFO banks at global routing (12,429 overflows, against none in
+release 1.0), and the copies and the write stage, which let it stand anywhere
+along the strip, are kept for the day that band is widened. The run record of
+release 1.1 in ``runs/`` gives the attempts.
+
 Clocking
 --------
 
@@ -415,14 +482,110 @@ partitions. With 590,000 um2 of cells (scan flops counted) the strip is
 so global routing derates Metal3 by 0.35 and Metal5 by 0.1 only.
 
 The floorplan script gives each unit of the strip an area in the order of its
-data: encoders and fire logic at the west end, the record FIFO under the banks,
-then the gain, dispatch, drain merge and registers eastwards, and each
-partition's dispatch outputs and drain inputs over its pin corridor. The areas
-order the drain and AHB-Lite pins and colour the units in the layout pictures.
-They are not fences, because the placer, the legalizer and the gain's ready
-chain all failed with fences (see the strip run record in ``runs/``). The
-timing-driven placer follows the areas except for the encoders and fire logic,
-which it puts beside the registers that configure them at the east end.
+data: the encoder synchronisers and the fire output stage (``pins``) at the west
+end beside their pins, the record FIFO under the banks, then the gain, dispatch,
+drain merge, the encoder and fire logic and the registers eastwards, and each
+partition's dispatch outputs and drain inputs over its pin corridor. The
+``pins`` unit is moved into its area after global placement (``UNIT_MOVES``),
+and its data nets are buffered again. The record FIFO keeps to its banks by
+itself. The other areas order the drain and AHB-Lite pins and colour the units
+in the layout pictures, but nothing holds their units there. Fences on them stopped the timing-driven
+placer, and units moved after placement missed timing by 2.9 ns or more (see
+the run records in ``runs/``), so the placer moves the gain, dispatch,
+registers, encoder and fire logic and partition outputs with the data flow.
+
+The floorplan lists each unit's cells in ``2_1_floorplan.units`` and its boxes
+in ``2_1_floorplan.boxes`` in the build folder, and the top's floorplan check
+reads the placed layout against them. You run it with ``make
+partition-floorplan``, or with ``make check-csa`` on the placed top. Because
+the strip orders its units from west to east, each cell is measured against its
+unit's span, from the west edge of the unit's boxes to their east edge, by how
+far the cell's centre lies outside it. A cell within 250 um of the span is
+held. Every cell of the ``pins`` unit must be held, and at least 90% of the
+record FIFO. The other units are reported. Cells that
+the flow adds after the floorplan, such as repair buffers, belong to no unit.
+
+The margin is one strip height (249.5 um), rounded up. Without fences the
+global placer spreads a unit over its borders into its neighbours. In release
+1.0 the drain merge, the largest unit and one with neighbours on both sides,
+kept 99.6% of its 12,972 cells within 200 um of its span and all but one
+within 250 um. The legalizer adds little to that, since it moved 99.9% of the
+units' cells less than 22 um (3.1 um on average). It can move a cell much
+further, up to the 2,000 sites that ``PLACE_MAX_DISPLACEMENT`` allows, and in
+release 1.0 it moved one encoder cell 1,070 um, which is why the ``pins`` unit
+is held in full.
+
+.. list-table:: Cells within 250 um of their unit's span
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0
+     - Release 1.1 build
+   * - ``pins`` (held in full)
+     - 26.7%, worst 5,541 um east
+     - 100.0%, worst 8 um east
+   * - record FIFO (held at 90%)
+     - 99.7%, worst 290 um east
+     - 100.0%, worst 195 um east
+   * - gain
+     - 89.4%, worst 1,000 um west
+     - 54.2%, worst 2,845 um east
+   * - dispatch
+     - 0.6%, worst 2,178 um west
+     - 0.1%, worst 2,286 um west
+   * - drain merge
+     - 100.0%, worst 863 um west
+     - 84.2%, worst 1,277 um west
+   * - encoder and fire logic
+     - 90.5%, worst 3,885 um west
+     - 89.4%, worst 5,493 um west
+   * - registers
+     - 86.8%, worst 3,981 um west
+     - 89.1%, worst 4,030 um west
+   * - partition 0 outputs
+     - 77.5%, worst 2,372 um east
+     - 80.9%, worst 1,573 um east
+   * - partition 1 outputs
+     - 91.9%, worst 899 um east
+     - 100.0%, worst 93 um east
+   * - partition 2 outputs
+     - 100.0%, worst 184 um west
+     - 96.2%, worst 1,031 um west
+   * - partition 3 outputs
+     - 0.5%, worst 1,570 um west
+     - 0.3%, worst 2,551 um west
+
+Both columns use the unit plan of release 1.1. For release 1.0 the floorplan
+script was run on that release's synthesized netlist and the check on its
+layout, where it fails, since the encoder synchronisers sat 316 um and the fire
+flops 5.5 mm from the west edge. The second column is the working-tree build of
+the release 1.1 commit.
+
+The check also reports the length of the encoder and fire nets, as figures
+and not as limits. It follows each ``enc_*`` pin to its synchroniser's first
+flop and each of ``fire_pulse`` and ``fire_row[5:0]`` back to the flop that
+drives it, and adds up the half-perimeters of the placed nets on the way. On a
+routed database it adds their routed lengths too.
+
+.. list-table:: Encoder and fire nets, from pin to first flop or from last flop to pin
+   :header-rows: 1
+
+   * - Nets
+     - Release 1.0, placed / routed
+     - Release 1.1 build, placed / routed
+   * - ``enc_*``
+     - 1,330 to 1,383 / 1,503 to 1,567 um
+     - 1,099 to 1,145 / 1,679 to 1,935 um
+   * - ``fire_pulse``
+     - 4,941 / 5,678 um
+     - 64 / 268 um
+   * - ``fire_row[5:0]``
+     - 5,544 to 5,604 / 6,071 to 6,203 um
+     - 90 to 118 / 288 to 462 um
+
+About 1,080 um of each encoder path rises from the south edge to the strip. The
+routed encoder paths of release 1.1 run longer than the placed ones, because
+the router takes them round the crowded band under the FIFO banks.
 
 Every partition output enters the strip through an ``sg13g2_buf_8`` put beside
 its pin after global placement (``PARTITION_OUTPUT_BUFFER``). The partition

@@ -56,8 +56,13 @@ detailed_placement {*}[displacement_limit]
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 
 # repair antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_placement -verbose
+# A level with partitions leaves its antennas to the rounds after detailed routing. Here
+# the repair's incremental reroute on the top of release 1.1 left ten overflows in the
+# band under the FIFO banks and stopped the stage (GRT-0232).
+if {![info exists ::env(PARTITION_PATTERN)]} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  check_placement -verbose
+}
 
 # repair the rerouted nets
 # Incremental routing can take a long way round through a crowded area, which the

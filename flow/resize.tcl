@@ -9,6 +9,19 @@ foreach port [all_inputs] {
   unset_case_analysis $port
 }
 
+# move the units that stand beside their pins
+# The buffers that global placement put on their nets stand along the old way and are
+# taken out, so that the repair below buffers the new one.
+if {[info exists ::env(UNIT_MOVES)]} {
+  source $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/unit_moves.tcl
+  move_units_into_areas
+  set buffers [placement_buffers $::moved_insts]
+  puts "Buffers taken off the moved cells' nets: [llength $buffers]"
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
+}
+
 # buffer the partition outputs at their pins
 # A partition drives each output through an sg13g2_buf_1 of its own, which is too weak
 # for a wire along the strip, so each output net of the top starts at a buffer beside

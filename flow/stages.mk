@@ -54,13 +54,15 @@ views_placed: $(B)/views/placed/$(DESIGN_NAME).lef
 # synthesis
 # OpenROAD-flow-scripts runs in a clean environment and only through its netlist, so
 # that the macros' LEF is read at the link below and never frozen into synthesis.
-$(B)/1_synth.stamp: $(VERILOG_FILES) $(wildcard rtl/*.vh) $(LIB_FILES) $(CONFIG) FORCE
+$(B)/1_synth.stamp: $(VERILOG_FILES) $(wildcard rtl/*.vh) $(LIB_FILES) $(CONFIG) scripts/net_names.tcl FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
 # Yosys names source attributes and the wires of inlined functions after each file's full
 # path. The checkout's path is cut from them, so that every checkout gives one netlist.
+# A wire of an inlined function then takes a plain name, any other name that OpenROAD's
+# SPEF reader would not find is renamed, and one that is left stops the build.
 $(B)/1_synth.v: $(B)/1_synth.stamp
 	@echo "== $(LEVEL) 1_synth"
 	rm -rf $(B)/orfs
@@ -79,6 +81,8 @@ $(B)/1_synth.v: $(B)/1_synth.stamp
 	  $(B)/reports/1_synth_stat.txt | tee $(B)/reports/1_synth_cells.txt
 	sed 's|$(PROJECT_ROOT)/||g' $(ORFS_RESULTS)/1_2_yosys.v > $@.paths
 	@if grep -qF '$(PROJECT_ROOT)' $@.paths; then echo "$@ still names $(PROJECT_ROOT)"; exit 1; fi
+	sed -E -i 's/\\([A-Za-z_][A-Za-z0-9_]*)\$$func\$$[^ $$]*\$$([0-9]+)\.\$$result(\[([0-9]+)\])? /\1_\2_result_\4 /g' $@.paths
+	NET_NAMES_NETLIST=$@.paths NET_NAMES_TOP=$(DESIGN_NAME) yosys -q -c scripts/net_names.tcl
 	mv $@.paths $@
 
 $(B)/1_link.stamp: $(B)/1_synth.v $(SDC_FILE) flow/link.tcl flow/load.tcl $(CONFIG) $(LIBRARIES) FORCE
@@ -114,7 +118,8 @@ $(B)/3_1_global_place.stamp: $(B)/2_3_pdn.odb $(SDC_FILE) flow/global_place.tcl 
 $(B)/3_1_global_place.odb: $(B)/3_1_global_place.stamp
 	$(call openroad,3_1_global_place,flow/global_place.tcl)
 
-$(B)/3_2_resize.stamp: $(B)/3_1_global_place.odb $(SDC_FILE) flow/resize.tcl flow/load.tcl $(CONFIG) $(LIBRARIES) FORCE
+$(B)/3_2_resize.stamp: $(B)/3_1_global_place.odb $(SDC_FILE) flow/resize.tcl $(wildcard flow/$(LEVEL)/unit_moves.tcl) \
+  flow/load.tcl $(CONFIG) $(LIBRARIES) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(B)/3_2_resize.odb: $(B)/3_2_resize.stamp

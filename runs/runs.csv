@@ -43,3 +43,13 @@ csa-drive-a,2026-12-26,puli_csa,6_final,-0.076,-0.369,0.088,0,0,767693,6f724ac,b
 csa-drive-b,2026-12-26,puli_csa,6_final,0.080,0.000,0.113,0,0,774112,6f724ac,plus 280 buf_8 at the partition output pins; flow report met; sign-off routing found three open trunk nets that the open-net stage had missed
 csa-drive-c,2026-12-26,puli_csa,6_final,0.081,0.000,0.113,0,0,774112,fbc5b1d,open-net stage reads its extraction back and routed the three nets again; sign-off routing and parasitics pass; flat timing passes (func +0.043 / +0.041 ns)
 release-8,2026-12-26,both,make signoff,0.081,0.000,0.030,0,0,774112,7ad5a8e,clean clone; SIGNOFF PASS with --release at both levels (29 and 30 checks; record passed); project checks 9 of 9 (flat timing func +0.043 ns); scan-sim passed; make signoff 6671 s; make handoff 23 files with manifest; 6837 s in all
+csa-west-free,2026-12-26,puli_csa,3_3_place,-0.156,-1.272,,,,,d29b108,changed RTL (settings copies and table write stage) with the flow of release 1.0; encoders and fire placed at x 5.5 to 5.9 mm again
+csa-west-moved,2026-12-26,puli_csa,3_3_place,-15.324,-1230.443,,,,,d29b108,encoder and fire cells moved into their west area after global placement; the legalizer spread them up to 635 um over the record FIFO's cells; not kept
+csa-west-room,2026-12-26,puli_csa,3_3_place,-7.205,-89.203,,,,,d29b108,as csa-west-moved with the cells under the banks pressed east first; the gain's multipliers missed; not kept
+csa-west-twice,2026-12-26,puli_csa,3_3_place,-1.412,-4.749,,,,,d29b108,global placement run again with the unit fixed in its area; the registers followed it west (median 1681 um); not kept
+csa-west-fence,2026-12-26,puli_csa,5_1_grt,-0.154,-1.077,0.092,12429,,,d29b108,unit fenced west through global placement; -2.133 ns placed and -0.154 ns after the tree; global route did not converge (12429 overflows at five iterations between x 0 and 1500 um); not kept
+csa-fence-more,2026-12-26,puli_csa,3_1_global_place,,,,,,,d29b108,registers or partition output areas fenced as well; the timing-driven placer stopped with RSZ-2008; not kept
+csa-outputs3-moved,2026-12-26,puli_csa,3_3_place,-2.871,-148.728,,,,,d29b108,partition 3's output registers moved to their area after placement; 129 dispatch outputs missed; not kept
+csa-pins-fence,2026-12-26,puli_csa,5_1_grt,-0.692,-5.960,0.099,11005,,,d29b108,only the 15 synchroniser and fire output flops fenced; the west 500 um of the band filled to 68% and global route did not converge; not kept
+csa-pins-moved-a,2026-12-26,puli_csa,5_1_grt,0.129,0.000,0.098,10,,,d29b108,the 15 flops moved beside their pins after global placement and their placement buffers taken out; first global route converged (0 after 20 iterations); the antenna repair's reroute stopped on GRT-0232 with 10 overflows
+csa-pins-moved-b,2026-12-26,puli_csa,6_final,0.049,0.000,0.074,0,,,d29b108,as csa-pins-moved-a with the top's antenna repair left to the rounds after detailed routing; flow report; partition pin skew 0.120 ns (make clock-tree); signoff --record (placement routing parasitics slack constrained exceptions sdc) passed

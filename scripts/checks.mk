@@ -130,6 +130,12 @@ topmetal2:
 	[ $$failed -eq 0 ]; } 2>&1 | tee $(CHECKS_DIR)/$@.log
 
 # partition outline, utilization and channels, by the floorplan check of each level
+# The top's units are held to their areas on the placed database, whichever stage the
+# other items read, and the encoder and fire net lengths come from both.
+TOP_PLACED ?= $(FLOORPLAN_BUILD)/puli_csa/3_3_place.odb
+TOP_UNITS ?= $(FLOORPLAN_BUILD)/puli_csa/2_1_floorplan.units
+TOP_BOXES ?= $(FLOORPLAN_BUILD)/puli_csa/2_1_floorplan.boxes
+
 partition-floorplan:
 	@mkdir -p $(CHECKS_DIR)
 	@{ failed=0; \
@@ -137,6 +143,7 @@ partition-floorplan:
 	  read -r name database <<< "$$level"; \
 	  echo "== $@: $$name in $$database"; \
 	  [ -f $$database ] || { echo "FAIL no database at $$database"; failed=1; continue; }; \
+	  CHECK_PLACED=$(abspath $(TOP_PLACED)) CHECK_UNITS=$(abspath $(TOP_UNITS)) CHECK_BOXES=$(abspath $(TOP_BOXES)) \
 	  timeout $(CHECK_TIMEOUT) $(MAKE) --no-print-directory -f flow/stages.mk LEVEL=$$name check \
 	    B=$(FLOORPLAN_BUILD)/$$name CHECK_DATABASE=$$database \
 	    || failed=1; \
@@ -186,6 +193,33 @@ four-state: $(CHECK_VIEWS)
 # the RTL alone, which needs no layout
 four-state-rtl:
 	$(call four_state,rtl)
+
+# regional gates closing on an idle block and opening on demand, on the RTL
+# The testbench probes the enable flops, because no port shows an enable held open.
+# Set GATES_RTL to simulate another copy of the sources.
+GATES_RTL ?= $(CHECK_RTL)
+GATES_TIMEOUT ?= 300
+GATES = $(CHECKS_DIR)/gates
+
+.PHONY: gates-rtl
+gates-rtl:
+	@mkdir -p $(GATES)
+	@{ failed=0; \
+	echo "== $@: $(words $(GATES_RTL)) RTL files"; \
+	rm -f $(GATES)/gates.vvp; \
+	iverilog -g2012 -DFUNCTIONAL -o $(GATES)/gates.vvp -s gates_tb -I rtl $(CHECK_MODELS) $(GATES_RTL) \
+	  scripts/gates_tb.v 2>&1 | { grep -v 'sorry: ifnone' || true; }; \
+	if [ -f $(GATES)/gates.vvp ]; then \
+	  timeout $(GATES_TIMEOUT) vvp -n $(GATES)/gates.vvp | tee $(GATES)/simulation.log; \
+	  status=$$?; \
+	  [ $$status -eq 124 ] && echo "== $@: timed out after $(GATES_TIMEOUT) s"; \
+	  [ $$status -eq 0 ] && grep -q '^GATES PASS' $(GATES)/simulation.log || failed=1; \
+	  ! grep -q '^ERROR' $(GATES)/simulation.log || { echo "== $@: an RTL assertion failed"; failed=1; }; \
+	else \
+	  echo "== $@: compilation failed"; failed=1; \
+	fi; \
+	rm -f $(GATES)/gates.vvp; \
+	[ $$failed -eq 0 ]; } 2>&1 | tee $(CHECKS_DIR)/$@.log
 
 # all checks, each run even when an earlier one fails
 checks:

@@ -139,9 +139,9 @@ puts [format "H-tree centre at x %.2f um, branch points at %.2f and %.2f um, %.2
   [ord::dbu_to_microns [lindex $lengths 0]]]
 
 # choose the rows
-# Each partition's pin driver stands in the row next to its pin, the gate in the row above
-# and the trunk buffers one row higher, since a repeater and a gate share x above the inner
-# partitions.
+# Each partition's gate and pin driver stand side by side in the row next to its pin, and
+# the trunk buffers two rows higher, since a repeater shares x with the gate above the
+# inner partitions.
 set gate_row [row_at [lindex $tap_x 0] $pin_y]
 set gate_y [[$gate_row getBBox] yMin]
 set row_height [[$gate_row getSite] getHeight]
@@ -267,7 +267,6 @@ foreach side {west east} {
     lassign $tap x gate pin
     if {($x < $center) == ($side eq "west")} {
       [$gate findITerm CLK] connect $branch_net
-      place_centred $gate $x [expr {$gate_y + 3 * $row_height / 2}]
       lappend trunk_insts $gate
 
       # drive the partition pin through a buffer
@@ -278,8 +277,20 @@ foreach side {west east} {
       set gated_net [trunk_net clk_trunk_[string range [[$pin getInst] getName] 2 end]]
       [$gate findITerm GCLK] connect $gated_net
       lappend trunk_nets $pin_net
-      lappend trunk_insts [add_buffer u_trunk_[string range [[$pin getInst] getName] 2 end] \
+      set driver [add_buffer u_trunk_[string range [[$pin getInst] getName] 2 end] \
         $partition_driver $gated_net $pin_net $x [expr {$gate_y + $row_height / 2}]]
+      lappend trunk_insts $driver
+
+      # place the gate against the driver
+      # Both stand in the row by the pin and stay FIRM through the legalization below, so
+      # that every partition gets the same short wire from gate to driver. Left to the
+      # legalizer, the gate of u_grid2 ended a row away from its driver and its pin took the
+      # clock 0.1 ns after the west ones.
+      set driver_box [$driver getBBox]
+      $gate setOrient [$driver getOrient]
+      $gate setLocation [expr {[$driver_box xMin] - [[$gate getMaster] getWidth]}] [$driver_box yMin]
+      $gate setPlacementStatus FIRM
+      $driver setPlacementStatus FIRM
     }
   }
 }

@@ -53,6 +53,8 @@ export STRIP_UTILIZATION = 56
 # The floorplan gives each unit of the strip an area, which orders the pins. A partition's
 # output area stands at the foot of the strip over its pin corridor.
 export OUTPUT_AREA_HEIGHT = 40
+# The encoder synchronisers and fire output flops take at least this width at the west end.
+export PIN_AREA_WIDTH = 40
 export AREA_GAP = 20
 export MACRO_HALO = 20
 export ROW_HALO = 10
@@ -76,6 +78,9 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/puli_csa/pdn.tcl
 export PLACE_DENSITY = 0.50
 export PLACE_MAX_DISPLACEMENT = 2000 100
 export PARTITION_OUTPUT_BUFFER = sg13g2_buf_8
+# The encoder synchronisers and fire output flops are moved into their area at the west
+# end after global placement.
+export UNIT_MOVES = pins
 
 # clock tree
 # Leaves of six sinks leave room for a FIFO bank's clock pin under the fanout limit of eight.

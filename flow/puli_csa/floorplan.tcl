@@ -213,6 +213,7 @@ proc in_unit {name patterns} {
   return 0
 }
 array set unit_patterns {
+  pins {u_encoder_*/u_sync_input/* u_fire/fire_pulse* u_fire/fire_row*}
   encoders {u_encoder_* u_fire/*}
   record {u_rec_fifo/*}
   gain {u_gain/*}
@@ -223,7 +224,7 @@ array set unit_patterns {
 array set unit_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
-  foreach unit [array names unit_patterns] {
+  foreach unit [linsert [lsearch -all -inline -not [array names unit_patterns] pins] 0 pins] {
     if {[in_unit [$inst getName] $unit_patterns($unit)]} {
       set unit_of([$inst getName]) $unit
       break
@@ -333,17 +334,20 @@ proc area_around {west east south north} {
 }
 
 # size the unit areas
-# The encoders, fire logic and record FIFO take the rows under the FIFO banks from the
-# west edge, beside the record and fire pins. The gain, dispatch, drain merge and
-# registers follow east of the banks in the order of the data, each as wide as its share
-# of the cells, with a gap between areas for the top's own cells.
+# The encoder synchronisers and the fire output flops take the west end of the rows under
+# the FIFO banks, beside the encoder margin and the fire pins, and the record FIFO takes
+# the rest of those rows. The gain, dispatch, drain merge, encoder and fire logic and
+# registers follow east of the banks, each as wide as its share of the cells, with a gap
+# between areas for the top's own cells. The encoder and fire logic stands beside the
+# registers that configure it, because its 140 nets to them and to the fire-position
+# table found no room in the band under the FIFO banks.
 set gap [snap $::env(AREA_GAP) $site_width]
 set bank_rows [expr {$bank_south - $strip_south}]
-set encoders_east [snap [expr {$unit_area(encoders) / $utilization / $bank_rows}] $site_width]
-set unit_boxes(encoders) [area_around 0.0 $encoders_east $strip_south $bank_south]
-set unit_boxes(record) [area_around [expr {$encoders_east + $gap}] [expr {$bank_zone_east - $gap}] $strip_south $bank_south]
+set pins_east [snap [expr {max($::env(PIN_AREA_WIDTH), $unit_area(pins) / $utilization / $bank_rows)}] $site_width]
+set unit_boxes(pins) [area_around 0.0 $pins_east $strip_south $bank_south]
+set unit_boxes(record) [area_around [expr {$pins_east + $gap}] [expr {$bank_zone_east - $gap}] $strip_south $bank_south]
 
-set east_units {gain dispatch merge registers}
+set east_units {gain dispatch merge encoders registers}
 set east_area 0.0
 foreach unit $east_units {
   set east_area [expr {$east_area + $unit_area($unit)}]
@@ -413,6 +417,16 @@ place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYE
 set channel [open $::env(BUILD_DIR)/2_1_floorplan.units w]
 foreach name [lsort [array names unit_of]] {
   puts $channel "$unit_of($name) $name"
+}
+close $channel
+
+# list each unit's boxes for the floorplan check
+# One box per line, in um, as the unit name and its west, south, east and north edges.
+set channel [open $::env(BUILD_DIR)/2_1_floorplan.boxes w]
+foreach unit [lsort [array names unit_boxes]] {
+  foreach box $unit_boxes($unit) {
+    puts $channel [format "%s %.3f %.3f %.3f %.3f" $unit {*}$box]
+  }
 }
 close $channel
 
