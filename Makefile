@@ -75,7 +75,7 @@ bench-csa:
 	signoff run signoff/puli_csa.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/puli_csa.bench
 
 # landing checks, each run even when an earlier one fails
-CI_CHECKS = bench-grid bench-csa four-state-rtl place-grid check-grid early-grid early-csa
+CI_CHECKS = bench-grid bench-csa four-state-rtl gates-rtl place-grid check-grid early-grid early-csa
 
 ci:
 	@passed=0; failed=0; \
@@ -140,6 +140,12 @@ handoff: $(HANDOFF_LEVELS)
 	$(MAKE) --no-print-directory -f flow/handoff.mk LEVEL=puli_grid
 	$(MAKE) --no-print-directory -f flow/handoff.mk LEVEL=puli_csa
 	scripts/handoff_manifest build/handoff $$($(HANDOFF_LIST) LEVEL=puli_grid) $$($(HANDOFF_LIST) LEVEL=puli_csa)
+
+# load the hand-off alone in OpenSTA, one session per level, mode and corner, and compare
+# its timing models with its netlists
+.PHONY: handoff-check
+handoff-check:
+	scripts/handoff_check build/handoff build/handoff_check
 
 # project checks beyond the sign-off command, and the scan shift simulation
 -include scripts/checks.mk scripts/scan.mk

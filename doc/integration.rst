@@ -61,10 +61,11 @@ The block's registers take each clock some nanoseconds after its pin. Balance
 your tree so that the clock reaches the block's pin earlier than your own
 registers by the latency below. The port budgets further down then count from
 your registers' clock edge. The Liberty models carry this latency as a range,
-the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin,
-which your STA applies when it times the block as a cell.
+the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, for
+your clock tree to balance against. Their setup, hold and clock-to-output arcs
+count from the clock pin and hold the latency already.
 
-.. list-table:: Clock latency from the block pin in ns, 5% early and late derates
+.. list-table:: Clock latency from the block pin in ns
    :header-rows: 1
 
    * - Clock pin
@@ -94,13 +95,17 @@ which your STA applies when it times the block as a cell.
    * - ``clk_scan`` (``shift``)
      - 3.053
      - 1.311
-     - not modelled
-     - not modelled
-     - not modelled
+     - 1.603 / 3.057
+     - 1.024 / 1.974
+     - 0.693 / 1.380
 
 The means come from the trunk latency report and cover the top's own
-registers, not those inside the partitions or the SRAMs. The Liberty values
-are the rising edge in ``puli_csa_{slow,typ,fast}.lib``.
+registers, not those inside the partitions or the SRAMs. They count the 5%
+early and late derates. The Liberty values are the rising edge in
+``puli_csa_{slow,typ,fast}.lib``, and for ``clk_scan`` in
+``puli_csa_shift_{slow,typ,fast}.lib``, which were written from the release 1.0
+layout with the scripts of this checkout. They are nominal, like every arc of
+the models (see Timing models).
 
 Trunk taps
 ~~~~~~~~~~
@@ -389,35 +394,53 @@ in the release run of 7ad5a8e, timing in both modes).
 Timing models
 -------------
 
-``puli_csa_{slow,typ,fast}.lib`` were each written in an OpenROAD session that
-loaded only that corner's libraries and parasitics, from the routed top with
-the functional constraints (``flow/block_views.tcl``). They give setup and hold
-arcs of every input, clock-to-output arcs of every output and the clock tree
-latency of each clock pin. They leave out:
+``puli_csa_{slow,typ,fast}.lib`` model the block in ``func`` and
+``puli_csa_shift_{slow,typ,fast}.lib`` in ``shift``. Each was written by
+``write_timing_model`` in an OpenROAD session of its own, which loaded one
+corner's libraries and parasitics and one mode's constraints on the routed top
+(``flow/block_views.tcl``). The cell is ``puli_csa`` in both modes, so you load
+the library of the mode that you time. The models give setup and hold arcs of
+every input, clock-to-output arcs of every output and the clock tree latency
+of each clock pin. In the ``shift`` models every arc refers to ``clk_scan``.
+
+The arcs are nominal, because ``write_timing_model`` leaves out the
+constraints' derates and clock uncertainty. Apply your own when you time the
+block as a cell. The capacitance of each output pin is the block's own wire
+from its output buffer to the pin, and the clock-to-output tables are indexed
+by the total capacitance of the pin's net, that wire included. Your timer must
+therefore add the pin's capacitance to the load, as OpenSTA does. Without it,
+clock-to-output reads up to 0.13 ns early at the slow corner (``scan_out[1]``).
+
+The models leave out:
 
 - every path inside the block, which the block's own sign-off covers, and the
   paths inside the partitions, which the top sees only through the partition
-  models (``puli_grid_*.lib``, built the same way),
-- the driving cell. The arcs start at the pin with the slew that your STA
-  computes there, and your driver's delay is your own,
-- ``shift``. ``clk_scan`` is a bare input in the models, and the scan ports
-  are timed against ``clk_core`` with the functional 2.0 ns. Time scan shift at
-  the SoC with the netlist, the parasitics and ``puli_csa_shift.sdc``,
-- the asynchronous pins. The 8 ns bound on ``enc_*``, ``rst_core_n`` and
-  ``rst_acq_n`` appears as setup arcs against ``clk_core`` and ``clk_acq``, and
-  you can cut them in your constraints.
+  models (``puli_grid_*.lib``, built the same way in ``func``),
+- the driving cell. The arcs are written for a sharp edge at every pin, so a
+  setup or hold value does not change with the slew at the pin, and your
+  driver's delay is your own,
+- the asynchronous pins. In ``func`` the 8 ns bound on ``enc_*``,
+  ``rst_core_n`` and ``rst_acq_n`` appears as setup arcs against ``clk_core``
+  and ``clk_acq``, and you can cut them in your constraints.
 
-The models were written with the constraints' 5% early and late derates set.
 The SPEF of each corner is one extraction of the routed layout with the
 capacitance scaled to the kit's spread (``*C_UNIT`` 1.12 pF at the slow corner,
 0.88 pF at the fast one). Its divider is ``|``, because the netlist is flat and
 its names keep the ``/`` of the RTL hierarchy.
 
-The SDC files are those that the flow and sign-off read. They source
-``/opt/signoff/sdc.tcl``, which ships with the sign-off command, to take each
-budget from a register near the mean clock arrival
-(``set_input_delay -reference_pin``). Read them where that file is installed,
-or replace each reference pin with the latency from the table above.
+The SDC files are the flow's constraints with every port budget resolved to a
+number on the routed layout, so that they read with nothing beside the
+netlist. The flow counts each budget from the mean arrival of its clock at the
+port registers. In the hand-off copy an input delay is the budget plus that
+mean and an output delay the budget less the mean, taken at the slow corner
+for ``-max`` and at the fast corner for ``-min``, where the sign-off times setup
+and hold. A comment above each delay names its budget and the mean, and the
+file lists the means at all three corners. The copies propagate the clocks,
+since the numbers hold only for the routed trees. To time another pairing of
+check and corner, resolve the budgets again with that corner's mean. With the
+fast corner's ``-min`` numbers, hold at the slow corner reads pessimistic by
+the difference of the two means (1.2 to 1.6 ns), and on the release 1.0
+layout the top's inputs then show hold slack down to -0.977 ns in OpenSTA.
 
 Hand-off files
 --------------
@@ -445,14 +468,17 @@ list.
      - extracted parasitics of each level per corner
      - ``make route``
    * - ``puli_csa/puli_csa_{func,shift}.sdc``, ``puli_grid/puli_grid_{func,shift}.sdc``
-     - constraints of each mode
-     - ``constraints/``
+     - constraints of each mode, with each port budget resolved on the routed
+       layout
+     - ``make handoff`` (``scripts/handoff_sdc.tcl``)
    * - ``puli_grid/puli_grid.lef``, ``puli_grid/puli_grid_{slow,typ,fast}.lib``
      - the partition's abstract and timing models, those the top was built
        and signed off with
      - ``make route`` (``flow/views.tcl``)
-   * - ``puli_csa/puli_csa.lef``, ``puli_csa/puli_csa_{slow,typ,fast}.lib``
-     - the block's abstract and timing models for the SoC
+   * - ``puli_csa/puli_csa.lef``, ``puli_csa/puli_csa_{slow,typ,fast}.lib``,
+       ``puli_csa/puli_csa_shift_{slow,typ,fast}.lib``
+     - the block's abstract and timing models for the SoC, in ``func`` and
+       ``shift``
      - ``make handoff`` (``flow/block_views.tcl``)
    * - ``puli_csa/puli_csa_trunk_latency.rpt``
      - trunk latency per tap, partition pin arrivals and mean register
@@ -467,8 +493,75 @@ To rebuild them, run ``make signoff`` and then ``make handoff`` in a clean
 checkout. ``make handoff`` depends on the routed levels as ``make signoff``
 does, so after a sign-off it starts no flow stage, and in a checkout without
 layouts it builds them first. ``make handoff HANDOFF_LEVELS=`` leaves that
-dependency out and only reads layouts that stand. On this build ``make -j3
-handoff HANDOFF_LEVELS=`` took 54 s, and ``make route`` takes about 49 minutes.
+dependency out and only reads layouts that stand. On the layouts of release
+1.0, with the scripts of this checkout, ``make handoff`` took 5 min 10 s with
+its fifteen OpenROAD sessions run one at a time, and started no flow stage.
+``make route`` takes about 49 minutes.
+
+Checking the hand-off
+---------------------
+
+``make handoff-check`` loads the hand-off as you will. A fresh OpenSTA session
+for each level, mode and corner reads the kit's standard-cell and SRAM Liberty
+files of that corner, the partition's model (at the top), the netlist, the
+mode's SDC, the corner's SPEF and the timing model of that mode and corner, and
+nothing else. The partition has no ``shift`` model, so its ``shift`` sessions
+skip the comparison of models. A session fails when
+
+- a constraint matches nothing,
+- a net with a load has no parasitics, or parasitics for part of its pins,
+- an endpoint is unconstrained (one that only ``set_max_delay`` times counts as
+  constrained),
+- an arc of the timing model differs from the same port timed on the netlist
+  by more than the arc's tolerance,
+- it prints any warning or error, or does not run to its end.
+
+For the comparison, each session times the netlist under the conditions of the
+model: without driving cells, derates and clock uncertainty, with a zero delay
+on each port against the clock of the model's arc, and with the SDC's 15 fF on
+each output. An input's setup or hold is then the data delay to the register
+with the library check, less the clock delay to that register, and an output's
+delay is its arrival after the clock edge. The model is read as a timer reads
+it, each output table at 15 fF plus the pin's capacitance, by linear
+interpolation.
+
+The tolerance of an arc follows from what the model simplifies, since both
+sides are timed by one timer on the same parasitics. The model lumps each
+output's port net into the pin's capacitance, which drops the wire delay from
+the output buffer to the pin, and a timer interpolates its tables linearly. An
+output arc is therefore allowed its wire delay, measured on the netlist, and
+the interpolation error that the curvature of its table gives at the load.
+Every arc is allowed 2 ps more, above the largest difference of arcs that have
+neither simplification (1.6 ps, the recovery arcs of ``rst_core_n`` and
+``rst_acq_n`` at the slow corner).
+
+On the hand-off of release 1.0, written again with the scripts of this
+checkout, all twelve sessions passed in 49 s. No constraint matched nothing,
+every loaded net was annotated and no endpoint was unconstrained.
+
+.. list-table:: Worst differences between the models and the netlists, release 1.0
+   :header-rows: 1
+
+   * - Arc
+     - Arcs compared
+     - Worst difference, model less netlist
+     - Tolerance of that arc
+     - Where
+   * - input setup
+     - 1,620 at the top, 495 in the partition
+     - +0.0016 ns
+     - 0.0020 ns
+     - ``rst_core_n`` and ``rst_acq_n`` against ``clk_acq``, top, ``func``, slow
+   * - input hold
+     - 1,575 at the top, 495 in the partition
+     - below 0.0001 ns
+     - 0.0020 ns
+     - every level, mode and corner
+   * - clock-to-output
+     - 1,440 at the top, 420 in the partition
+     - -0.0064 ns
+     - 0.0573 ns
+     - ``scan_out[0]``, top, ``func`` and ``shift``, fast
 
 Test
 ----
@@ -497,10 +590,11 @@ Known limits
 - The skew among the partition clock pins is 0.227 ns against the 0.25 ns
   target, because the two east gates reach their pins about 0.1 ns after the
   west ones.
-- One net of the record FIFO
+- In release 1.0 one net of the record FIFO
   (``u_rec_fifo/gray_to_binary$func$rtl/csa_rec_fifo.v:184$2772.$result[8]``)
-  keeps the name that Yosys gives an inlined function. The SPEF reader does not
-  find it, so it stays without parasitics in the timing models and the trunk
-  report (22 warnings STA-1650 per corner). The sign-off's extraction
-  annotates it.
-- The SDC files need ``/opt/signoff/sdc.tcl`` (see Timing models).
+  keeps the name that Yosys gives an inlined function. OpenROAD's SPEF reader
+  takes the slash in it for a hierarchy divider, so the net stays without
+  parasitics in the timing models and the trunk report (warning STA-1650).
+  OpenSTA reading the hand-off netlist and SPEF annotates it, as the sign-off's
+  extraction does. Synthesis now renames every such name, so a layout built
+  after release 1.0 has none.

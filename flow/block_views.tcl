@@ -9,26 +9,25 @@ proc set_driving_cell {args} {}
 
 set design $::env(DESIGN_NAME)
 set corner $::env(CORNERS)
-set out $::env(VIEWS_OUT)
+set file $::env(VIEWS_FILE)
 if {[llength $corner] != 1} {
   error "one corner per session, not '$corner'"
 }
-file mkdir $out
+file mkdir [file dirname $file]
 
-# load the routed block
+# load the routed block with the constraints of this session's mode
 load_design $::env(VIEWS_DATABASE) 1
 
 # write the abstract
 # It needs no timing, so its session reads no parasitics.
 if {$::env(VIEWS_KIND) eq "lef"} {
-  set lef $out/$design.lef
-  write_abstract_lef -bloat_occupied_layers $lef
-  puts "Wrote $lef"
+  write_abstract_lef -bloat_occupied_layers $file
+  puts "Wrote $file"
 } else {
 
-  # write the timing model of this session's corner
+  # write the timing model of this session's mode and corner
+  # The library takes the file's name, so that the models of the two modes differ.
   read_extracted $::env(VIEWS_SPEF)
-  set lib $out/${design}_$corner.lib
-  write_timing_model -library_name ${design}_$corner -cell_name $design $lib
-  puts "Wrote $lib"
+  write_timing_model -library_name [file rootname [file tail $file]] -cell_name $design $file
+  puts "Wrote $file from [file tail $::env(SDC_FILE)]"
 }

@@ -23,12 +23,15 @@ HANDOFF_TIMEOUT ?= 3600
 VIEW_CORNERS = slow typ fast
 MODES = func shift
 
+FUNC_LIBS = $(VIEW_CORNERS:%=$(OUT)/$(DESIGN_NAME)_%.lib)
+SHIFT_LIBS = $(VIEW_CORNERS:%=$(OUT)/$(DESIGN_NAME)_shift_%.lib)
+
 FILES = $(OUT)/$(DESIGN_NAME).gds $(OUT)/$(DESIGN_NAME).v \
 	$(foreach corner,$(VIEW_CORNERS),$(OUT)/$(DESIGN_NAME)_$(corner).spef) \
 	$(foreach mode,$(MODES),$(OUT)/$(DESIGN_NAME)_$(mode).sdc) \
-	$(OUT)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(OUT)/$(DESIGN_NAME)_$(corner).lib)
+	$(OUT)/$(DESIGN_NAME).lef $(FUNC_LIBS)
 ifeq ($(LEVEL),puli_csa)
-FILES += $(OUT)/$(DESIGN_NAME)_trunk_latency.rpt
+FILES += $(SHIFT_LIBS) $(OUT)/$(DESIGN_NAME)_trunk_latency.rpt
 endif
 
 .PHONY: all files
@@ -37,6 +40,14 @@ all: $(FILES)
 # List the files relative to the hand-off folder.
 files:
 	@echo $(patsubst $(HANDOFF_DIR)/%,%,$(FILES))
+
+# List the kit's Liberty files of one corner, which the hand-off check reads beside the hand-off.
+KIT_LIBS_slow = $(SLOW_LIB_FILES)
+KIT_LIBS_typ = $(TYP_LIB_FILES)
+KIT_LIBS_fast = $(FAST_LIB_FILES)
+
+kit-libs-%:
+	@echo $(filter $(PLATFORM_DIR)/% $(SRAM_DIR)/%,$(KIT_LIBS_$*))
 
 # Run one OpenROAD session with its log.
 define session
@@ -61,10 +72,13 @@ $(OUT)/$(DESIGN_NAME)_%.spef: $(B)/6_final_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-# copy the constraints of each mode
-$(OUT)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# resolve the constraints of each mode on the routed layout, one session per mode
+SDC_INPUTS = $(B)/6_final.odb $(VIEW_CORNERS:%=$(B)/6_final_%.spef) scripts/handoff_sdc.tcl flow/load.tcl \
+	flow/parasitics.tcl $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES)
+
+$(OUT)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(SDC_INPUTS)
+	$(call session,sdc_$*,scripts/handoff_sdc.tcl,CORNERS='$(VIEW_CORNERS)' SDC_FILE=$(PROJECT_ROOT)/$< \
+	  HANDOFF_DATABASE=$(B)/6_final.odb HANDOFF_SPEF=$(B)/6_final.spef HANDOFF_SDC=$@)
 
 # partition views, as the top was built with them
 ifeq ($(LEVEL),puli_grid)
@@ -72,23 +86,27 @@ $(OUT)/$(DESIGN_NAME).lef: $(B)/views/$(DESIGN_NAME).lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(OUT)/$(DESIGN_NAME)_%.lib: $(B)/views/$(DESIGN_NAME)_%.lib
+$(FUNC_LIBS): $(OUT)/$(DESIGN_NAME)_%.lib: $(B)/views/$(DESIGN_NAME)_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 endif
 
-# top views, one corner in each session
+# top views, one mode and corner in each session
 ifeq ($(LEVEL),puli_csa)
 VIEW_INPUTS = $(B)/6_final.odb $(SDC_FILE) flow/block_views.tcl flow/load.tcl flow/parasitics.tcl \
 	$(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES)
 
 $(OUT)/$(DESIGN_NAME).lef: $(VIEW_INPUTS)
 	$(call session,views_lef,flow/block_views.tcl,CORNERS=slow VIEWS_KIND=lef VIEWS_DATABASE=$(B)/6_final.odb \
-	  VIEWS_OUT=$(OUT))
+	  VIEWS_FILE=$@)
 
-$(OUT)/$(DESIGN_NAME)_%.lib: $(VIEW_INPUTS) $(B)/6_final_%.spef
+$(FUNC_LIBS): $(OUT)/$(DESIGN_NAME)_%.lib: $(VIEW_INPUTS) $(B)/6_final_%.spef
 	$(call session,views_$*,flow/block_views.tcl,CORNERS=$* VIEWS_KIND=lib VIEWS_DATABASE=$(B)/6_final.odb \
-	  VIEWS_SPEF=$(B)/6_final.spef VIEWS_OUT=$(OUT))
+	  VIEWS_SPEF=$(B)/6_final.spef VIEWS_FILE=$@)
+
+$(SHIFT_LIBS): $(OUT)/$(DESIGN_NAME)_shift_%.lib: $(VIEW_INPUTS) $(SHIFT_SDC_FILE) $(B)/6_final_%.spef
+	$(call session,views_shift_$*,flow/block_views.tcl,CORNERS=$* VIEWS_KIND=lib SDC_FILE=$(SHIFT_SDC_FILE) \
+	  VIEWS_DATABASE=$(B)/6_final.odb VIEWS_SPEF=$(B)/6_final.spef VIEWS_FILE=$@)
 
 # trunk latency, one mode and corner in each session
 TRUNK_SESSIONS = $(foreach mode,$(MODES),$(foreach corner,slow fast,$(mode)_$(corner)))

@@ -19,17 +19,27 @@ AHB-Lite slave green, encoders and fire logic red. The halves of the strip are
 drawn larger in `doc/puli_csa_west.png` and `doc/puli_csa_east.png`, and the
 placed layout in `doc/puli_csa_placed*.png`.
 
-**Status: signed off, release 1.0 (tag `v1.0` on 7ad5a8e).** The release run of commit 7ad5a8e,
-`make signoff` and then `make handoff` in a clean clone with `build/` empty,
-gave SIGNOFF PASS with the release bars at both levels: the partition with 29
-checks and the top with 30, each with its outline goal and the record. In the
-same run all nine of the project's checks and the scan shift simulation
-passed, and `make handoff` wrote its 23 files with their manifest
-(6,837 s in all). The release run of bae77c4 before it had missed
-flat timing by 0.119 ns, because the partition's timing view, written for a
-sharp clock edge, did not see the 0.48 ns edge at its clock pin. The top now
-drives each partition clock pin through a buffer and buffers every partition
-output at its pin (run record `runs/20261226_puli_csa_partition_drive.rst`).
+**Status: release 1.0 signed off; release 1.1 built and awaiting its release run.**
+Release 1.0 (commit 7ad5a8e) passed `make signoff` in a clean clone: SIGNOFF
+PASS with the release bars at both levels, all nine project checks and the scan
+shift simulation. Release 1.1 places the encoder synchronisers and an output
+stage of the fire trigger beside their pins, gives the encoder and fire logic
+registered wires to the rest of the strip, balances the partition clock pins,
+and makes the hand-off files load on their own (see Releases below). Its
+working-tree build meets setup and hold in the flow's report and passes the
+sign-off's placement, routing, parasitics, slack, constraint and record
+checks. The figures below stay those of release 1.0 until the release run of
+1.1 completes.
+
+## Releases
+
+Tags do not travel with the handed-off repository, so each release is named by
+its commit.
+
+| Release | Commit | Changes | Signed off by |
+|---|---|---|---|
+| 1.0 | 7ad5a8e | first release: both levels at the outline goals, trunk with five regional gates, hand-off files | release run of 7ad5a8e in a clean clone: SIGNOFF PASS `--release` at both levels, nine of nine project checks, scan shift of 12 chains, 6,837 s |
+| 1.1 | the commit that adds this row | encoder synchronisers and fire output stage beside their pins, with registered wires between the encoder and fire logic and the registers and table; fire latency L + 5; column changes from registered quiet cycles; partition gates placed against their pin drivers; hand-off SDC with resolved budgets, `shift` timing models, names that read back, `make handoff-check`; unit placement check; `make gates-rtl` | release run pending |
 
 ## Targets and results
 
@@ -117,10 +127,12 @@ GDS, and `make` rebuilds every result into `build/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9698726, the last change to `rtl/`. Both
-testbenches, coverage and mutants pass on it, and the partition was signed off
-from it. A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+The RTL was frozen at commit 9698726, from which release 1.0 and the partition
+of both releases were signed off. Release 1.1 changes the top's RTL at commit
+ade5df0, for the placement of the encoders and fire logic that release 1.0's
+layout and its run records showed, after a review of the changed plan (rows E1
+to E10 of the design review). A later RTL change needs a reason from a report,
+a review or a failing test, named in its commit.
 
 ## Hand-off
 
@@ -128,16 +140,24 @@ test, named in its commit.
 levels, which it builds first if they are missing. For each level
 (`puli_grid/`, `puli_csa/`) it holds the GDS, the final netlist, SPEF at the
 slow, typical and fast corners, and the SDC of each mode (`_func.sdc`,
-`_shift.sdc`). It also holds an abstract (`.lef`) and Liberty models at the
-three corners, each corner written in an OpenROAD session of its own; the
-partition's are those the top was built and signed off with.
+`_shift.sdc`), in which every port budget is resolved to a number on the
+routed layout, so that they read with nothing beside the netlist. It also
+holds an abstract (`.lef`) and Liberty models at the three corners, each
+corner written in an OpenROAD session of its own. The partition's models are
+those the top was built and signed off with, in `func`, and the top has models
+for `func` (`puli_csa_{slow,typ,fast}.lib`) and `shift`
+(`puli_csa_shift_{slow,typ,fast}.lib`).
 `puli_csa/puli_csa_trunk_latency.rpt` gives the routed `clk_core` trunk
 latency to each regional gate, dispatch group tap and ungated tap, and the
 partition clock pin arrivals, in both modes at the slow and fast corners. `build/handoff/MANIFEST`
 lists every file with its size, its SHA-256 and the commit.
 [doc/integration.rst](doc/integration.rst) describes the files for the SoC
 team. For a release, run `make signoff` and then `make handoff` in a clean
-checkout.
+checkout. `make handoff-check` then loads the hand-off alone in OpenSTA, one
+session per level, mode and corner, and fails on a constraint that matches
+nothing, a net without parasitics, an unconstrained endpoint, or a timing
+model whose port timing differs from the netlist's by more than its
+tolerance.
 
 ## Closed and open
 
@@ -155,38 +175,33 @@ manifest, the integration notes, and the project's checks of the targets that
 
 Open:
 
-- The two east partition gates reach their pins about 0.1 ns after the two
-  west ones, so the skew among the partition clock pins is 0.227 ns against
-  the 0.25 ns target (`make clock-tree`). The legalizer moved the gate of
-  `u_grid2` into the row of its pin buffer, because the trunk's repeater above
-  the inner partitions took the row that the gate was given. Placing each gate
-  and its buffer side by side would avoid that.
 - The partition's timing view is written for a sharp edge at its clock pin,
   which the top drives with 0.08 to 0.09 ns of slew. Flat timing covers the
   difference.
+- The top's antennas are repaired after detailed routing only, since the
+  repair's reroute at global routing overflowed the band under the FIFO banks.
 - The block's Liberty models give `clk_core` a clock tree path of 1.47 to
   1.60 ns at the slow corner, the range of the partition clock pins, while the
   top's own registers take the clock 2.86 ns after the pin on average (trunk
   report). Balance the SoC's tree against the trunk report.
-- The encoders and fire logic are placed at the east end of the strip, beside
-  the registers that configure them and the fire-position table in the drain
-  merge, not at the west end beside their pins. Fences stopped the
-  timing-driven placer (`runs/20261226_puli_csa_strip56.rst`); the registers'
-  area moved west drew the encoders to the middle of the strip with the
-  registers, and moving the cells after placement cost 8 ns at placement
-  (`runs/20261226_puli_csa_clock_groups.rst`). Bringing them west needs a
-  pipeline stage on their paths to the registers and the table, an
-  architecture change that needs its own review.
+- Only the encoder synchronisers and the fire output stage stand beside their
+  pins. The filters, quadrature decode, backlash correction, grid-line logic
+  and fire holding register (about 1,200 cells) are placed by timing, in the
+  east half of the strip. With their registered wires they could stand at the
+  west end, but there their 140 nets to the registers and the fire-position
+  table overflowed the band under the FIFO banks at global routing (12,429
+  overflows), whether the unit was fenced, moved or placed twice
+  (`runs/20261226_puli_csa_west_end.rst`). A wider band or a narrower
+  interface to the registers would let it move.
+- The timing-driven placer does not keep the gain, dispatch, drain merge,
+  registers and partition output units in their floorplan areas (the plan's
+  unit table). The floorplan check holds only the units that the plan places,
+  and reports the others.
 - The `clk_acq` and `clk_fab` trees are balanced against `clk_core` in `shift`
   with an allowance of 0.8 ns that the routed layouts of 4839c6c set, since
   the estimate after the tree misses the routed core tree and the lag of
   `clk_scan` to the muxes. A change of the trunk or the strip needs it checked
   again against the ECO's `shift` round (how many nets it repairs).
-- One record FIFO net keeps the Yosys name
-  `u_rec_fifo/gray_to_binary$func$rtl/csa_rec_fifo.v:184$2772.$result[8]`.
-  OpenROAD's SPEF reader does not find it, so it has no parasitics in the
-  flow's own sessions and in the hand-off's timing models and trunk report
-  (`STA-1650`). The sign-off's extraction annotates every net.
 - Mutants that the sign-off benches cannot catch, each with its reason in the
   plan: at the top, the AHB address phase taken outside the idle states (only
   an interconnect that breaks AHB-Lite could show it), a partition clock gate
@@ -195,12 +210,18 @@ Open:
   count); in the partition, two SRAM read enables stuck on and a wait term
   that forwarding makes redundant (no drained word or update changes). The
   top bench's own checks for unknowns do nothing under the sign-off's
-  two-state simulator.
+  two-state simulator. Mutant 105 (the fire wake of `u_clock_enable` stuck
+  at 1, which keeps the dispatch clock running) survives the sign-off's bench,
+  so the top's control mutants stand at 19 of 20 against release 1.0's 20 of
+  20 (another draw, since the RTL line changed), and `make gates-rtl` catches
+  it.
 - The forwarding proof covers `grid_rmw` and its SRAM wrappers from one reset
   with `scan_en` low. The queue, the drain sequencer and a reset in
   mid-traffic are not in it.
-- The hand-off SDC files source `/opt/signoff/sdc.tcl` for their reference
-  pins, and the top's Liberty models `func` only.
+- The hand-off SDC files give each budget one number, from the slow corner's
+  mean clock arrival for `-max` and the fast corner's for `-min`. Timing hold
+  at the slow corner with them reads 1.2 to 1.6 ns pessimistic on the inputs
+  (see the integration notes, Timing models).
 - The partition's inputs were written to reach a flop through one gate, but
   synthesis restructures `drain_ready` into two to four levels. The port budget
   is met at sign-off.
