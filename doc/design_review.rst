@@ -162,8 +162,8 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
        F+2 and F+3. A one-cycle strobe loads the stage at F+2 only, and the
        table is written at F+3. An encoder error is held until an open dispatch
        edge takes it.
-     - csa ``encoder`` (fire while idle, encoder error while idle), csa
-       ``rows`` (fire at the close), gating assertions in every run
+     - csa ``rows`` (a fire and encoder errors with the block idle, a fire
+       at the close), gating assertions in every run, ``make gates-rtl``
    * - E2
      - Nothing keeps the encoders and fire logic at the west end. About 134 of
        their nets lead east and 11 west, so the placer draws them east, and
@@ -196,7 +196,8 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
      - The specification gives the outcome before the closing record's
        transfer and after the closed row's header, and leaves the order free
        in between.
-     - csa ``rows`` (fire at the close, 24 offsets, two entry states)
+     - csa ``rows`` (a fire at the close, 24 offsets with dispatch idle and
+       24 running, two entry states)
    * - E6
      - A step in the cycles around a ``PITCH``, ``BACKLASH`` or ``FILTER``
        write. The bridge's latency is not given, so the step that first sees

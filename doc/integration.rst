@@ -10,7 +10,7 @@ PLL, the front end's ADC clock and the fabric clock. Ports, formats and
 registers are specified in ``interface.rst``.
 
 The figures on this page were read by ``make handoff`` in the release run of
-commit 7ad5a8e (release 1.0), unless another command is named.
+commit aec962b (release 1.1), unless another command is named.
 
 Clocks
 ------
@@ -75,36 +75,35 @@ count from the clock pin and hold the latency already.
      - Liberty min / max, typical
      - Liberty min / max, fast
    * - ``clk_core``
-     - 2.858
-     - 1.229
-     - 1.472 / 1.601
-     - 0.943 / 1.021
-     - 0.638 / 1.282
+     - 2.871
+     - 1.248
+     - 2.610 / 2.899
+     - 1.648 / 1.880
+     - 1.121 / 1.305
    * - ``clk_acq``
-     - 2.115
-     - 0.887
-     - 1.943 / 2.078
-     - 1.225 / 1.328
-     - 0.832 / 0.916
+     - 2.220
+     - 0.922
+     - 1.989 / 2.141
+     - 1.248 / 1.367
+     - 0.844 / 0.942
    * - ``clk_fab``
-     - 2.353
-     - 0.991
-     - 2.268 / 2.289
-     - 1.421 / 1.439
-     - 0.959 / 0.976
+     - 2.308
+     - 0.963
+     - 2.227 / 2.239
+     - 1.390 / 1.401
+     - 0.933 / 0.944
    * - ``clk_scan`` (``shift``)
-     - 3.053
-     - 1.311
-     - 1.603 / 3.057
-     - 1.024 / 1.974
-     - 0.693 / 1.380
+     - 3.086
+     - 1.330
+     - 2.770 / 3.235
+     - 1.741 / 2.087
+     - 1.181 / 1.454
 
 The means come from the trunk latency report and cover the top's own
 registers, not those inside the partitions or the SRAMs. They count the 5%
 early and late derates. The Liberty values are the rising edge in
 ``puli_csa_{slow,typ,fast}.lib``, and for ``clk_scan`` in
-``puli_csa_shift_{slow,typ,fast}.lib``, which were written from the release 1.0
-layout with the scripts of this checkout. They are nominal, like every arc of
+``puli_csa_shift_{slow,typ,fast}.lib``. They are nominal, like every arc of
 the models (see Timing models).
 
 Trunk taps
@@ -116,10 +115,10 @@ late. Partition taps are named after the partition that their gate drives.
 Behind the dispatch gate, an H-tree of its own ends in four taps,
 ``dispatch_0`` to ``dispatch_3``, one above each partition. The ungated branch
 leaves the trunk at five taps, numbered from west to east: ``ungated_0`` under
-the west FIFO bank (the record FIFO's ungated registers, the encoders' input
-synchronisers and the core reset synchroniser), ``ungated_1`` and
-``ungated_2`` near partitions 1 and 2 (the gate enable registers), and
-``ungated_3`` and ``ungated_4`` at the east end (the encoders, the fire logic
+the west FIFO bank (38 clock pins: the record FIFO's ungated registers, the
+encoder synchronisers and the fire output stage), ``ungated_1`` to
+``ungated_3`` between partitions 1 and 3 (one to three gate enable registers
+each), and ``ungated_4`` at the east end (197 pins: the encoder and fire logic
 and the register bridge's ungated side).
 
 .. list-table:: Source to tap input in ns, early / late
@@ -131,75 +130,75 @@ and the register bridge's ungated side).
      - ``shift``, slow
      - ``shift``, fast
    * - ``u_grid0``
-     - 1.062 / 1.175
-     - 0.469 / 0.518
-     - 1.247 / 1.379
-     - 0.544 / 0.602
+     - 1.111 / 1.229
+     - 0.483 / 0.534
+     - 1.313 / 1.452
+     - 0.559 / 0.618
    * - ``u_grid1``
-     - 1.064 / 1.177
-     - 0.470 / 0.520
-     - 1.250 / 1.382
-     - 0.546 / 0.604
+     - 1.104 / 1.220
+     - 0.477 / 0.527
+     - 1.305 / 1.444
+     - 0.553 / 0.612
    * - ``u_grid2``
-     - 1.078 / 1.193
-     - 0.475 / 0.525
-     - 1.264 / 1.397
-     - 0.551 / 0.609
+     - 1.041 / 1.151
+     - 0.454 / 0.502
+     - 1.243 / 1.374
+     - 0.530 / 0.586
    * - ``u_grid3``
-     - 1.087 / 1.203
-     - 0.481 / 0.532
-     - 1.273 / 1.407
-     - 0.557 / 0.616
+     - 1.056 / 1.168
+     - 0.465 / 0.515
+     - 1.258 / 1.391
+     - 0.542 / 0.599
    * - ``dispatch``
-     - 0.884 / 0.977
-     - 0.361 / 0.399
-     - 1.069 / 1.182
-     - 0.437 / 0.483
+     - 0.913 / 1.010
+     - 0.367 / 0.406
+     - 1.115 / 1.233
+     - 0.444 / 0.491
    * - ``dispatch_0``
-     - 1.816 / 2.008
-     - 0.761 / 0.841
-     - 2.001 / 2.212
-     - 0.837 / 0.925
+     - 1.803 / 1.994
+     - 0.754 / 0.834
+     - 2.005 / 2.216
+     - 0.831 / 0.918
    * - ``dispatch_1``
-     - 1.832 / 2.026
-     - 0.773 / 0.855
-     - 2.017 / 2.230
-     - 0.849 / 0.939
+     - 1.823 / 2.016
+     - 0.771 / 0.852
+     - 2.025 / 2.239
+     - 0.847 / 0.937
    * - ``dispatch_2``
-     - 1.860 / 2.056
-     - 0.796 / 0.880
-     - 2.045 / 2.261
-     - 0.872 / 0.964
+     - 1.880 / 2.079
+     - 0.820 / 0.906
+     - 2.082 / 2.302
+     - 0.896 / 0.991
    * - ``dispatch_3``
-     - 1.851 / 2.047
-     - 0.789 / 0.872
-     - 2.036 / 2.251
-     - 0.865 / 0.956
+     - 1.885 / 2.084
+     - 0.824 / 0.910
+     - 2.087 / 2.307
+     - 0.900 / 0.995
    * - ``ungated_0``
-     - 1.321 / 1.461
-     - 0.630 / 0.697
-     - 1.506 / 1.666
-     - 0.706 / 0.781
+     - 1.431 / 1.583
+     - 0.677 / 0.749
+     - 1.633 / 1.806
+     - 0.754 / 0.833
    * - ``ungated_1``
-     - 1.014 / 1.122
-     - 0.464 / 0.513
-     - 1.199 / 1.326
-     - 0.539 / 0.597
+     - 1.082 / 1.197
+     - 0.486 / 0.538
+     - 1.284 / 1.420
+     - 0.563 / 0.623
    * - ``ungated_2``
-     - 0.968 / 1.071
-     - 0.419 / 0.463
-     - 1.153 / 1.276
-     - 0.495 / 0.547
+     - 0.981 / 1.085
+     - 0.417 / 0.461
+     - 1.183 / 1.308
+     - 0.493 / 0.546
    * - ``ungated_3``
-     - 1.347 / 1.489
-     - 0.633 / 0.700
-     - 1.532 / 1.694
-     - 0.709 / 0.784
+     - 1.130 / 1.249
+     - 0.515 / 0.569
+     - 1.331 / 1.472
+     - 0.591 / 0.654
    * - ``ungated_4``
-     - 1.350 / 1.493
-     - 0.636 / 0.703
-     - 1.535 / 1.698
-     - 0.712 / 0.787
+     - 1.449 / 1.602
+     - 0.684 / 0.756
+     - 1.651 / 1.825
+     - 0.760 / 0.841
 
 .. list-table:: Arrival at the partition clock pins in ns, early / late
    :header-rows: 1
@@ -210,25 +209,25 @@ and the register bridge's ungated side).
      - ``shift``, slow
      - ``shift``, fast
    * - ``u_grid0/clk_core``
-     - 1.421 / 1.571
-     - 0.614 / 0.679
-     - 1.606 / 1.776
-     - 0.690 / 0.763
+     - 1.488 / 1.646
+     - 0.640 / 0.707
+     - 1.690 / 1.869
+     - 0.716 / 0.792
    * - ``u_grid1/clk_core``
-     - 1.433 / 1.584
-     - 0.620 / 0.685
-     - 1.618 / 1.789
-     - 0.696 / 0.769
+     - 1.496 / 1.654
+     - 0.637 / 0.705
+     - 1.697 / 1.877
+     - 0.714 / 0.789
    * - ``u_grid2/clk_core``
-     - 1.543 / 1.707
-     - 0.658 / 0.727
-     - 1.729 / 1.911
-     - 0.734 / 0.811
+     - 1.499 / 1.657
+     - 0.633 / 0.700
+     - 1.700 / 1.880
+     - 0.710 / 0.785
    * - ``u_grid3/clk_core``
-     - 1.536 / 1.698
-     - 0.659 / 0.729
-     - 1.721 / 1.903
-     - 0.736 / 0.813
+     - 1.471 / 1.627
+     - 0.634 / 0.701
+     - 1.673 / 1.850
+     - 0.710 / 0.785
 
 In ``shift`` the times count from the ``clk_scan`` pin. Inside each partition
 the clock takes at most 1.64 ns more to its registers and SRAMs at the slow
@@ -389,7 +388,7 @@ In ``shift`` the other functional pins are driven and strobed on ``clk_scan``
 with 10 ns each way, and no output is observed. The constraints take every
 input as driven by ``sg13g2_buf_2`` and every output as loaded by 15 fF. All
 budgets were met at sign-off (``signoff run signoff/puli_csa.toml --release``
-in the release run of 7ad5a8e, timing in both modes).
+in the release run of aec962b, timing in both modes).
 
 Timing models
 -------------
@@ -493,10 +492,9 @@ To rebuild them, run ``make signoff`` and then ``make handoff`` in a clean
 checkout. ``make handoff`` depends on the routed levels as ``make signoff``
 does, so after a sign-off it starts no flow stage, and in a checkout without
 layouts it builds them first. ``make handoff HANDOFF_LEVELS=`` leaves that
-dependency out and only reads layouts that stand. On the layouts of release
-1.0, with the scripts of this checkout, ``make handoff`` took 5 min 10 s with
-its fifteen OpenROAD sessions run one at a time, and started no flow stage.
-``make route`` takes about 49 minutes.
+dependency out and only reads layouts that stand. In the release run of
+aec962b ``make handoff`` took 376 s with its fifteen OpenROAD sessions run one
+at a time, and started no flow stage, and ``make handoff-check`` 65 s.
 
 Checking the hand-off
 ---------------------
@@ -535,11 +533,13 @@ Every arc is allowed 2 ps more, above the largest difference of arcs that have
 neither simplification (1.6 ps, the recovery arcs of ``rst_core_n`` and
 ``rst_acq_n`` at the slow corner).
 
-On the hand-off of release 1.0, written again with the scripts of this
-checkout, all twelve sessions passed in 49 s. No constraint matched nothing,
-every loaded net was annotated and no endpoint was unconstrained.
+In the release run of aec962b all twelve sessions passed. No constraint
+matched nothing, every loaded net was annotated and no endpoint was
+unconstrained. On the hand-off of release 1.0, written again with the same
+scripts, they passed as well, with the recovery arcs of ``rst_core_n`` and
+``rst_acq_n`` 1.6 ps apart.
 
-.. list-table:: Worst differences between the models and the netlists, release 1.0
+.. list-table:: Worst differences between the models and the netlists, release 1.1
    :header-rows: 1
 
    * - Arc
@@ -549,9 +549,9 @@ every loaded net was annotated and no endpoint was unconstrained.
      - Where
    * - input setup
      - 1,620 at the top, 495 in the partition
-     - +0.0016 ns
+     - below 0.0001 ns
      - 0.0020 ns
-     - ``rst_core_n`` and ``rst_acq_n`` against ``clk_acq``, top, ``func``, slow
+     - every level, mode and corner
    * - input hold
      - 1,575 at the top, 495 in the partition
      - below 0.0001 ns
@@ -559,9 +559,9 @@ every loaded net was annotated and no endpoint was unconstrained.
      - every level, mode and corner
    * - clock-to-output
      - 1,440 at the top, 420 in the partition
-     - -0.0064 ns
-     - 0.0573 ns
-     - ``scan_out[0]``, top, ``func`` and ``shift``, fast
+     - -0.0107 ns
+     - 0.1005 ns
+     - ``scan_out[1]``, top, ``func`` and ``shift``, fast
 
 Test
 ----
@@ -582,19 +582,8 @@ Known limits
   (``make flat-timing``) meets setup by +0.043 ns in ``func`` at the slow
   corner, on a path inside a partition.
 - The ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk_core`` in
-  the block's models (1.47 to 1.60 ns at the slow corner) span the partition
-  clock pins only. The top's own registers take ``clk_core`` 2.86 ns after the
-  pin on average. Balance against the trunk report's mean.
-- Hold margins at the fast corner are small: +0.030 ns at the top in
-  ``shift``, +0.113 ns at the top and +0.041 ns in the partition in ``func``.
-- The skew among the partition clock pins is 0.227 ns against the 0.25 ns
-  target, because the two east gates reach their pins about 0.1 ns after the
-  west ones.
-- In release 1.0 one net of the record FIFO
-  (``u_rec_fifo/gray_to_binary$func$rtl/csa_rec_fifo.v:184$2772.$result[8]``)
-  keeps the name that Yosys gives an inlined function. OpenROAD's SPEF reader
-  takes the slash in it for a hierarchy divider, so the net stays without
-  parasitics in the timing models and the trunk report (warning STA-1650).
-  OpenSTA reading the hand-off netlist and SPEF annotates it, as the sign-off's
-  extraction does. Synthesis now renames every such name, so a layout built
-  after release 1.0 has none.
+  the block's models are 2.610 and 2.899 ns at the slow corner, while the
+  top's own registers take ``clk_core`` 2.871 ns after the pin on average and
+  the partition pins 1.63 to 1.66 ns. Balance against the trunk report's mean.
+- Hold margins at the fast corner are small: +0.055 ns at the top in
+  ``shift``, +0.074 ns at the top and +0.041 ns in the partition in ``func``.

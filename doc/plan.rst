@@ -286,7 +286,8 @@ encoders, the fire logic, the five enable flops, the synchronisers that wake a
 region and the core reset synchroniser.
 
 Each partition gate drives its partition's clock pin through an
-``sg13g2_buf_8`` in the row next to the pin, with the gate one row above. The
+``sg13g2_buf_8`` in the row next to the pin, with the gate against it in the
+same row, both fixed before the cells around them are legalized. The
 partition's clock input carries about 70 fF of its own wire to the root of its
 tree. Driven by the gate alone, the pin saw a 0.48 ns edge, and since the
 partition's timing view is written for a sharp edge at the pin, the top read
@@ -377,47 +378,44 @@ Trunk latency after routing
 parasitics (``scripts/trunk_latency.tcl``, one OpenROAD session per mode and
 corner) and writes ``build/handoff/puli_csa/puli_csa_trunk_latency.rpt``. The
 excerpt below is the functional mode at the slow corner, from the release run
-of commit 7ad5a8e. It gives the rising ``clk_core`` edge from the block
+of commit aec962b. It gives the rising ``clk_core`` edge from the block
 pin, with the 5% derates.
 
 .. code-block:: text
 
    Tap        Cell                     Stages  In early   In late Out early  Out late
-   u_grid0    u_gate_grid0/u_cell           4     1.062     1.175     1.258     1.391
-   u_grid1    u_gate_grid1/u_cell           4     1.064     1.177     1.266     1.400
-   u_grid2    u_gate_grid2/u_cell           4     1.078     1.193     1.348     1.491
-   u_grid3    u_gate_grid3/u_cell           4     1.087     1.203     1.347     1.489
-   dispatch   u_gate_dispatch/u_cell        4     0.884     0.977     1.128     1.247
-   dispatch_0 u_dispatch_tap_0              8     1.816     2.008     1.972     2.181
-   dispatch_1 u_dispatch_tap_1              8     1.832     2.026     1.995     2.206
-   dispatch_2 u_dispatch_tap_2              8     1.860     2.056     2.018     2.232
-   dispatch_3 u_dispatch_tap_3              8     1.851     2.047     2.010     2.223
-   ungated_0  u_trunk_ungated_0_tap         6     1.321     1.461     1.411     1.560
-   ungated_1  u_trunk_ungated_1_tap         5     1.014     1.122     1.101     1.218
-   ungated_2  u_trunk_ungated_2_tap         5     0.968     1.071     1.062     1.175
-   ungated_3  u_trunk_ungated_3_tap         6     1.347     1.489     1.443     1.596
-   ungated_4  u_trunk_ungated_4_tap         6     1.350     1.493     1.441     1.594
+   u_grid0    u_gate_grid0/u_cell           4     1.111     1.229     1.331     1.472
+   u_grid1    u_gate_grid1/u_cell           4     1.104     1.220     1.331     1.472
+   u_grid2    u_gate_grid2/u_cell           4     1.041     1.151     1.297     1.434
+   u_grid3    u_gate_grid3/u_cell           4     1.056     1.168     1.290     1.427
+   dispatch   u_gate_dispatch/u_cell        4     0.913     1.010     1.155     1.278
+   dispatch_0 u_dispatch_tap_0              8     1.803     1.994     1.954     2.160
+   dispatch_1 u_dispatch_tap_1              8     1.823     2.016     1.983     2.192
+   dispatch_2 u_dispatch_tap_2              8     1.880     2.079     2.022     2.236
+   dispatch_3 u_dispatch_tap_3              8     1.885     2.084     2.029     2.243
+   ungated_0  u_trunk_ungated_0_tap         6     1.431     1.583     1.522     1.683
+   ungated_1  u_trunk_ungated_1_tap         5     1.082     1.197     1.173     1.297
+   ungated_2  u_trunk_ungated_2_tap         5     0.981     1.085     1.069     1.182
+   ungated_3  u_trunk_ungated_3_tap         5     1.130     1.249     1.218     1.347
+   ungated_4  u_trunk_ungated_4_tap         6     1.449     1.602     1.542     1.705
 
    Partition clock pin          Early      Late      Slew
-   u_grid0/clk_core             1.421     1.571     0.076
-   u_grid1/clk_core             1.433     1.584     0.078
-   u_grid2/clk_core             1.543     1.707     0.085
-   u_grid3/clk_core             1.536     1.698     0.088
-   Late arrivals at the partition pins spread 0.136 ns
+   u_grid0/clk_core             1.488     1.646     0.075
+   u_grid1/clk_core             1.496     1.654     0.076
+   u_grid2/clk_core             1.499     1.657     0.089
+   u_grid3/clk_core             1.471     1.627     0.081
+   Late arrivals at the partition pins spread 0.030 ns
 
-The partition gates take the clock 1.18 to 1.20 ns (late) after the block pin,
+The partition gates take the clock 1.15 to 1.23 ns (late) after the block pin,
 against the plan's 1.4 ns for trunk and gate, and the partition pins follow at
-1.57 to 1.71 ns. The two east gates deliver about 0.1 ns later than the two
-west ones. The legalizer moved the gate of ``u_grid2`` into its buffer's row
-and the buffer 14 um east, and the east gates' short nets to their buffers
-came out slower after routing than the estimate. The spread of 0.136 ns is
-0.227 ns with OCV, inside the 0.25 ns target (``make clock-tree``). The
-dispatch gate's input is 0.2 ns earlier, and its four group taps follow at
-2.01 to 2.06 ns, eight stages from the root mux. The ungated taps have five or
-six stages, since each chain leaves the local buffer through a side buffer and
-has a buffer every 1,000 um. At the fast corner the partition gates take the
-clock 0.52 to 0.53 ns (late) after the block pin. In ``shift`` the trunk
-carries ``clk_scan`` from its own pin, which adds about 0.2 ns at the slow
+1.63 to 1.66 ns. The spread of 0.030 ns is 0.120 ns with OCV, inside the
+0.25 ns target (``make clock-tree``), since each gate stands against its pin
+driver. The dispatch gate's input is 0.2 ns earlier, and its four group taps
+follow at 1.99 to 2.08 ns, eight stages from the root mux. The ungated taps
+have five or six stages, since each chain leaves the local buffer through a
+side buffer and has a buffer every 1,000 um. At the fast corner the partition
+gates take the clock 0.50 to 0.53 ns (late) after the block pin. In ``shift``
+the trunk carries ``clk_scan`` from its own pin, which adds about 0.2 ns at the slow
 corner.
 
 Regional enables

@@ -70,3 +70,60 @@ The column-change handshake in the dispatch now takes its two quiet cycles from 
 Its combinational path from a partition's ``busy`` through the registers to the record
 FIFO's flush mark crossed the strip twice and missed by up to 2.66 ns at placement in
 these trials. It had also been the path of release 1.0's flat-timing miss.
+
+Figures before and after
+------------------------
+
+Release 1.0 is its release run. Release 1.1 is the sign-off's database and
+parasitics of the 1.1 layout (the record run on the working tree of aec962b, whose
+top database the release run of aec962b rebuilt byte for byte), timed with the
+functional constraints and 5% derates in OpenSTA; net lengths from ``make
+partition-floorplan``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup slack at ``fire_pulse`` and ``fire_row``, slow corner
+     - +1.69 to +2.03 ns (``fire_row[3]`` worst)
+     - +3.80 to +3.94 ns (``fire_row[3]`` worst)
+   * - hold slack there, fast corner
+     - +1.13 to +1.25 ns
+     - +0.27 to +0.31 ns
+   * - slack against the 8 ns bound on ``enc_*``, slow corner
+     - +5.91 to +6.13 ns
+     - +5.62 to +6.32 ns
+   * - ``fire_pulse`` net, placed / routed
+     - 4,941 / 5,678 um
+     - 64 / 268 um
+   * - ``fire_row[5:0]`` nets, placed / routed
+     - 5,544 to 5,604 / 6,071 to 6,203 um
+     - 90 to 118 / 288 to 462 um
+   * - ``enc_*`` nets to the first synchroniser flop, placed / routed
+     - 1,330 to 1,383 / 1,503 to 1,567 um
+     - 1,099 to 1,145 / 1,679 to 1,935 um
+   * - encoder-to-fire latency (bench)
+     - ``L + 4`` at most (16 cycles at L = 12)
+     - ``L + 5`` at most (17 cycles at L = 12)
+
+The floorplan check on release 1.0's layout, with the unit plan of 1.1::
+
+   FAIL unit/pins: 15 cells (0 not placed), 0.0% inside 0 to 40 um, 26.7% within 250 um (at least 100%), worst 5541 um east
+   PASS unit/record: 1131 cells (0 not placed), 95.2% inside 60 to 1513 um, 99.7% within 250 um (at least 90%), worst 290 um east
+   CHECK FAIL: 1 items
+
+and on the layout of 1.1::
+
+   PASS unit/pins: 15 cells (0 not placed), 93.3% inside 0 to 40 um, 100.0% within 250 um (at least 100%), worst 8 um east
+   PASS unit/record: 1131 cells (0 not placed), 93.0% inside 60 to 1513 um, 100.0% within 250 um (at least 90%), worst 195 um east
+
+The hold slack at the fire pins is smaller because the output flops now stand at
+the pins. The routed encoder nets grew, though placed they are shorter, since the
+router takes them round the band under the FIFO banks. The bench counted release
+1.0's latency as ``L + 4`` once it measured in core edges from the input edge;
+the documents of 1.0 had said ``L + 5``.
+
+Not run: the timing-driven placer was not tried with the FIFO banks or the band
+under them rearranged, which would be the next step for the whole unit.

@@ -12,24 +12,25 @@ regional clock gates).
 
 ![puli_csa routed: four partitions below the top strip, the FIFO SRAMs at its west end, and the strip's cells coloured by unit](doc/puli_csa.png)
 
-In the picture the strip's units are coloured: record FIFO purple (under the
-FIFO SRAMs, light green), gain dark green, dispatch yellow, each partition's
+In the picture the strip's units are coloured: record FIFO blue (under the
+FIFO SRAMs, light green), gain purple, dispatch yellow, each partition's
 dispatch outputs and drain inputs cyan, drain merge magenta, registers and
-AHB-Lite slave green, encoders and fire logic red. The halves of the strip are
-drawn larger in `doc/puli_csa_west.png` and `doc/puli_csa_east.png`, and the
-placed layout in `doc/puli_csa_placed*.png`.
+AHB-Lite slave green, encoder and fire logic red, and the encoder synchronisers
+with the fire output stage dark green at the west edge. The halves of the strip
+are drawn larger in `doc/puli_csa_west.png` and `doc/puli_csa_east.png`, and
+the placed layout in `doc/puli_csa_placed*.png`.
 
-**Status: release 1.0 signed off; release 1.1 built and awaiting its release run.**
-Release 1.0 (commit 7ad5a8e) passed `make signoff` in a clean clone: SIGNOFF
-PASS with the release bars at both levels, all nine project checks and the scan
-shift simulation. Release 1.1 places the encoder synchronisers and an output
-stage of the fire trigger beside their pins, gives the encoder and fire logic
-registered wires to the rest of the strip, balances the partition clock pins,
-and makes the hand-off files load on their own (see Releases below). Its
-working-tree build meets setup and hold in the flow's report and passes the
-sign-off's placement, routing, parasitics, slack, constraint and record
-checks. The figures below stay those of release 1.0 until the release run of
-1.1 completes.
+**Status: signed off, release 1.1 (commit aec962b).** The release run of
+aec962b, `make signoff`, `make handoff` and `make handoff-check` in a clean
+clone with `build/` empty, gave SIGNOFF PASS with the release bars at both
+levels (the partition with 29 checks, the top with 30, outline goals and the
+record included), nine of nine project checks, the scan shift simulation of
+all 12 chains, the hand-off with its manifest, and a hand-off check that
+passed in all twelve sessions (9,053 s in all, of which `make signoff` 8,612 s). Release 1.1 places the encoder
+synchronisers and an output stage of the fire trigger beside their pins and
+gives the encoder and fire logic registered wires to the rest of the strip,
+which now stays in the east half (see Open); it balances the partition clock
+pins and makes the hand-off files load on their own.
 
 ## Releases
 
@@ -39,15 +40,15 @@ its commit.
 | Release | Commit | Changes | Signed off by |
 |---|---|---|---|
 | 1.0 | 7ad5a8e | first release: both levels at the outline goals, trunk with five regional gates, hand-off files | release run of 7ad5a8e in a clean clone: SIGNOFF PASS `--release` at both levels, nine of nine project checks, scan shift of 12 chains, 6,837 s |
-| 1.1 | the commit that adds this row | encoder synchronisers and fire output stage beside their pins, with registered wires between the encoder and fire logic and the registers and table; fire latency L + 5; column changes from registered quiet cycles; partition gates placed against their pin drivers; hand-off SDC with resolved budgets, `shift` timing models, names that read back, `make handoff-check`; unit placement check; `make gates-rtl` | release run pending |
+| 1.1 | aec962b | encoder synchronisers and fire output stage beside their pins, with registered wires between the encoder and fire logic and the registers and table; fire latency L + 5; column changes from registered quiet cycles; partition gates placed against their pin drivers; hand-off SDC with resolved budgets, `shift` timing models, names that read back, `make handoff-check`; unit placement check; `make gates-rtl` | release run of aec962b in a clean clone: SIGNOFF PASS `--release` at both levels, nine of nine project checks, scan shift of 12 chains, hand-off check 12 of 12 sessions, 9,053 s |
 
 ## Targets and results
 
-Figures come from the release run of 7ad5a8e (`make signoff` in a clean
+Figures come from the release run of aec962b (`make signoff` in a clean
 clone: `signoff run signoff/NAME.toml --release` at each level, `make checks`,
-`make scan-sim SCAN_STAGE=6_final`). Its top database equals, byte for byte,
-that of the working-tree build of fbc5b1d, whose `--record` run renewed
-`runs/signoff.csv`.
+`make scan-sim SCAN_STAGE=6_final`, then `make handoff` and `make
+handoff-check`). Its top database equals, byte for byte, that of the
+working-tree build whose `--record` run renewed `runs/signoff.csv`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -58,34 +59,36 @@ that of the working-tree build of fbc5b1d, whose `--record` run renewed
 | Insertion, partition pin to sink | 2.7 ns | 1.527 ns | same (`clock_latency_ns`) |
 | Skew within a partition | 0.6 ns | 0.146 ns | same (`clock_skew_ns`) |
 | Partition outline (goal) | at most 1,530,000 um2 | 1,461.12 x 1,047.06 um, 1,529,880 um2; 56.0% at the floorplan, 59.7% placed | same (`die_area_um2`, `utilisation_pct`) |
-| Top setup, slow corner, 5% OCV | met | +0.081 ns (func), +14.503 ns (shift), TNS 0 | top sign-off, `--release` |
-| Top hold, fast corner | met | +0.113 ns (func), +0.030 ns (shift) | same |
-| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | worst 0.096 ns | same (`port_skew_ns`) |
-| Top clock-pin slew, typical corner | 150 ps | 66.1 ps | same (`clock_slew_ps`) |
+| Top setup, slow corner, 5% OCV | met | +0.049 ns (func), +15.645 ns (shift), TNS 0 | top sign-off, `--release` |
+| Top hold, fast corner | met | +0.074 ns (func), +0.055 ns (shift) | same |
+| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | worst 0.230 ns | same (`port_skew_ns`) |
+| Top clock-pin slew, typical corner | 150 ps | 80.2 ps | same (`clock_slew_ps`) |
 | Top DRC, LVS, antennas, routing | clean | 0 DRC markers, LVS clean, no open net | same |
-| Top static IR drop | 1.0% of the 3% | 0.41% | same (`ir_drop_pct`) |
-| Top power, typical corner, full-rate workload | | 307.2 mW, of which the partitions 4 x 56.5 mW | same (`power_mw`) |
-| Top outline (goal) | at most 7,850,000 um2 | 5,945.28 x 1,319.22 um, 7,843,132 um2; strip 249.5 um, cells 774,112 um2 | same (`die_area_um2`) |
-| Flat timing, both modes, slow and fast | met | func setup +0.043 ns (a path inside a partition), func hold +0.041 ns, shift +14.503 / +0.030 ns (setup slow / hold fast) | `make flat-timing` |
-| Insertion, block pin to any core sink | 5.1 ns | 3.114 ns | `make clock-tree` |
-| Skew across `clk_core` | 0.8 ns | 0.550 ns | same |
-| Skew among partition clock pins | 0.25 ns | 0.227 ns | same |
+| Top static IR drop | 1.0% of the 3% | 0.40% | same (`ir_drop_pct`) |
+| Top power, typical corner, full-rate workload | | 309.7 mW, of which the partitions 4 x 56.5 mW | same (`power_mw`) |
+| Top outline (goal) | at most 7,850,000 um2 | 5,945.28 x 1,319.22 um, 7,843,132 um2; strip 249.5 um, cells 801,921 um2 | same (`die_area_um2`) |
+| Flat timing, both modes, slow and fast | met | func setup +0.043 ns (a path inside a partition), func hold +0.041 ns, shift +15.645 / +0.055 ns (setup slow / hold fast) | `make flat-timing` |
+| Insertion, block pin to any core sink | 5.1 ns | 3.164 ns | `make clock-tree` |
+| Skew across `clk_core` | 0.8 ns | 0.654 ns | same |
+| Skew among partition clock pins | 0.25 ns | 0.120 ns (0.227 ns in release 1.0) | same |
 | Insertion and skew within a partition | 2.7 ns and 0.6 ns | 1.638 ns and 0.262 ns (partition pin to sink, SRAM clock pins included) | same |
-| `clk_core` flops behind a regional gate | 85% | 98.9% (16007 of 16192) | `make clock-gating` |
-| Regional enables in one cycle, no exception | met | no exception covers them; setup slack 3.33 to 4.76 ns at slow, hold 1.00 to 1.64 ns at fast | `make gate-enables` |
+| `clk_core` flops behind a regional gate | 85% | 98.6% (16048 of 16284) | `make clock-gating` |
+| Regional enables in one cycle, no exception | met | no exception covers them; setup slack 3.19 to 5.26 ns at slow, hold 0.91 to 1.60 ns at fast | `make gate-enables` |
 | Scan shift through every chain | 0s and 1s at every position | 12 chains (8 of the partitions, 4 of the top), 0 mismatches on the final netlists | `make scan-sim SCAN_STAGE=6_final` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 places at both levels | `make topmetal2` |
 | Lockup latch paths, whose hold `func` cuts | only scan data pins enabled by `scan_en` | every latch reaches only such pins | `make lockup-paths` |
 | Four-state after reset | no unknown control output | pass on RTL and on both final netlists | `make four-state` |
+| Encoder synchronisers and fire output stage beside their pins | held in their area | all 15 flops within 250 um of it; fire nets 268 to 462 um routed (5.7 to 6.2 mm in release 1.0) | `make partition-floorplan` |
 | `records_per_acq_cycle` | 1.0 | 1.000 at 64, 16 and 5 active columns | `make bench` (csa `workload`, `rate16`, `rate5`) |
 | `records_per_core_cycle` | 1.0 | 1.0 | `make bench` (grid) |
 | `drain_beats_per_core_cycle` | 1.0 | 1.0 | `make bench` (grid) |
-| Encoder edge to fire | filter length + 8 cycles | filter length + 5 by design; 16 cycles at length 12 in the bench | csa `encoder` |
+| Encoder edge to fire | filter length + 8 cycles | filter length + 5 at most (`bench_fire_latency_cycles_beyond_filter`); 17 cycles at length 12 | csa `encoder` |
 | Partition cells | about 16,000 | 15,954 placed, 13,275 synthesized (`QUEUE_DEPTH` 24) | partition sign-off |
-| Top cells | about 14,000 | 33,748 synthesized | top sign-off (`synth_cells`) |
+| Top cells | about 14,000 | 33,889 synthesized | top sign-off (`synth_cells`) |
 | Channels between partitions | at most 25 um | 20.16 um | `make partition-floorplan` |
-| Mutants caught | 26 of 30, 14 of 20 control | grid 30 of 30 and 17 of 20; top 27 of 30 and 20 of 20, and two of the top's three survivors fail the four-state simulation | `make bench`, `make four-state-rtl` |
+| Mutants caught | 26 of 30, 14 of 20 control | grid 30 of 30 and 17 of 20; top 27 of 30 and 19 of 20; the control survivor and two of the others are caught by `make gates-rtl` and `make four-state-rtl` | `make bench` |
 | Coverage | 90% lines and branches | grid 100% and 100%, top 100% and 99.7% | `make bench` |
+| Hand-off files alone in OpenSTA | no unmatched constraint, unannotated net or unconstrained endpoint | 12 of 12 sessions pass, worst model arc 0.011 ns from the netlist against a tolerance of 0.101 ns | `make handoff-check` |
 
 The top level is about 2.4 times its cell estimate in synthesized cells. Most
 of it is the fire-position table (64 x 32 flops) with its read mux and the gain
@@ -166,12 +169,17 @@ testbenches (mutants and coverage included), the unbounded forwarding proof
 with its fault check, constraints for both modes, scan stitching with its
 shift simulation, both levels at the outline goals from RTL to GDS with their
 abstract and timing views, SIGNOFF PASS with the release bars at both levels
-from a clean checkout (release 1.0), the `clk_core` trunk with its dispatch H-tree and
-ungated groups inside every clock target, the top's power grid inside its
-share of the static drop, netlists and layouts that do not depend on the
-checkout's path, the hand-off target with its trunk latency report and
-manifest, the integration notes, and the project's checks of the targets that
-`signoff` does not measure, all nine passing in the release run.
+from a clean checkout (releases 1.0 and 1.1), the `clk_core` trunk with its
+dispatch H-tree and ungated groups inside every clock target and its
+partition clock pins balanced by construction, the encoder synchronisers and
+fire output stage beside their pins with registered wires to the rest of the
+strip (reviewed, rows E1 to E10), the top's power grid inside its share of the
+static drop, netlists and layouts that do not depend on the checkout's path,
+net names that the SPEF reader finds, the hand-off target with resolved
+constraints, timing models in both modes, its trunk latency report, manifest
+and a check that loads it alone, the integration notes, and the project's
+checks of the targets that `signoff` does not measure, all nine passing in
+the release run.
 
 Open:
 
