@@ -2,8 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-again after the specification was written, and once more when release 1.1 moved
-the encoders and fire logic towards their pins (rows E1 to E10). Each finding below was shown with a
+again after the specification was written, once more when release 1.1 moved
+the encoders and fire logic towards their pins (rows E1 to E10), and for the
+fire control ECO of release 1.2, on its specification and RTL patch alone (rows
+F1 to F3). Each finding below was shown with a
 concrete case. The table gives the case, its severity, the fix, and the test or
 run that covers it. Bench runs are named by their ``+test=`` argument, and
 ``grid`` and ``csa`` name the partition and top testbenches.
@@ -233,3 +235,34 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
      - low
      - Every table entry resets free, with ``line``, ``index`` and both flags 0.
      - csa ``resets`` (core reset with a fire pending)
+   * - F1
+     - The patch changed only the RTL, so the ECO kept release 1.1's testbench
+       and model. Its ``registers`` run expects ERROR at 0x02C and fails, and no
+       run writes ``enable`` 0 or ``forward_only`` 1, so a copy in which every
+       crossing fires passes the other eleven runs.
+     - high
+     - The patch covers the testbench and the model too. The model and the
+       bench reference know ``FIRE_CONTROL``, the ERROR case moves to 0x030,
+       and runs of their own drive both fields.
+     - csa fire control runs on the patched RTL (``make bench-eco``)
+   * - F2
+     - ``L`` = 40, ``PITCH`` 1. An input edge 38 ns before the address phase
+       of a write of 0 to ``FIRE_CONTROL`` is counted after the write took
+       effect and gives no pulse, while "an input change before the data phase
+       uses the old value" requires one. ``BACKLASH`` and ``PITCH`` behave
+       alike.
+     - medium
+     - The specification states the rule by the counted step, ``L + 3`` core
+       edges after the input edge, and gives the window seen from the ports
+       from there.
+     - csa fire control runs, with the crossing placed from ``L + 3`` core
+       cycles before the address phase to after the data phase
+   * - F3
+     - Software written for ``FIRE_CONTROL`` runs on a release 1.1 part. Its
+       write to 0x02C gets ERROR and every crossing still fires, and ``ID``
+       is the same on both.
+     - low
+     - None in the block, since ``ID`` names the block and not its release.
+       The integration notes say that release 1.1 answers 0x02C with ERROR,
+       which tells the two apart.
+     - csa ``registers`` (0x02C answered OKAY with 0x1 after reset)

@@ -289,6 +289,15 @@ Programming
 6. Read ``STATUS`` for ``overrun`` and the encoder errors, and ``DROPPED``,
    and clear them.
 
+``FIRE_CONTROL`` (0x02C) stops the pulser without stopping the encoders. Write
+0 before a homing or jogging move, so that the scan position stays true while
+nothing fires, and 0x1 again before the scan. Write 0x3 for a unidirectional
+raster, in which only forward moves fire and the return stroke, with its
+backlash, stays out of the image. The register resets to 0x1, so software that
+never writes it sees every crossing fire. Release 1.1 has no such register and
+answers 0x02C with an ERROR response, which software can use to tell the two
+apart.
+
 Change ``COLUMNS`` only between scans. The block flushes and holds records
 while it applies a new value, so a change during a scan costs throughput but
 loses no data. Every register access crosses into ``clk_core``, so the slave
@@ -421,6 +430,21 @@ The models leave out:
 - the asynchronous pins. In ``func`` the 8 ns bound on ``enc_*``,
   ``rst_core_n`` and ``rst_acq_n`` appears as setup arcs against ``clk_core``
   and ``clk_acq``, and you can cut them in your constraints.
+
+In ``shift`` the top is timed with the same partition models,
+``puli_grid/puli_grid_{slow,typ,fast}.lib``, since one model per corner serves
+both modes. The top's flops and the four partitions all take ``clk_scan`` in
+``shift``, so that timing uses the setup and hold arcs of ``scan_in[1:0]`` and
+of the functional inputs and the clock-to-output arcs of ``scan_out[1:0]`` and
+of the functional outputs, all against the partition's ``clk_core`` pin.
+``scan_en`` and ``rst_n`` are held at 1 in ``shift``, so none of their arcs is
+used, and the models give ``rst_n`` arcs for ``func`` alone. ``test_mode`` does
+not reach the partition. Compared as ``make handoff-check`` compares a model,
+with ``puli_grid_shift.sdc`` on the partition's netlist of release 1.1, every
+other arc agreed within 4.1 ps (``scan_out[0]`` at the slow corner) and the
+``scan_in`` arcs agreed exactly. The hand-off therefore holds no partition
+model for ``shift``, and its ``shift`` models are the block's,
+``puli_csa/puli_csa_shift_{slow,typ,fast}.lib``.
 
 The SPEF of each corner is one extraction of the routed layout with the
 capacitance scaled to the kit's spread (``*C_UNIT`` 1.12 pF at the slow corner,

@@ -352,14 +352,25 @@ Grid lines
    cycle and ``fire_row`` is ``k mod 64``. ``line`` is the 16-bit value of ``k``
    and wraps. ``c`` is kept as ``(line, phase)`` with ``0 <= phase < P``.
 
+Fire control
+   ``FIRE_CONTROL`` decides which crossings fire. With ``enable`` at 0 no
+   crossing fires. With ``forward_only`` at 1 only a crossing reached by a
+   forward step of ``c`` fires, that is a step onto a grid line from below.
+   With ``B`` > 0 this is the direction of ``c``, not of the raw count, so a
+   backward raw step that only takes up play never fires. A crossing that does
+   not fire still moves ``line`` and ``phase``, but ``fire_pulse`` stays low,
+   ``fire_row`` keeps its last value, and the fire-position table, its holding
+   register and ``STATUS.overrun`` see nothing. After reset every crossing
+   fires, as in a block without the register.
+
 From the input edge that completes the count to ``fire_pulse`` takes at most
 ``L + 8`` core cycles, counted as core edges from the input edge and with ``L``
 of 0 counted as 1. The block takes ``L + 5`` at most.
 
 Settings written while the scan moves
    The encoders and the fire logic keep their state when ``FILTER``,
-   ``BACKLASH`` or ``PITCH`` changes, and apply the new value from the cycle in
-   which it reaches them. A change already held for the new ``L`` cycles or
+   ``BACKLASH``, ``PITCH`` or ``FIRE_CONTROL`` changes, and apply the new value
+   from the cycle in which it reaches them. A change already held for the new ``L`` cycles or
    more is accepted in that cycle. The play is kept, so while it exceeds a new
    ``B`` every forward raw step moves ``c`` up and every backward one reduces
    the play. ``line`` and ``phase`` are kept under a new ``P``. A forward step
@@ -367,7 +378,9 @@ Settings written while the scan moves
    and fires. A backward step from ``phase`` 0 moves to ``line - 1`` with
    ``phase`` ``P - 1``, and any other backward step counts ``phase`` down. A
    backward step fires whenever its new ``phase`` is 0, so at ``P`` = 1 every
-   step fires.
+   step fires. A fire that has already reached the holding register or the
+   output stage leaves as before when ``FIRE_CONTROL`` changes, and only
+   crossings from the cycle in which the new value arrives follow it.
 
 Fire-position table
 ~~~~~~~~~~~~~~~~~~~
@@ -474,6 +487,11 @@ byte or a halfword change only the addressed bytes.
      - RO
      - 0
      - [15:0] ``index``
+   * - 0x02C
+     - ``FIRE_CONTROL``
+     - RW
+     - 0x1
+     - [0] ``enable``, [1] ``forward_only``. See the encoders and fire.
    * - 0x100 + 4b
      - ``GAIN[b]``
      - RW
@@ -482,11 +500,15 @@ byte or a halfword change only the addressed bytes.
 
 Fields not listed read zero and ignore writes. A write takes effect in the
 core during the transfer's wait states, before the slave ends its data phase.
-``FILTER``, ``BACKLASH`` and ``PITCH`` reach the encoders and the fire logic
-one core cycle after the register takes them. A step or an input change before
-the data phase of the write uses the old value, one after the data phase has
-ended uses the new value, and one in between may use either. What a new value
-does to a scan in motion is given under the encoders and fire. A gain changed
+``FILTER``, ``BACKLASH``, ``PITCH`` and ``FIRE_CONTROL`` reach the encoders and
+the fire logic one core cycle after the register takes them. A step is counted
+``L + 3`` core edges after the input edge that completes it (``L`` of 0 counted
+as 1), two edges before its ``fire_pulse`` would rise, and the fire logic
+applies the values that it holds in that cycle. Seen from the ports, an input
+edge at least ``L + 3`` core cycles before the address phase of the write uses
+the old values, one after the data phase has ended uses the new values, and one
+in between may use either. What a new value does to a scan in motion is given
+under the encoders and fire. A gain changed
 while records of that beam are in flight takes effect within a few cycles, and
 which record sees the new gain first is not defined.
 

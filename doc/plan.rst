@@ -654,6 +654,93 @@ that every top scan port register sits near the mean arrival of ``clk_scan``.
 No chain ends on the first stage of a synchroniser. The SRAM enables are held
 off while ``scan_en`` is high.
 
+Fire control ECO
+----------------
+
+Release 1.2 adds ``FIRE_CONTROL`` (interface page, encoders and fire) to the
+routed top of release 1.1 as a functional ECO. The RTL and scripts of release
+1.1 stay as they are, so ``make`` still rebuilds that database. The change to
+the RTL, the testbench and the model is ``eco/fire_control.patch``. ``make
+eco-source`` applies it to a copy in ``build/puli_csa_eco/source``, and the top's
+own synthesis settings turn that copy into the reference netlist for
+equivalence. ``eco/fire_control.tcl`` then edits the routed top, and the
+flow's ECO rounds repair only what the edit broke. The partition is not
+touched.
+
+The patch is small enough to write by hand at gate level, so the script adds
+named cells and rewires named pins of the release 1.1 database and stops if any
+of them is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Part
+     - Edit
+     - Cells
+   * - Address check
+     - The AHB slave's word range 0 to 10 becomes 0 to 11. In its comparator the
+       term ``haddr[3] & haddr[2]`` drops out, so the NAND that read it takes
+       ``haddr[4]`` directly.
+     - 3 gates removed
+   * - ``FIRE_CONTROL``
+     - Two flops on a ``clk_dispatch`` leaf beside the register file, a decoder
+       of word 11, a write enable from byte lane 0 and a hold mux for each bit.
+       ``enable`` is stored inverted, as synthesis stores every flop that
+       resets to 1.
+     - 2 flops, 8 gates
+   * - Read data
+     - The register file reads 0 in bits 1 and 0 at word 11, so the new value
+       is ORed into ``access_rdata[1:0]`` ahead of the bridge.
+     - 3 gates
+   * - Copies and fire
+     - Two copies on an ungated ``clk_core`` leaf beside the fire logic, and an
+       AND that passes the crossing only when ``enable`` is set and, with
+       ``forward_only``, only on a forward move of ``c``.
+     - 2 flops, 3 gates
+
+The new flops take the names that synthesis of the patched copy gives them,
+which the script reads from that netlist. Each flop is clocked from the nearest
+leaf of its own region that has fewer than 8 sinks, since the kit's fanout
+limit binds the tree too, and enters the chain of that leaf's nearest flop just
+ahead of it. The gates start beside the register file's read data gate and the
+crossing's gate, the fill cells within 50 um and 25 um of them are taken out,
+every other cell is locked, and the legalizer places only the new cells. Only
+nets whose pins changed lose their wires, about 50 of them: the new nets, the
+address, write data and read data nets of the register bridge, three clock
+leaves, the reset and scan enable nets that the flops join, the chain hops that
+they split and the slave's address inputs. The fill is then put back around the
+new cells.
+
+The sign-off configuration ``signoff/puli_csa_eco.toml`` includes the top's
+limits unchanged and holds the ECO to these goals, set from the counts above
+before the first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - ``cells_added``
+     - 24
+     - 4 flops and 14 gates, with room for 6 repair buffers or diodes
+   * - ``cells_removed``
+     - 3
+     - the three gates of the old address check
+   * - ``cells_moved``
+     - 0
+     - every cell of the start is locked while the new ones are placed
+   * - ``nets_rerouted``
+     - 80
+     - about 50 nets with changed pins, and neighbours that the detailed
+       router moves to make room
+
+Fill cells are exempt from the placement comparison, because they are taken out
+under the new cells and put back around them under names that give their
+place.
+
 Verification
 ------------
 

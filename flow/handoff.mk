@@ -13,11 +13,14 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 
 # The routed level is only read here. Its files carry no rules in this makefile, so
-# nothing below can start a flow stage.
-B = build/$(LEVEL)
+# nothing below can start a flow stage. LAYOUT names another build of the level, such
+# as the ECO of the top.
+LAYOUT ?= build/$(LEVEL)
+B = $(LAYOUT)
 HANDOFF_DIR ?= build/handoff
 OUT = $(HANDOFF_DIR)/$(LEVEL)
-WORK = build/handoff_work/$(LEVEL)
+HANDOFF_WORK ?= build/handoff_work
+WORK = $(HANDOFF_WORK)/$(LEVEL)
 HANDOFF_THREADS ?= 1
 HANDOFF_TIMEOUT ?= 3600
 VIEW_CORNERS = slow typ fast

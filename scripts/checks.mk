@@ -38,17 +38,20 @@ GRID_NETLIST ?= $(GRID_VIEWS)/layout/final.v
 CLOCK_TREE_BUILT = 0
 else
 # The routed levels are read as the flow wrote their netlists, with the parasitics that
-# sign-off extracted from their layouts.
-TOP_VIEWS ?= build/signoff/puli_csa
+# sign-off extracted from their layouts. TOP_LAYOUT and TOP_SIGNOFF name another build
+# of the top, such as its ECO, with the sign-off run that judged it.
+TOP_LAYOUT ?= build/puli_csa
+TOP_SIGNOFF ?= build/signoff/puli_csa
+TOP_VIEWS ?= $(TOP_SIGNOFF)
 GRID_VIEWS ?= build/signoff/puli_grid
-TOP_ODB ?= build/puli_csa/6_final.odb
+TOP_ODB ?= $(TOP_LAYOUT)/6_final.odb
 GRID_ODB ?= build/puli_grid/6_final.odb
-TOP_NETLIST ?= build/puli_csa/6_final.v
+TOP_NETLIST ?= $(TOP_LAYOUT)/6_final.v
 GRID_NETLIST ?= build/puli_grid/6_final.v
 CLOCK_TREE_BUILT = 1
 endif
 FLOORPLAN_BUILD ?= build
-TOP_GDS ?= build/puli_csa/6_final.gds
+TOP_GDS ?= $(or $(TOP_LAYOUT),build/puli_csa)/6_final.gds
 GRID_GDS ?= build/puli_grid/6_final.gds
 CHECK_VIEWS = $(GRID_NETLIST) $(TOP_NETLIST)
 
@@ -158,7 +161,9 @@ CHECK_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_std
                $(CHECK_SRAMS)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                $(CHECK_SRAMS)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                $(CHECK_SRAMS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-CHECK_RTL = $(shell jq -r '.files[]' design.json)
+CHECK_DESIGN ?= design.json
+CHECK_RTL = $(shell jq -r '.files[]' $(CHECK_DESIGN))
+CHECK_INCLUDE = $(shell jq -r '.inc[0]' $(CHECK_DESIGN))
 FOUR_STATE = $(CHECKS_DIR)/four_state
 
 # Simulate each named design (rtl, netlist), the netlists with their own names for the gate cells
@@ -167,7 +172,7 @@ define four_state
 	@{ failed=0; \
 	for design in $(1); do \
 	  if [ $$design = rtl ]; then \
-	    sources="-I rtl $(CHECK_RTL)"; \
+	    sources="-I $(CHECK_INCLUDE) $(CHECK_RTL)"; \
 	    defines=""; \
 	  else \
 	    for level in puli_grid:$(GRID_NETLIST) puli_csa:$(TOP_NETLIST); do \

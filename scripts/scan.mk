@@ -4,7 +4,10 @@
 SCAN_STAGE ?= 3_4_stitch
 SCAN_WORK ?= build/scan
 SCAN_GRID = build/puli_grid
-SCAN_TOP = build/puli_csa
+# The routed top is TOP_LAYOUT, the ECO's build in a release that has one, whose stage
+# writes its own chain report.
+TOP_LAYOUT ?= build/puli_csa
+SCAN_TOP = $(if $(filter 6_final,$(SCAN_STAGE)),$(TOP_LAYOUT),build/puli_csa)
 
 .PHONY: scan-sim scan-sim-grid scan-sim-csa
 
