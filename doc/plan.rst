@@ -737,9 +737,9 @@ before the first run.
      - about 50 nets with changed pins, and neighbours that the detailed
        router moves to make room
 
-Fill cells are exempt from the placement comparison, because they are taken out
-under the new cells and put back around them under names that give their
-place.
+The placement comparison lists the three removed gates as its only exception.
+It leaves the fill cells out by itself, so those taken out under the new cells
+and put back around them need no entry.
 
 Verification
 ------------

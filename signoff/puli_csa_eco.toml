@@ -11,8 +11,8 @@ gds = "build/puli_csa_eco/6_final.gds"
 [frozen]
 start = "build/puli_csa/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are taken out of the rows where the new cells go and put back around them, under names that give their place"
+except = ["u_ahb_slave._191_", "u_ahb_slave._192_", "u_ahb_slave._193_"]
+reason = "the three gates of the old address check drive nothing once the check reads address bit 4 alone, and are removed"
 
 # goals from the ECO plan: 4 flops, 12 gates and up to 8 repair buffers added,
 # 3 gates of the old address check removed, no cell of the start moved, and the
