@@ -54,3 +54,6 @@ csa-pins-fence,2026-12-26,puli_csa,5_1_grt,-0.692,-5.960,0.099,11005,,,d29b108,o
 csa-pins-moved-a,2026-12-26,puli_csa,5_1_grt,0.129,0.000,0.098,10,,,d29b108,the 15 flops moved beside their pins after global placement and their placement buffers taken out; first global route converged (0 after 20 iterations); the antenna repair's reroute stopped on GRT-0232 with 10 overflows
 csa-pins-moved-b,2026-12-26,puli_csa,6_final,0.049,0.000,0.074,0,,,d29b108,as csa-pins-moved-a with the top's antenna repair left to the rounds after detailed routing; flow report; partition pin skew 0.120 ns (make clock-tree); signoff --record (placement routing parasitics slack constrained exceptions sdc) passed
 release-11,2026-12-27,both,make signoff,0.049,0.000,0.055,0,0,801921,aec962b,clean clone; SIGNOFF PASS with --release at both levels (29 and 30 checks; goals and record passed); project checks 9 of 9 (flat timing func +0.043 ns; partition pin skew 0.120 ns); scan-sim passed; make signoff 8612 s; make handoff 26 files with manifest; make handoff-check 12 of 12 sessions; 9053 s in all
+eco-fire-a,2026-12-27,puli_csa_eco,6_0_patch,,,,,,,before e3d67d8,first ECO script: two flops found no gap in fill windows of 20 um (DPL-0036); windows widened to 50 x 25 um
+eco-fire-b,2026-12-27,puli_csa_eco,6_eco,0.049,0.000,0.074,,,,before e3d67d8,gates named as their output nets (STA-1652 on their SPEF nodes) and reset and scan enable nets at 9 loads; the ECO round repaired 35 nets across the top; not kept
+eco-fire-c,2026-12-27,puli_csa_eco,6_final,0.049,0.000,0.074,0,,802315,e3d67d8,gates named eco_ and every new pin on a net with room; 18 cells added and 3 removed; 52 nets rerouted; no repair in either mode; equivalence passed in a sign-off run of the working tree, and frozen placement failed only on the 3 removed gates, listed since

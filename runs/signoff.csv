@@ -16,6 +16,23 @@ puli_csa,setup_slack_ns,0.048956
 puli_csa,synth_cells,33889
 puli_csa,timed_endpoints,27901
 puli_csa,wire_length_um,3.80518e+06
+puli_csa_eco,bench_fire_latency_cycles_beyond_filter,5
+puli_csa_eco,bench_records_per_acq_cycle,1
+puli_csa_eco,bench_traffic_end_ns,225237
+puli_csa_eco,bench_traffic_start_ns,24403.2
+puli_csa_eco,cell_area_um2,802315
+puli_csa_eco,core_area_um2,7.84313e+06
+puli_csa_eco,die_area_um2,7.84313e+06
+puli_csa_eco,excepted_endpoints,264
+puli_csa_eco,exceptions,25
+puli_csa_eco,hold_slack_ns,0.055413
+puli_csa_eco,max_delays_ns,28
+puli_csa_eco,period_ns,8.333
+puli_csa_eco,power_mw,309.68
+puli_csa_eco,setup_slack_ns,0.048679
+puli_csa_eco,synth_cells,33933
+puli_csa_eco,timed_endpoints,27921
+puli_csa_eco,wire_length_um,3.80792e+06
 puli_grid,bench_drain_beats_per_core_cycle,1
 puli_grid,bench_records_per_core_cycle,1
 puli_grid,cell_area_um2,311424

@@ -117,10 +117,13 @@ GDS, and `make` rebuilds every result into `build/`.
 
 | Command | What it does |
 |---|---|
-| `make bench` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels |
+| `make bench` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels (`make bench-eco` for the ECO) |
 | `make place` | synthesis, floorplan, scan, power grid and placement of both levels |
 | `make route` | both levels to GDS, with the partition's views for the top |
-| `make signoff` | both levels to GDS, `signoff run --release` at each level, the project's own checks and the scan shift simulation |
+| `make signoff` | both levels to GDS, the fire control ECO of the top, `signoff run --release` on the partition and on the ECO, the project's own checks and the scan shift simulation on the ECO's layout |
+| `make bench-eco` | the ECO's test command: the patched RTL's bench with coverage and mutants |
+| `make eco` | applies `eco/fire_control.patch` to a copy of the RTL, synthesizes it and edits the routed top into `build/puli_csa_eco/` |
+| `make signoff-csa` | `signoff run --release` on release 1.1's top alone |
 | `make handoff` | the hand-off files of both levels into `build/handoff/`, with a manifest |
 | `make checks` | the project's own checks of the targets that `signoff` does not measure |
 | `make formal` | unbounded proof of the partition's forwarding pipeline (SBY, k-induction with smtbmc and Z3) |
@@ -135,12 +138,17 @@ of both releases were signed off. Release 1.1 changes the top's RTL at commit
 ade5df0, for the placement of the encoders and fire logic that release 1.0's
 layout and its run records showed, after a review of the changed plan (rows E1
 to E10 of the design review). A later RTL change needs a reason from a report,
-a review or a failing test, named in its commit.
+a review or a failing test, named in its commit. Release 1.2 leaves the RTL and
+scripts of release 1.1 as they are, so that `make` rebuilds its routed top, and
+carries its change as `eco/fire_control.patch` (RTL, testbench and model), which
+`make eco-source` applies to a copy in `build/puli_csa_eco/source/`. Its
+specification is the interface page, and its review rows F1 to F3.
 
 ## Hand-off
 
 `make handoff` writes the hand-off files into `build/handoff/` from the routed
-levels, which it builds first if they are missing. For each level
+levels, which it builds first if they are missing. The top that it hands off is
+the fire control ECO of release 1.1's routed top (`build/puli_csa_eco/`). For each level
 (`puli_grid/`, `puli_csa/`) it holds the GDS, the final netlist, SPEF at the
 slow, typical and fast corners, and the SDC of each mode (`_func.sdc`,
 `_shift.sdc`), in which every port budget is resolved to a number on the
