@@ -10,7 +10,8 @@ PLL, the front end's ADC clock and the fabric clock. Ports, formats and
 registers are specified in ``interface.rst``.
 
 The figures on this page were read by ``make handoff`` in the release run of
-commit aec962b (release 1.1), unless another command is named.
+commit 0b18a92 (release 1.2, whose top is the fire control ECO of release
+1.1's routed top), unless another command is named.
 
 Clocks
 ------
@@ -75,11 +76,11 @@ count from the clock pin and hold the latency already.
      - Liberty min / max, typical
      - Liberty min / max, fast
    * - ``clk_core``
-     - 2.871
-     - 1.248
-     - 2.610 / 2.899
-     - 1.648 / 1.880
-     - 1.121 / 1.305
+     - 2.875
+     - 1.251
+     - 2.610 / 2.904
+     - 1.648 / 1.882
+     - 1.121 / 1.304
    * - ``clk_acq``
      - 2.220
      - 0.922
@@ -93,8 +94,8 @@ count from the clock pin and hold the latency already.
      - 1.390 / 1.401
      - 0.933 / 0.944
    * - ``clk_scan`` (``shift``)
-     - 3.086
-     - 1.330
+     - 3.090
+     - 1.333
      - 2.770 / 3.235
      - 1.741 / 2.087
      - 1.181 / 1.454
@@ -140,40 +141,40 @@ and the register bridge's ungated side).
      - 1.305 / 1.444
      - 0.553 / 0.612
    * - ``u_grid2``
-     - 1.041 / 1.151
-     - 0.454 / 0.502
-     - 1.243 / 1.374
-     - 0.530 / 0.586
+     - 1.034 / 1.144
+     - 0.450 / 0.498
+     - 1.236 / 1.367
+     - 0.527 / 0.582
    * - ``u_grid3``
-     - 1.056 / 1.168
-     - 0.465 / 0.515
-     - 1.258 / 1.391
-     - 0.542 / 0.599
+     - 1.048 / 1.159
+     - 0.460 / 0.509
+     - 1.250 / 1.382
+     - 0.537 / 0.594
    * - ``dispatch``
      - 0.913 / 1.010
      - 0.367 / 0.406
      - 1.115 / 1.233
      - 0.444 / 0.491
    * - ``dispatch_0``
-     - 1.803 / 1.994
-     - 0.754 / 0.834
-     - 2.005 / 2.216
-     - 0.831 / 0.918
+     - 1.802 / 1.993
+     - 0.755 / 0.835
+     - 2.004 / 2.216
+     - 0.832 / 0.919
    * - ``dispatch_1``
-     - 1.823 / 2.016
-     - 0.771 / 0.852
-     - 2.025 / 2.239
-     - 0.847 / 0.937
+     - 1.825 / 2.018
+     - 0.773 / 0.855
+     - 2.027 / 2.241
+     - 0.850 / 0.940
    * - ``dispatch_2``
-     - 1.880 / 2.079
-     - 0.820 / 0.906
-     - 2.082 / 2.302
-     - 0.896 / 0.991
+     - 1.883 / 2.082
+     - 0.821 / 0.908
+     - 2.085 / 2.305
+     - 0.898 / 0.993
    * - ``dispatch_3``
-     - 1.885 / 2.084
-     - 0.824 / 0.910
-     - 2.087 / 2.307
-     - 0.900 / 0.995
+     - 1.888 / 2.087
+     - 0.826 / 0.913
+     - 2.090 / 2.311
+     - 0.902 / 0.997
    * - ``ungated_0``
      - 1.431 / 1.583
      - 0.677 / 0.749
@@ -190,14 +191,14 @@ and the register bridge's ungated side).
      - 1.183 / 1.308
      - 0.493 / 0.546
    * - ``ungated_3``
-     - 1.130 / 1.249
-     - 0.515 / 0.569
-     - 1.331 / 1.472
-     - 0.591 / 0.654
+     - 1.121 / 1.240
+     - 0.511 / 0.565
+     - 1.323 / 1.463
+     - 0.588 / 0.650
    * - ``ungated_4``
-     - 1.449 / 1.602
+     - 1.449 / 1.603
      - 0.684 / 0.756
-     - 1.651 / 1.825
+     - 1.651 / 1.826
      - 0.760 / 0.841
 
 .. list-table:: Arrival at the partition clock pins in ns, early / late
@@ -219,15 +220,15 @@ and the register bridge's ungated side).
      - 1.697 / 1.877
      - 0.714 / 0.789
    * - ``u_grid2/clk_core``
-     - 1.499 / 1.657
-     - 0.633 / 0.700
-     - 1.700 / 1.880
-     - 0.710 / 0.785
+     - 1.491 / 1.649
+     - 0.629 / 0.696
+     - 1.693 / 1.872
+     - 0.706 / 0.781
    * - ``u_grid3/clk_core``
-     - 1.471 / 1.627
-     - 0.634 / 0.701
-     - 1.673 / 1.850
-     - 0.710 / 0.785
+     - 1.460 / 1.615
+     - 0.627 / 0.694
+     - 1.662 / 1.838
+     - 0.704 / 0.778
 
 In ``shift`` the times count from the ``clk_scan`` pin. Inside each partition
 the clock takes at most 1.64 ns more to its registers and SRAMs at the slow
@@ -396,8 +397,8 @@ change before it.
 In ``shift`` the other functional pins are driven and strobed on ``clk_scan``
 with 10 ns each way, and no output is observed. The constraints take every
 input as driven by ``sg13g2_buf_2`` and every output as loaded by 15 fF. All
-budgets were met at sign-off (``signoff run signoff/puli_csa.toml --release``
-in the release run of aec962b, timing in both modes).
+budgets were met at sign-off (``signoff run signoff/puli_csa_eco.toml
+--release`` in the release run of 0b18a92, timing in both modes).
 
 Timing models
 -------------
@@ -483,13 +484,13 @@ list.
    * - ``puli_csa/puli_csa.gds``, ``puli_grid/puli_grid.gds``
      - layout of each level. The top's stream holds the partition, the SRAMs
        and the standard cells as well.
-     - ``make route``
+     - ``make route``, the top's ECO by ``make gds-eco``
    * - ``puli_csa/puli_csa.v``, ``puli_grid/puli_grid.v``
      - final netlist of each level, without fill cells
-     - ``make route``
+     - ``make route``, the top's ECO by ``make eco``
    * - ``puli_csa/puli_csa_{slow,typ,fast}.spef``, ``puli_grid/puli_grid_{slow,typ,fast}.spef``
      - extracted parasitics of each level per corner
-     - ``make route``
+     - ``make route``, the top's ECO by ``make eco``
    * - ``puli_csa/puli_csa_{func,shift}.sdc``, ``puli_grid/puli_grid_{func,shift}.sdc``
      - constraints of each mode, with each port budget resolved on the routed
        layout
@@ -517,8 +518,8 @@ checkout. ``make handoff`` depends on the routed levels as ``make signoff``
 does, so after a sign-off it starts no flow stage, and in a checkout without
 layouts it builds them first. ``make handoff HANDOFF_LEVELS=`` leaves that
 dependency out and only reads layouts that stand. In the release run of
-aec962b ``make handoff`` took 376 s with its fifteen OpenROAD sessions run one
-at a time, and started no flow stage, and ``make handoff-check`` 65 s.
+0b18a92 ``make handoff`` took 476 s with its fifteen OpenROAD sessions run one
+at a time, and started no flow stage, and ``make handoff-check`` 82 s.
 
 Checking the hand-off
 ---------------------
@@ -557,13 +558,13 @@ Every arc is allowed 2 ps more, above the largest difference of arcs that have
 neither simplification (1.6 ps, the recovery arcs of ``rst_core_n`` and
 ``rst_acq_n`` at the slow corner).
 
-In the release run of aec962b all twelve sessions passed. No constraint
+In the release run of 0b18a92 all twelve sessions passed. No constraint
 matched nothing, every loaded net was annotated and no endpoint was
 unconstrained. On the hand-off of release 1.0, written again with the same
 scripts, they passed as well, with the recovery arcs of ``rst_core_n`` and
 ``rst_acq_n`` 1.6 ps apart.
 
-.. list-table:: Worst differences between the models and the netlists, release 1.1
+.. list-table:: Worst differences between the models and the netlists, release 1.2
    :header-rows: 1
 
    * - Arc

@@ -34,7 +34,7 @@ set margin 40
 set area [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
   [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 file delete $::env(PICTURE_FILE)
-save_image -area $area -width 600 $::env(PICTURE_FILE)
+save_image -area $area -width 450 $::env(PICTURE_FILE)
 if {![file exists $::env(PICTURE_FILE)]} {
   error "no picture written to $::env(PICTURE_FILE)"
 }

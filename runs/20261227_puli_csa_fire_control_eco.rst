@@ -51,7 +51,8 @@ Result
      - 0
    * - nets rerouted
      - 80
-     - 52 nets whose pins changed
+     - 78: the 52 nets whose pins changed, the 3 of the removed gates, and 23
+       that the detailed router moved, 15 of them clock nets (release record)
    * - wall time
      -
      - 804 s for the ECO's synthesis, stages and stream, against 4,709 s for
@@ -93,5 +94,6 @@ The gates stand beside the register file's read data gate and the crossing's
 gate at the east end of the strip, and each flop within a row or two of the
 flop ahead of which it is stitched.
 
-Not checked here: the ECO's sign-off on a layout built in a clean clone, which
-the release record of 1.2 gives.
+The ECO's sign-off, its project checks and the scan shift simulation on a
+layout built in a clean clone are in the release record of 1.2, whose ECO
+layout equals this one byte for byte.

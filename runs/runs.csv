@@ -57,3 +57,4 @@ release-11,2026-12-27,both,make signoff,0.049,0.000,0.055,0,0,801921,aec962b,cle
 eco-fire-a,2026-12-27,puli_csa_eco,6_0_patch,,,,,,,before e3d67d8,first ECO script: two flops found no gap in fill windows of 20 um (DPL-0036); windows widened to 50 x 25 um
 eco-fire-b,2026-12-27,puli_csa_eco,6_eco,0.049,0.000,0.074,,,,before e3d67d8,gates named as their output nets (STA-1652 on their SPEF nodes) and reset and scan enable nets at 9 loads; the ECO round repaired 35 nets across the top; not kept
 eco-fire-c,2026-12-27,puli_csa_eco,6_final,0.049,0.000,0.074,0,,802315,e3d67d8,gates named eco_ and every new pin on a net with room; 18 cells added and 3 removed; 52 nets rerouted; no repair in either mode; equivalence passed in a sign-off run of the working tree, and frozen placement failed only on the 3 removed gates, listed since
+release-12,2026-12-27,puli_grid+puli_csa_eco,make signoff,0.049,0.000,0.055,0,0,802315,0b18a92,clone with build/ empty (layouts by make route at 563fe84 and make gds-eco at 3469d35; no stage rerun); SIGNOFF PASS --release on the partition (29 checks) and the ECO (31 checks: frozen 18 added 3 removed 0 moved 78 nets rerouted; equiv; goals; record); project checks 9 of 9 on the ECO layout; scan-sim 12 chains; make signoff 3957 s; handoff 26 files; handoff-check 12 of 12; 4515 s in all

@@ -8,7 +8,9 @@ of a 64 x 64 grid, fires the pulser at each scan-axis grid line, and streams
 finished rows to the DMA. It is built as one hardened grid partition
 (`puli_grid`, four SRAMs) placed four times under a top level (`puli_csa`, two
 FIFO SRAMs, three asynchronous clocks, a planned `clk_core` trunk with five
-regional clock gates).
+regional clock gates). Release 1.2 adds the fire control register
+`FIRE_CONTROL`, which stops the pulser or limits it to forward moves, to the
+routed top of release 1.1 by a functional ECO.
 
 ![puli_csa routed: four partitions below the top strip, the FIFO SRAMs at its west end, and the strip's cells coloured by unit](doc/puli_csa.png)
 
@@ -20,17 +22,21 @@ with the fire output stage dark green at the west edge. The halves of the strip
 are drawn larger in `doc/puli_csa_west.png` and `doc/puli_csa_east.png`, and
 the placed layout in `doc/puli_csa_placed*.png`.
 
-**Status: signed off, release 1.1 (commit aec962b).** The release run of
-aec962b, `make signoff`, `make handoff` and `make handoff-check` in a clean
-clone with `build/` empty, gave SIGNOFF PASS with the release bars at both
-levels (the partition with 29 checks, the top with 30, outline goals and the
-record included), nine of nine project checks, the scan shift simulation of
-all 12 chains, the hand-off with its manifest, and a hand-off check that
-passed in all twelve sessions (9,053 s in all, of which `make signoff` 8,612 s). Release 1.1 places the encoder
-synchronisers and an output stage of the fire trigger beside their pins and
-gives the encoder and fire logic registered wires to the rest of the strip,
-which now stays in the east half (see Open); it balances the partition clock
-pins and makes the hand-off files load on their own.
+**Status: signed off, release 1.2 (commit 0b18a92).** The release run of
+0b18a92, `make signoff`, `make handoff` and `make handoff-check`, gave SIGNOFF
+PASS with the release bars on the partition (29 checks) and on the ECO's
+configuration of the top (31 checks, its frozen table, equivalence, goals and
+record included), nine of nine project checks and the scan shift simulation of all 12
+chains on the ECO's layout, and a hand-off whose check passed in all twelve
+sessions (4,515 s in all, of which `make signoff` 3,957 s). It ran in a clone whose `build/` started
+empty, where `make route` had built the partition and the top at 563fe84 and
+`make gds-eco` the ECO at 3469d35. Neither commit differs from 0b18a92 in a
+flow input, and `make signoff` found every stage current. The ECO adds 18 cells
+to the routed top of release 1.1, removes 3, moves none and reroutes 78 nets,
+in 804 s against 4,709 s for the top's own flow
+([runs/20261227_puli_csa_fire_control_eco.rst](runs/20261227_puli_csa_fire_control_eco.rst)).
+
+![the ECO's new gates (green) and flops (yellow) at the east end of the strip](doc/puli_csa_eco.png)
 
 ## Releases
 
@@ -41,14 +47,17 @@ its commit.
 |---|---|---|---|
 | 1.0 | 7ad5a8e | first release: both levels at the outline goals, trunk with five regional gates, hand-off files | release run of 7ad5a8e in a clean clone: SIGNOFF PASS `--release` at both levels, nine of nine project checks, scan shift of 12 chains, 6,837 s |
 | 1.1 | aec962b | encoder synchronisers and fire output stage beside their pins, with registered wires between the encoder and fire logic and the registers and table; fire latency L + 5; column changes from registered quiet cycles; partition gates placed against their pin drivers; hand-off SDC with resolved budgets, `shift` timing models, names that read back, `make handoff-check`; unit placement check; `make gates-rtl` | release run of aec962b in a clean clone: SIGNOFF PASS `--release` at both levels, nine of nine project checks, scan shift of 12 chains, hand-off check 12 of 12 sessions, 9,053 s |
+| 1.2 | 0b18a92 | `FIRE_CONTROL` (enable, forward only) as a functional ECO on release 1.1's routed top, with its patch of the RTL, testbench and model in `eco/`, its own sign-off configuration and review rows F1 to F3; the rule for settings written while the scan moves stated by the counted step | release run of 0b18a92: SIGNOFF PASS `--release` on the partition and on the ECO, nine of nine project checks and scan shift of 12 chains on the ECO layout, hand-off check 12 of 12 sessions, 4,515 s after the layouts |
 
 ## Targets and results
 
-Figures come from the release run of aec962b (`make signoff` in a clean
-clone: `signoff run signoff/NAME.toml --release` at each level, `make checks`,
-`make scan-sim SCAN_STAGE=6_final`, then `make handoff` and `make
-handoff-check`). Its top database equals, byte for byte, that of the
-working-tree build whose `--record` run renewed `runs/signoff.csv`.
+Figures come from the release run of 0b18a92 (`make signoff`: `signoff run
+--release` on the partition and on the ECO's configuration
+`signoff/puli_csa_eco.toml`, `make checks` and `make scan-sim
+SCAN_STAGE=6_final` on the ECO's layout, then `make handoff` and `make
+handoff-check`). The top rows are the ECO's. Its layout equals, byte for byte,
+that of the working-tree build whose `--record` runs renewed
+`runs/signoff.csv`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -59,35 +68,39 @@ working-tree build whose `--record` run renewed `runs/signoff.csv`.
 | Insertion, partition pin to sink | 2.7 ns | 1.527 ns | same (`clock_latency_ns`) |
 | Skew within a partition | 0.6 ns | 0.146 ns | same (`clock_skew_ns`) |
 | Partition outline (goal) | at most 1,530,000 um2 | 1,461.12 x 1,047.06 um, 1,529,880 um2; 56.0% at the floorplan, 59.7% placed | same (`die_area_um2`, `utilisation_pct`) |
-| Top setup, slow corner, 5% OCV | met | +0.049 ns (func), +15.645 ns (shift), TNS 0 | top sign-off, `--release` |
+| Top setup, slow corner, 5% OCV | met | +0.049 ns (func), +15.648 ns (shift), TNS 0 | ECO sign-off, `--release` |
 | Top hold, fast corner | met | +0.074 ns (func), +0.055 ns (shift) | same |
-| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | worst 0.230 ns | same (`port_skew_ns`) |
+| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | worst 0.235 ns | same (`port_skew_ns`) |
 | Top clock-pin slew, typical corner | 150 ps | 80.2 ps | same (`clock_slew_ps`) |
 | Top DRC, LVS, antennas, routing | clean | 0 DRC markers, LVS clean, no open net | same |
 | Top static IR drop | 1.0% of the 3% | 0.40% | same (`ir_drop_pct`) |
 | Top power, typical corner, full-rate workload | | 309.7 mW, of which the partitions 4 x 56.5 mW | same (`power_mw`) |
-| Top outline (goal) | at most 7,850,000 um2 | 5,945.28 x 1,319.22 um, 7,843,132 um2; strip 249.5 um, cells 801,921 um2 | same (`die_area_um2`) |
-| Flat timing, both modes, slow and fast | met | func setup +0.043 ns (a path inside a partition), func hold +0.041 ns, shift +15.645 / +0.055 ns (setup slow / hold fast) | `make flat-timing` |
+| Top outline (goal) | at most 7,850,000 um2 | 5,945.28 x 1,319.22 um, 7,843,132 um2; strip 249.5 um, cells 802,315 um2 | same (`die_area_um2`) |
+| ECO cells added, removed, moved (goals) | at most 24, 3 and 0 | 18 (4 flops, 14 gates), 3 (the old address check), 0 | same (`cells_added`, `cells_removed`, `cells_moved`) |
+| ECO nets rerouted (goal) | at most 80 | 78 | same (`nets_rerouted`) |
+| ECO start kept | pins, pin order, outline, placement | unchanged, the 3 removed gates listed | same (`frozen`) |
+| ECO equal to the patched RTL's synthesis | proved | every register and output, in `func` with `scan_en` 0 | same (`equiv`) |
+| Flat timing, both modes, slow and fast | met | func setup +0.043 ns (a path inside a partition), func hold +0.041 ns, shift +15.648 / +0.055 ns (setup slow / hold fast) | `make flat-timing` |
 | Insertion, block pin to any core sink | 5.1 ns | 3.164 ns | `make clock-tree` |
 | Skew across `clk_core` | 0.8 ns | 0.654 ns | same |
-| Skew among partition clock pins | 0.25 ns | 0.120 ns (0.227 ns in release 1.0) | same |
+| Skew among partition clock pins | 0.25 ns | 0.131 ns (0.120 ns in release 1.1, 0.227 ns in release 1.0) | same |
 | Insertion and skew within a partition | 2.7 ns and 0.6 ns | 1.638 ns and 0.262 ns (partition pin to sink, SRAM clock pins included) | same |
-| `clk_core` flops behind a regional gate | 85% | 98.6% (16048 of 16284) | `make clock-gating` |
+| `clk_core` flops behind a regional gate | 85% | 98.5% (16050 of 16288; the ECO adds 2 gated and 2 ungated flops) | `make clock-gating` |
 | Regional enables in one cycle, no exception | met | no exception covers them; setup slack 3.19 to 5.26 ns at slow, hold 0.91 to 1.60 ns at fast | `make gate-enables` |
-| Scan shift through every chain | 0s and 1s at every position | 12 chains (8 of the partitions, 4 of the top), 0 mismatches on the final netlists | `make scan-sim SCAN_STAGE=6_final` |
+| Scan shift through every chain | 0s and 1s at every position | 12 chains (8 of the partitions, 4 of the top, two of them 2 flops longer after the ECO), 0 mismatches on the final netlists | `make scan-sim SCAN_STAGE=6_final` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 places at both levels | `make topmetal2` |
 | Lockup latch paths, whose hold `func` cuts | only scan data pins enabled by `scan_en` | every latch reaches only such pins | `make lockup-paths` |
-| Four-state after reset | no unknown control output | pass on RTL and on both final netlists | `make four-state` |
+| Four-state after reset | no unknown control output | pass on the patched RTL and on both final netlists | `make four-state` |
 | Encoder synchronisers and fire output stage beside their pins | held in their area | all 15 flops within 250 um of it; fire nets 268 to 462 um routed (5.7 to 6.2 mm in release 1.0) | `make partition-floorplan` |
 | `records_per_acq_cycle` | 1.0 | 1.000 at 64, 16 and 5 active columns | `make bench` (csa `workload`, `rate16`, `rate5`) |
 | `records_per_core_cycle` | 1.0 | 1.0 | `make bench` (grid) |
 | `drain_beats_per_core_cycle` | 1.0 | 1.0 | `make bench` (grid) |
 | Encoder edge to fire | filter length + 8 cycles | filter length + 5 at most (`bench_fire_latency_cycles_beyond_filter`); 17 cycles at length 12 | csa `encoder` |
 | Partition cells | about 16,000 | 15,954 placed, 13,275 synthesized (`QUEUE_DEPTH` 24) | partition sign-off |
-| Top cells | about 14,000 | 33,889 synthesized | top sign-off (`synth_cells`) |
+| Top cells | about 14,000 | 33,933 synthesized from the patched RTL (33,889 in release 1.1) | ECO sign-off (`synth_cells`) |
 | Channels between partitions | at most 25 um | 20.16 um | `make partition-floorplan` |
-| Mutants caught | 26 of 30, 14 of 20 control | grid 30 of 30 and 17 of 20; top 27 of 30 and 19 of 20; the control survivor and two of the others are caught by `make gates-rtl` and `make four-state-rtl` | `make bench` |
-| Coverage | 90% lines and branches | grid 100% and 100%, top 100% and 99.7% | `make bench` |
+| Mutants caught | 26 of 30, 14 of 20 control | grid 30 of 30 and 17 of 20; top 27 of 30 and 19 of 20, on release 1.1's RTL and on the patched RTL alike; the control survivor and two of the others are caught by `make gates-rtl` and `make four-state-rtl` | `make bench`, `make bench-eco` |
+| Coverage | 90% lines and branches | grid 100% and 100%, top 100% and 99.7% (patched RTL 100% and 99.7%) | `make bench`, `make bench-eco` |
 | Hand-off files alone in OpenSTA | no unmatched constraint, unannotated net or unconstrained endpoint | 12 of 12 sessions pass, worst model arc 0.011 ns from the netlist against a tolerance of 0.101 ns | `make handoff-check` |
 
 The top level is about 2.4 times its cell estimate in synthesized cells. Most
@@ -177,7 +190,7 @@ testbenches (mutants and coverage included), the unbounded forwarding proof
 with its fault check, constraints for both modes, scan stitching with its
 shift simulation, both levels at the outline goals from RTL to GDS with their
 abstract and timing views, SIGNOFF PASS with the release bars at both levels
-from a clean checkout (releases 1.0 and 1.1), the `clk_core` trunk with its
+from a clean checkout (releases 1.0, 1.1 and 1.2), the `clk_core` trunk with its
 dispatch H-tree and ungated groups inside every clock target and its
 partition clock pins balanced by construction, the encoder synchronisers and
 fire output stage beside their pins with registered wires to the rest of the
@@ -187,7 +200,12 @@ net names that the SPEF reader finds, the hand-off target with resolved
 constraints, timing models in both modes, its trunk latency report, manifest
 and a check that loads it alone, the integration notes, and the project's
 checks of the targets that `signoff` does not measure, all nine passing in
-the release run.
+the release run. Release 1.2 closes the fire control register as a functional
+ECO on release 1.1's routed top: its patch, reviewed (rows F1 to F3), the
+testbench and model from the specification, the scripted edit with its
+placement, clocking, scan stitching and routing of only the touched nets, its
+own sign-off configuration with the frozen table and goals, and the hand-off of
+the changed top.
 
 Open:
 
@@ -227,7 +245,7 @@ Open:
   that forwarding makes redundant (no drained word or update changes). The
   top bench's own checks for unknowns do nothing under the sign-off's
   two-state simulator. Mutant 105 (the fire wake of `u_clock_enable` stuck
-  at 1, which keeps the dispatch clock running) survives the sign-off's bench,
+  at 1, which keeps the dispatch clock running, 106 in the patched RTL's draw) survives the sign-off's bench,
   so the top's control mutants stand at 19 of 20 against release 1.0's 20 of
   20 (another draw, since the RTL line changed), and `make gates-rtl` catches
   it.
@@ -242,3 +260,21 @@ Open:
   synthesis restructures `drain_ready` into two to four levels. The port budget
   is met at sign-off.
 - The top holds 2.4 times its cell estimate (see above).
+- The skew across `clk_core` grew from 0.550 ns in release 1.0 to 0.654 ns
+  (target 0.8 ns), because the enable flop of partition 2's gate sits alone on
+  its tap, whose branch the balance step left 0.049 ns short, and the west
+  lockup latch takes the falling edge at the end of a longer trunk
+  (`runs/20261227_puli_csa_clock_skew.rst`). A wider balance cell would bring it
+  to 0.565 ns, but it is not a placement artefact and the cell would have to
+  move, which release 1.2's frozen placement forbids. It is left for the next
+  full implementation.
+- `make handoff-check` compares only the arcs that a model holds, so a port
+  whose arc is missing from the partition's own model goes unnoticed in the
+  partition's sessions, though the top's sessions at that corner catch it.
+- The ECO rerouted 78 nets against the goal of 80: the 52 whose pins changed,
+  the 3 of the removed gates, and 23 neighbours that the detailed router moved
+  to make room, 15 of them
+  clock trunk and tree nets. Their new wires moved the trunk taps by up to
+  9 ps and the partition clock pins from 0.120 to 0.131 ns apart, within every
+  target. Holding the trunk's wires as special nets while the ECO routes would
+  keep them (`runs/20261227_release_1_2.rst`).
