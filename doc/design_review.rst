@@ -244,7 +244,8 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
      - The patch covers the testbench and the model too. The model and the
        bench reference know ``FIRE_CONTROL``, the ERROR case moves to 0x030,
        and runs of their own drive both fields.
-     - csa fire control runs on the patched RTL (``make bench-eco``)
+     - csa ``registers``, ``encoder``, ``rate16`` and ``resets`` on the
+       patched RTL (``make bench-eco``)
    * - F2
      - ``L`` = 40, ``PITCH`` 1. An input edge 38 ns before the address phase
        of a write of 0 to ``FIRE_CONTROL`` is counted after the write took
@@ -255,8 +256,9 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
      - The specification states the rule by the counted step, ``L + 3`` core
        edges after the input edge, and gives the window seen from the ports
        from there.
-     - csa fire control runs, with the crossing placed from ``L + 3`` core
-       cycles before the address phase to after the data phase
+     - csa ``encoder`` (writes of ``FIRE_CONTROL`` with crossings at three
+       offsets around each, the old value required only where the latest
+       fire rises before the data phase)
    * - F3
      - Software written for ``FIRE_CONTROL`` runs on a release 1.1 part. Its
        write to 0x02C gets ERROR and every crossing still fires, and ``ID``

@@ -7,7 +7,7 @@ ECO_SOURCE = $(ECO_BUILD)/source
 ECO_PATCH = eco/fire_control.patch
 ECO_SOURCES = $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
 
-.PHONY: eco-source synth-eco eco gds-eco bench-eco early-eco signoff-eco pictures-eco
+.PHONY: eco-source synth-eco eco gds-eco bench-eco early-eco signoff-eco pictures-eco eco-leaves
 
 eco-source: $(ECO_SOURCE)/patched
 
@@ -53,3 +53,13 @@ pictures-eco:
 	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(ECO_BUILD)/6_final.odb \
 	  PICTURE_CELLS=$(ECO_BUILD)/reports/6_0_patch_cells.txt PICTURE_FILE=doc/puli_csa_eco.png \
 	  openroad -gui -no_init -exit eco/picture.tcl
+
+# slew and skew of the clock leaves that gained the ECO's flops, before and after
+eco-leaves:
+	@mkdir -p $(ECO_BUILD)/reports
+	LEAF_DATABASE=$(ECO_BUILD)/6_final.odb LEAF_SPEF=$(ECO_BUILD)/6_final.spef CORNERS=slow \
+	  LEAF_CELLS=$(ECO_BUILD)/reports/6_0_patch_cells.txt LEAF_NETS=$(ECO_BUILD)/reports/leaf_nets.txt \
+	  $(STAGES) LEVEL=puli_csa_eco tcl SCRIPT=eco/leaf_nets.tcl | tee $(ECO_BUILD)/reports/leaf_nets_after.rpt
+	LEAF_DATABASE=build/puli_csa/6_final.odb LEAF_SPEF=build/puli_csa/6_final.spef CORNERS=slow \
+	  LEAF_NETS=$(ECO_BUILD)/reports/leaf_nets.txt \
+	  $(STAGES) LEVEL=puli_csa tcl SCRIPT=eco/leaf_nets.tcl | tee $(ECO_BUILD)/reports/leaf_nets_before.rpt

@@ -68,6 +68,34 @@ and +0.247 ns into the bridge's read data flops, a path that was already the
 tightest of the register file (design review E8). Hold into the copies is
 +0.079 and +0.097 ns.
 
+.. list-table:: Clock leaves that gained a flop, slow corner, flow extraction (``make eco-leaves``)
+   :header-rows: 1
+
+   * - Leaf net
+     - Sinks, before / after
+     - Slew at the sinks, before / after
+     - Skew among the sinks, before / after
+     - Latency after
+   * - ``clknet_leaf_158_clk_dispatch_3``
+     - 6 / 8
+     - 41.9 / 48.0 ps
+     - 2.3 / 6.0 ps
+     - 3.046 to 3.052 ns
+   * - ``clknet_5_6__leaf_clk_core_ungated_4``
+     - 7 / 8
+     - 37.0 / 39.6 ps
+     - 0.6 / 0.6 ps
+     - 3.028 to 3.029 ns
+   * - ``clknet_5_7__leaf_clk_core_ungated_4``
+     - 7 / 8
+     - 40.0 / 41.2 ps
+     - 1.0 / 0.8 ps
+     - 3.034 ns
+
+The dispatch leaf is 8 ps later with its two new flops, well inside the spread
+of the tree, and the skew across ``clk_core`` stays at 0.654 ns, set by the pair
+that release 1.1 left (``make clock-tree`` in the release run).
+
 .. list-table:: Setup and hold of the top, slow and fast corners (flow reports, 5% OCV)
    :header-rows: 1
 

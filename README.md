@@ -20,7 +20,9 @@ dispatch outputs and drain inputs cyan, drain merge magenta, registers and
 AHB-Lite slave green, encoder and fire logic red, and the encoder synchronisers
 with the fire output stage dark green at the west edge. The halves of the strip
 are drawn larger in `doc/puli_csa_west.png` and `doc/puli_csa_east.png`, and
-the placed layout in `doc/puli_csa_placed*.png`.
+the placed layout in `doc/puli_csa_placed*.png`. The pictures show release
+1.1's routed top, which the ECO of release 1.2 changes only at the east end of
+the strip (second picture below).
 
 **Status: signed off, release 1.2 (commit 0b18a92).** The release run of
 0b18a92, `make signoff`, `make handoff` and `make handoff-check`, gave SIGNOFF
@@ -79,6 +81,7 @@ that of the working-tree build whose `--record` runs renewed
 | ECO cells added, removed, moved (goals) | at most 24, 3 and 0 | 18 (4 flops, 14 gates), 3 (the old address check), 0 | same (`cells_added`, `cells_removed`, `cells_moved`) |
 | ECO nets rerouted (goal) | at most 80 | 78 | same (`nets_rerouted`) |
 | ECO start kept | pins, pin order, outline, placement | unchanged, the 3 removed gates listed | same (`frozen`) |
+| ECO clock leaves that gained a flop | at most 8 sinks, clock-pin slew 150 ps | 3 leaves at 8 sinks, slew up to 48.0 ps, skew within a leaf up to 6.0 ps | `make eco-leaves` (slow corner, flow extraction) |
 | ECO equal to the patched RTL's synthesis | proved | every register and output, in `func` with `scan_en` 0 | same (`equiv`) |
 | Flat timing, both modes, slow and fast | met | func setup +0.043 ns (a path inside a partition), func hold +0.041 ns, shift +15.648 / +0.055 ns (setup slow / hold fast) | `make flat-timing` |
 | Insertion, block pin to any core sink | 5.1 ns | 3.164 ns | `make clock-tree` |
@@ -136,6 +139,7 @@ GDS, and `make` rebuilds every result into `build/`.
 | `make signoff` | both levels to GDS, the fire control ECO of the top, `signoff run --release` on the partition and on the ECO, the project's own checks and the scan shift simulation on the ECO's layout |
 | `make bench-eco` | the ECO's test command: the patched RTL's bench with coverage and mutants |
 | `make eco` | applies `eco/fire_control.patch` to a copy of the RTL, synthesizes it and edits the routed top into `build/puli_csa_eco/` |
+| `make eco-leaves` | slew and skew of the clock leaves that gained the ECO's flops, before and after |
 | `make signoff-csa` | `signoff run --release` on release 1.1's top alone |
 | `make handoff` | the hand-off files of both levels into `build/handoff/`, with a manifest |
 | `make checks` | the project's own checks of the targets that `signoff` does not measure |
