@@ -75,7 +75,7 @@ bench-csa:
 	signoff run signoff/puli_csa.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/puli_csa.bench
 
 # landing checks, each run even when an earlier one fails
-CI_CHECKS = bench-grid bench-csa bench-eco four-state-rtl gates-rtl place-grid check-grid early-grid early-csa
+CI_CHECKS = bench-grid bench-csa four-state-rtl gates-rtl place-grid check-grid early-grid early-csa
 
 ci:
 	@passed=0; failed=0; \
@@ -94,12 +94,8 @@ ci:
 # full sign-off of both levels, partition first
 # Each level is rebuilt to its stream and judged, the top even when the partition fails,
 # and a level whose scan chains are unstitched fails. The project's own checks follow.
-# The released top is the fire control ECO of release 1.1's routed top, so the top's
-# step builds and judges that ECO, and the checks read its layout. make signoff-csa
-# still judges release 1.1's top alone.
 PROJECT_CHECKS = checks scan-sim
-SIGNOFF_STEPS = signoff-grid signoff-eco $(PROJECT_CHECKS)
-RELEASE_TOP = TOP_LAYOUT=build/puli_csa_eco TOP_SIGNOFF=build/signoff/puli_csa_eco CHECK_DESIGN=eco/design.json
+SIGNOFF_STEPS = signoff-grid signoff-csa $(PROJECT_CHECKS)
 
 # The release bars apply, so that nothing may stand open. Add --record to renew
 # runs/signoff.csv from a run whose figures move.
@@ -121,7 +117,7 @@ signoff:
 	for target in $(SIGNOFF_STEPS); do \
 	  echo "== make $$target"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$target SCAN_STAGE=6_final $(RELEASE_TOP); then \
+	  if $(MAKE) --no-print-directory $$target SCAN_STAGE=6_final; then \
 	    echo "== $$target passed in $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    echo "== $$target failed in $$(( $$(date +%s) - start )) s"; failed=$$(( failed + 1 )); \
@@ -131,18 +127,18 @@ signoff:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf build/puli_grid build/puli_csa build/puli_csa_eco build/formal build/handoff build/handoff_work
+	rm -rf build/puli_grid build/puli_csa build/formal build/handoff build/handoff_work
 
 # hand-off files of both levels, from their routed layouts
 # HANDOFF_LEVELS names the targets that build the layouts first. Left empty, it writes
 # the hand-off of layouts that stand already and starts no flow stage.
-HANDOFF_LEVELS ?= gds-grid views-grid gds-eco
+HANDOFF_LEVELS ?= gds-grid views-grid gds-csa
 HANDOFF_LIST = $(MAKE) --no-print-directory -s -f flow/handoff.mk files
 
 .PHONY: handoff
 handoff: $(HANDOFF_LEVELS)
 	$(MAKE) --no-print-directory -f flow/handoff.mk LEVEL=puli_grid
-	$(MAKE) --no-print-directory -f flow/handoff.mk LEVEL=puli_csa LAYOUT=build/puli_csa_eco
+	$(MAKE) --no-print-directory -f flow/handoff.mk LEVEL=puli_csa
 	scripts/handoff_manifest build/handoff $$($(HANDOFF_LIST) LEVEL=puli_grid) $$($(HANDOFF_LIST) LEVEL=puli_csa)
 
 # load the hand-off alone in OpenSTA, one session per level, mode and corner, and compare
@@ -153,4 +149,3 @@ handoff-check:
 
 # project checks beyond the sign-off command, and the scan shift simulation
 -include scripts/checks.mk scripts/scan.mk
-include eco/eco.mk

@@ -181,9 +181,6 @@ $(B)/5_3_fill.stamp: $(B)/5_2_route.odb flow/fill.tcl flow/parasitics.tcl flow/l
 $(B)/5_3_fill.odb: $(B)/5_3_fill.stamp
 	$(call openroad,5_3_fill,flow/fill.tcl)
 
-ifeq ($(LEVEL),puli_csa_eco)
-include eco/stages.mk
-else
 # last timing fixes and the final database
 # The ECO round reads extracted parasitics of the filled database and reroutes only what it changes.
 $(B)/6_final.stamp: $(B)/5_3_fill.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl flow/extract.tcl flow/final.tcl \
@@ -203,7 +200,6 @@ $(B)/6_final.odb: $(B)/6_final.stamp
 	$(call openroad,6_opens_route,flow/opens.tcl,OPENS_STEP=route)
 	$(call openroad,6_opens_check,flow/opens.tcl,OPENS_STEP=check)
 	$(call openroad,6_report,flow/final.tcl)
-endif
 endif
 
 # layout stream

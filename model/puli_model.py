@@ -194,6 +194,7 @@ class Block:
         self.filter = 0x0404
         self.backlash = 0
         self.pitch = 16
+        self.fire_control = 0x1
         self.gains = [0x0100] * COLUMNS
         self.overrun = False
         self.scan_error = False
@@ -211,7 +212,7 @@ class Block:
         self.held_cycle = None
         self.table_writes = []
         self.cycle = 0
-        self.arriving = (self.filter, self.backlash, self.pitch)
+        self.arriving = (self.filter, self.backlash, self.pitch, self.fire_control)
         self.applied = self.arriving
         self.drain = []
         self.scan.reset()
@@ -286,11 +287,11 @@ class Block:
         while self.table_writes and self.table_writes[0][0] <= self.cycle:
             self._table_write(*self.table_writes.pop(0)[1:])
 
-        # FILTER, BACKLASH and PITCH reach the encoders two cycles after the write
-        scan_length, backlash, pitch = bits(self.applied[0], 7, 0), self.applied[1], self.applied[2]
+        # FILTER, BACKLASH, PITCH and FIRE_CONTROL reach the encoders and fire logic two cycles after the write
+        scan_length, backlash, pitch, fire_control = bits(self.applied[0], 7, 0), *self.applied[1:]
         index_length = bits(self.applied[0], 15, 8)
         self.applied = self.arriving
-        self.arriving = (self.filter, self.backlash, self.pitch)
+        self.arriving = (self.filter, self.backlash, self.pitch, self.fire_control)
 
         step, error = self.index_axis.tick((index_a, index_b), index_length)
         self.index_error |= error
@@ -298,7 +299,8 @@ class Block:
 
         step, error = self.scan.tick((scan_a, scan_b), scan_length)
         self.scan_error |= error
-        fired = self._scan_step(step, backlash, pitch) if step else None
+        moved = self._scan_step(step, backlash, pitch) if step else 0
+        fired = self.line % ROWS if moved and self.phase == 0 and self._fires(fire_control, moved) else None
         if fired is not None:
             self.fire_row = fired
             self.fires.append((self.cycle, fired, self.line, self.index))
@@ -312,14 +314,20 @@ class Block:
         self.cycle += 1
         return fired
 
+    @staticmethod
+    def _fires(fire_control, moved):
+        """Whether a crossing reached by a step of c in direction moved fires."""
+        return bool(fire_control & 1) and (moved > 0 or not fire_control & 2)
+
     def _scan_step(self, step, backlash, pitch):
+        """Move the scan axis one raw count and return the direction in which c moved, or 0."""
         # backlash: play is r - c, kept when B changes, so it may stand above a new B
         if step > 0 and self.play < backlash:
             self.play += 1
-            return None
+            return 0
         if step < 0 and self.play > 0:
             self.play -= 1
-            return None
+            return 0
 
         # grid line crossing, with line and phase kept when P changes
         if step > 0:
@@ -332,7 +340,7 @@ class Block:
             self.phase = pitch - 1
         else:
             self.phase -= 1
-        return self.line % ROWS if self.phase == 0 else None
+        return 1 if step > 0 else -1
 
     def _table_write(self, row, line, index):
         entry = self.table[row]
@@ -367,6 +375,8 @@ class Block:
             return (self.line << 16) | self.phase
         if address == 0x028:
             return self.index
+        if address == 0x02C:
+            return self.fire_control
         if 0x100 <= address < 0x200:
             return self.gains[(address - 0x100) >> 2]
         return 0
@@ -374,7 +384,7 @@ class Block:
     @staticmethod
     def _legal(address, size):
         word = address & ~3
-        mapped = word <= 0x028 or 0x100 <= word < 0x200
+        mapped = word <= 0x02C or 0x100 <= word < 0x200
         return mapped and size <= 2 and address % (1 << size) == 0 and 0 <= address < 0x1000
 
     def read(self, address, size=2):
@@ -411,6 +421,8 @@ class Block:
             self.backlash = value & 0xFFF
         elif word == 0x020 and value & 0xFFFF:
             self.pitch = value & 0xFFFF
+        elif word == 0x02C:
+            self.fire_control = value & 0x3
         elif 0x100 <= word < 0x200:
             self.gains[(word - 0x100) >> 2] = value & 0xFFFF
         return "OKAY"
@@ -634,6 +646,84 @@ def selftest():
         stale = [bits(data, 62, 62) for _, data in block.drain[::COLUMNS + 1]]
         wanted = [1, 1, 0] if distance <= 3 else [0, 1, 1]
         expect(f"close {distance} cycles after the fire", stale, wanted)
+
+    # fire control: enable cleared, crossings move line and phase and leave the table alone
+    def rows_fired(block, first=0):
+        return [row for _, row, _, _ in block.fires[first:]]
+
+    block = walk(fresh(0, 1), 3)
+    block.write(0x02C, 0)
+    walk(block, 66)
+    expect("no fire with enable cleared", (rows_fired(block), block.line, block.overrun), ([1, 2, 3], 69, False))
+    expect("table kept with enable cleared", [(entry.armed, entry.line) for entry in block.table[1:5]],
+           [(True, 1), (True, 2), (True, 3), (False, 0)])
+    block.write(0x02C, 1)
+    walk(block, 1)
+    expect("enable set again", (rows_fired(block, 3), block.overrun), ([6], False))
+
+    # forward_only fires on forward steps of c alone
+    for control, wanted in ((0x1, [1, 1, 0, 1]), (0x3, [1, 1]), (0x2, [])):
+        block = fresh(0, 4)
+        block.write(0x02C, control)
+        for counts in (6, -6, 4):
+            walk(block, counts)
+        expect(f"FIRE_CONTROL {control} on a pitch of 4, back and forth", rows_fired(block), wanted)
+
+    # with backlash the direction is that of c, and steps that only take up play never fire
+    for control, wanted in ((0x1, [1, 0, 1]), (0x3, [1, 1])):
+        block = fresh(0, 1, 2)
+        block.write(0x02C, control)
+        trail = []
+        for counts in (3, -2, -1, 2, 1):
+            walk(block, counts)
+            trail.append((block.line, block.play))
+        expect(f"FIRE_CONTROL {control} with a backlash of 2", (rows_fired(block), trail),
+               (wanted, [(1, 2), (1, 0), (0, 0), (0, 2), (1, 2)]))
+
+    # a crossing in the cycle after a FIRE_CONTROL write uses the old value
+    base = walk(fresh(0, 1), 2)
+    delay = ticks_to_step(begin_step(copy.deepcopy(base)))
+    for gap, wanted in ((0, [3]), (1, [3]), (2, [])):
+        block = begin_step(copy.deepcopy(base))
+        for _ in range(delay - gap - 1):
+            block.tick(*block.inputs)
+        block.write(0x02C, 0)
+        for _ in range(gap + 1):
+            block.tick(*block.inputs)
+        expect(f"crossing {gap} cycles after enable is cleared", rows_fired(block, 2), wanted)
+
+    # a crossing that does not fire leaves the holding register free for a fire in the next cycle
+    for control, wanted in ((0x3, ([0], True, False)), (0x1, ([63, 0], False, True))):
+        block = fresh(0, 1)
+        block.write(0x02C, control)
+        settled(block)
+        for position in (-1, 0):
+            block.inputs = sequence[position % 4]
+            block.tick(*block.inputs)
+        settled(settled(block))
+        expect(f"fire right after a crossing under FIRE_CONTROL {control}",
+               (rows_fired(block), block.table[0].armed, block.overrun), wanted)
+
+    # a fire already in the holding register reaches the table when enable is cleared
+    block = begin_step(fresh(0, 1))
+    while not block.tick(*block.inputs):
+        pass
+    block.write(0x02C, 0)
+    settled(block)
+    expect("fire held when enable is cleared", (block.table[1].armed, block.table[1].line), (True, 1))
+
+    # FIRE_CONTROL register
+    block = Block()
+    expect("FIRE_CONTROL after reset", block.read(0x02C), ("OKAY", 1))
+    trail = []
+    for address, data, size in ((0x02C, 0xFFFF_FFFE, 0), (0x02D, 0xFFFF_FFFF, 0), (0x02E, 0xFFFF_FFFF, 1),
+                                (0x02F, 0xFFFF_FFFF, 0), (0x02C, 0x0000_FFFD, 1), (0x02C, 0xFFFF_FFFF, 2)):
+        block.write(address, data, size)
+        trail.append(block.read(0x02C)[1])
+    expect("FIRE_CONTROL byte, halfword and word writes", trail, [2, 2, 2, 2, 1, 3])
+    expect("FIRE_CONTROL misaligned halfword", block.write(0x02D, 0, 1), "ERROR")
+    block.reset()
+    expect("FIRE_CONTROL after a core reset", block.read(0x02C), ("OKAY", 1))
 
     # registers
     block = Block()

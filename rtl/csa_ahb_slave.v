@@ -54,7 +54,7 @@ module csa_ahb_slave (
     wire [3:0] strobe;
 
     assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
-    assign in_map   = ((ahb_haddr[11:8] == 4'h0) & (ahb_haddr[7:2] <= 6'd10)) | (ahb_haddr[11:8] == 4'h1);
+    assign in_map   = ((ahb_haddr[11:8] == 4'h0) & (ahb_haddr[7:2] <= 6'd11)) | (ahb_haddr[11:8] == 4'h1);
     assign aligned  = (ahb_hsize == 3'd0) |
                       ((ahb_hsize == 3'd1) & ~ahb_haddr[0]) |
                       ((ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0));

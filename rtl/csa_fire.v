@@ -7,6 +7,7 @@ module csa_fire (
     input  wire        step_down,
     input  wire [11:0] backlash,
     input  wire [15:0] pitch,
+    input  wire [1:0]  fire_control,
     input  wire [15:0] index_position,
 
     output reg         fire_pulse,
@@ -30,14 +31,17 @@ module csa_fire (
 
     reg [11:0] backlash_copy;
     reg [15:0] pitch_copy;
+    reg [1:0]  fire_control_copy;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            backlash_copy <= BACKLASH_RESET;
-            pitch_copy    <= PITCH_RESET;
+            backlash_copy     <= BACKLASH_RESET;
+            pitch_copy        <= PITCH_RESET;
+            fire_control_copy <= FIRE_CONTROL_RESET;
         end else begin
-            backlash_copy <= backlash;
-            pitch_copy    <= pitch;
+            backlash_copy     <= backlash;
+            pitch_copy        <= pitch;
+            fire_control_copy <= fire_control;
         end
     end
 
@@ -69,6 +73,7 @@ module csa_fire (
     wire        wrap_up;
     wire [15:0] phase_down;
     wire [15:0] line_down;
+    wire        crossing;
     wire        fire;
     wire [15:0] line_fire;
     reg         fire_strobe;
@@ -78,8 +83,11 @@ module csa_fire (
     assign wrap_up    = phase_up >= {1'b0, pitch_copy};
     assign phase_down = (phase == 16'd0) ? pitch_copy - 16'd1 : phase - 16'd1;
     assign line_down  = (phase == 16'd0) ? line - 16'd1 : line;
-    assign fire       = (move_up & wrap_up) | (move_down & (phase_down == 16'd0));
+    assign crossing   = (move_up & wrap_up) | (move_down & (phase_down == 16'd0));
     assign line_fire  = move_up ? line + 16'd1 : line_down;
+
+    // fire control: bit 0 enables firing, bit 1 fires on forward steps of c only
+    assign fire       = crossing & fire_control_copy[0] & (move_up | ~fire_control_copy[1]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

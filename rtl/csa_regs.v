@@ -19,6 +19,7 @@ module csa_regs (
     output reg  [15:0] filter,
     output reg  [11:0] backlash,
     output reg  [15:0] pitch,
+    output reg  [1:0]  fire_control,
 
     output wire        gain_write,
     output wire [5:0]  gain_index,
@@ -50,6 +51,7 @@ module csa_regs (
     localparam [9:0] ADDRESS_PITCH     = 10'd8;
     localparam [9:0] ADDRESS_SCAN      = 10'd9;
     localparam [9:0] ADDRESS_INDEX     = 10'd10;
+    localparam [9:0] ADDRESS_FIRE      = 10'd11;
 
     // byte lanes
 
@@ -76,6 +78,7 @@ module csa_regs (
     wire        write_filter;
     wire        write_backlash;
     wire        write_pitch;
+    wire        write_fire;
 
     assign write_columns  = write & (access_address == ADDRESS_COLUMNS);
     assign write_distance = write & (access_address == ADDRESS_DISTANCE);
@@ -85,18 +88,21 @@ module csa_regs (
     assign write_filter   = write & (access_address == ADDRESS_FILTER);
     assign write_backlash = write & (access_address == ADDRESS_BACKLASH);
     assign write_pitch    = write & (access_address == ADDRESS_PITCH);
+    assign write_fire     = write & (access_address == ADDRESS_FIRE);
 
     wire [31:0] columns_merged;
     wire [31:0] distance_merged;
     wire [31:0] filter_merged;
     wire [31:0] backlash_merged;
     wire [31:0] pitch_merged;
+    wire [31:0] fire_merged;
 
     assign columns_merged  = merge_lanes({25'd0, columns}, lane_mask, access_wdata);
     assign distance_merged = merge_lanes({27'd0, distance}, lane_mask, access_wdata);
     assign filter_merged   = merge_lanes({16'd0, filter}, lane_mask, access_wdata);
     assign backlash_merged = merge_lanes({20'd0, backlash}, lane_mask, access_wdata);
     assign pitch_merged    = merge_lanes({16'd0, pitch}, lane_mask, access_wdata);
+    assign fire_merged     = merge_lanes({30'd0, fire_control}, lane_mask, access_wdata);
 
     // column change
 
@@ -162,10 +168,11 @@ module csa_regs (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            distance <= 5'd1;
-            filter   <= FILTER_RESET;
-            backlash <= BACKLASH_RESET;
-            pitch    <= PITCH_RESET;
+            distance     <= 5'd1;
+            filter       <= FILTER_RESET;
+            backlash     <= BACKLASH_RESET;
+            pitch        <= PITCH_RESET;
+            fire_control <= FIRE_CONTROL_RESET;
         end else begin
             if (write_distance) begin
                 distance <= distance_merged[4:0] | 5'd1;
@@ -178,6 +185,9 @@ module csa_regs (
             end
             if (write_pitch && pitch_merged[15:0] != 16'd0) begin
                 pitch <= pitch_merged[15:0];
+            end
+            if (write_fire) begin
+                fire_control <= fire_merged[1:0];
             end
         end
     end
@@ -233,6 +243,7 @@ module csa_regs (
             ADDRESS_PITCH:    access_rdata = {16'd0, pitch};
             ADDRESS_SCAN:     access_rdata = {scan_line, scan_phase};
             ADDRESS_INDEX:    access_rdata = {16'd0, index_position};
+            ADDRESS_FIRE:     access_rdata = {30'd0, fire_control};
             default:          access_rdata = (access_address[9:6] == 4'd1) ? {16'd0, gain_rdata} : 32'd0;
         endcase
     end

@@ -150,6 +150,7 @@ module puli_csa (
     wire [15:0] filter;
     wire [11:0] backlash;
     wire [15:0] pitch;
+    wire [1:0]  fire_control;
     wire        scan_step_up;
     wire        scan_step_down;
     wire        scan_error;
@@ -197,6 +198,7 @@ module puli_csa (
         .step_down     (scan_step_down),
         .backlash      (backlash),
         .pitch         (pitch),
+        .fire_control  (fire_control),
         .index_position(index_position),
         .fire_pulse    (fire_pulse),
         .fire_row      (fire_row),
@@ -446,6 +448,7 @@ module puli_csa (
         .filter        (filter),
         .backlash      (backlash),
         .pitch         (pitch),
+        .fire_control  (fire_control),
         .gain_write    (gain_write),
         .gain_index    (gain_index),
         .gain_strobe   (gain_strobe),

@@ -91,6 +91,7 @@ module puli_csa_tb;
   `include "puli_csa_tb_reference.svh"
   `include "puli_csa_tb_ports.svh"
   `include "puli_csa_tb_tests.svh"
+  `include "puli_csa_tb_fire.svh"
 
   // Generate the clocks, with start phases that follow the seed
   initial begin : core_clock
@@ -165,9 +166,10 @@ module puli_csa_tb;
       test_name = "workload";
     case (test_name)
       "workload":          watchdog_us = 500.0;
-      "rate16", "rate5":   watchdog_us = 200.0;
-      "registers":         watchdog_us = 200.0;
-      "encoder":           watchdog_us = 250.0;
+      "rate16":            watchdog_us = 300.0;
+      "rate5":             watchdog_us = 200.0;
+      "registers":         watchdog_us = 300.0;
+      "encoder":           watchdog_us = 900.0;
       "rows":              watchdog_us = 2000.0;
       "resets":            watchdog_us = 400.0;
       "random":            watchdog_us = 800.0;
@@ -184,6 +186,7 @@ module puli_csa_tb;
     string test_name;
     int    seed;
     int    workload_columns;
+    logic  fire_only;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -192,14 +195,27 @@ module puli_csa_tb;
     void'(random32());
     $display("[%0.1f ns] puli_csa_tb: test %s, seed %0d, clk_core period %0.3f ns", $realtime, test_name, seed, core_period);
 
+    // The registers, encoder and rate16 runs end with fire control checks, which +fire_only runs alone
+    fire_only = $test$plusargs("fire_only");
     power_on_reset();
     case (test_name)
       "workload", "rate16", "rate5": begin
         workload_columns = test_name == "workload" ? 64 : test_name == "rate16" ? 16 : 5;
-        test_file_workload($sformatf("csa_c%0d", workload_columns), workload_columns, test_name == "workload");
+        if (!fire_only)
+          test_file_workload($sformatf("csa_c%0d", workload_columns), workload_columns, test_name == "workload");
+        if (test_name == "rate16")
+          fire_control_workload(16, 4000);
       end
-      "registers": test_registers();
-      "encoder":   test_encoder();
+      "registers": begin
+        if (!fire_only)
+          test_registers();
+        fire_control_registers();
+      end
+      "encoder": begin
+        if (!fire_only)
+          test_encoder();
+        test_fire_control();
+      end
       "rows":      test_rows();
       "resets":    test_resets();
       "crossings": test_crossings();

@@ -315,6 +315,12 @@ longint previous_fire_edge = 0;
 longint fire_edges[$];
 realtime last_fire_time = 0;
 
+// Fires noted without an expectation, for tests that judge them once a register write has ended
+logic       fires_logged = 0;
+longint     fire_log_edge [$];
+realtime    fire_log_time [$];
+logic [5:0] fire_log_row [$];
+
 // Latency by filter length, in core cycles from the input edge that completes the count
 int latency_count [256];
 int latency_least [256];
@@ -350,7 +356,11 @@ initial begin : fire_monitor
         if (previous && !previous_lost && !(fires_expected.size() > 0 && fires_expected[0].lost))
           fail("fire_pulse is high for two cycles in a row");
         previous_lost = fires_expected.size() > 0 && fires_expected[0].lost;
-        if (fires_expected.size() == 0) begin
+        if (fires_logged) begin
+          fire_log_edge.push_back(core_edges);
+          fire_log_time.push_back(core_edge_time);
+          fire_log_row.push_back(fire_row);
+        end else if (fires_expected.size() == 0) begin
           fail($sformatf("unexpected fire of row %0d", fire_row));
         end else begin
           wanted = fires_expected.pop_front();
@@ -434,7 +444,7 @@ task automatic scan_step_within(input int direction, input int hold, input int l
   fire_t fire;
   {enc_scan_a, enc_scan_b} = quadrature_next({enc_scan_a, enc_scan_b}, direction);
   scan_steps_taken++;
-  if (model_scan_step(direction)) begin
+  if (model_scan_step(direction) && fire_allowed(model_fire_control, model_scan_moved)) begin
     fire.tag = model_scan_line[5:0];
     fire.line = model_scan_line;
     fire.index = model_index_position;
@@ -570,6 +580,7 @@ logic        bus_done [16];
 realtime     bus_done_time [16];
 int          bus_waits [16];
 longint      bus_accepted_edge [16];
+realtime     bus_accepted_time [16];
 logic        bus_abandoned = 0;
 longint      bus_address_edge = 0;
 
@@ -590,6 +601,7 @@ function automatic void bus_add(input int kind, input logic [11:0] address, inpu
   bus_done_time[bus_count] = 0;
   bus_waits[bus_count] = 0;
   bus_accepted_edge[bus_count] = 0;
+  bus_accepted_time[bus_count] = 0;
   bus_count++;
 endfunction
 
@@ -653,6 +665,7 @@ task automatic bus_service();
       if (presented < bus_count) begin
         data_phase = presented;
         bus_accepted_edge[presented] = fab_edges;
+        bus_accepted_time[presented] = $realtime - 1.0;
         presented++;
       end
       ahb_hwdata = (data_phase >= 0 && bus_write[data_phase]) ? bus_wdata[data_phase] : random32();
@@ -753,7 +766,7 @@ endtask
 // Read every register and compare it with the reference
 task automatic reg_check_all(input string what);
   logic [11:0] address;
-  for (int word = 0; word <= 10; word++) begin
+  for (int word = 0; word <= 11; word++) begin
     address = 12'(word * 4);
     reg_check(address);
   end

@@ -12,6 +12,7 @@ localparam logic [11:0] REG_BACKLASH       = 12'h01C;
 localparam logic [11:0] REG_PITCH          = 12'h020;
 localparam logic [11:0] REG_SCAN_POSITION  = 12'h024;
 localparam logic [11:0] REG_INDEX_POSITION = 12'h028;
+localparam logic [11:0] REG_FIRE_CONTROL   = 12'h02C;
 localparam logic [11:0] REG_GAIN           = 12'h100;
 localparam logic [31:0] BLOCK_ID           = 32'h5055_4C49;
 localparam logic [13:0] NO_ARRIVAL         = 14'h3FFF;
@@ -51,12 +52,14 @@ logic        model_index_error = 0;
 logic [15:0] model_filter = 16'h0404;
 logic [11:0] model_backlash = 0;
 logic [15:0] model_pitch = 16;
+logic [1:0]  model_fire_control = 2'b01;
 
 // Encoder positions
 int          model_play = 0;
 logic [15:0] model_scan_line = 0;
 int          model_scan_phase = 0;
 logic [15:0] model_index_position = 0;
+int          model_scan_moved = 0;
 
 function automatic int ring_distance(input int first, input int second);
   int step;
@@ -84,6 +87,7 @@ function automatic void model_reset();
   model_filter = 16'h0404;
   model_backlash = 0;
   model_pitch = 16;
+  model_fire_control = 2'b01;
   model_play = 0;
   model_scan_line = 0;
   model_scan_phase = 0;
@@ -208,7 +212,7 @@ endfunction
 function automatic logic is_mapped(input logic [11:0] address);
   logic [11:0] word;
   word = {address[11:2], 2'b00};
-  return word <= REG_INDEX_POSITION || (word >= REG_GAIN && word < 12'h200);
+  return word <= REG_FIRE_CONTROL || (word >= REG_GAIN && word < 12'h200);
 endfunction
 
 function automatic logic expect_error(input logic [11:0] address, input logic [2:0] size);
@@ -221,9 +225,10 @@ function automatic logic expect_error(input logic [11:0] address, input logic [2
   return 0;
 endfunction
 
-// Move the scan axis one count and tell whether it stepped onto a grid line
+// Move the scan axis one count and tell whether it stepped onto a grid line, noting the direction of c in model_scan_moved
 // The play is kept when BACKLASH is written, so it may stand above the new B.
 function automatic logic model_scan_step(input int direction);
+  model_scan_moved = 0;
   if (direction > 0 && model_play < int'(model_backlash)) begin
     model_play++;
     return 0;
@@ -232,6 +237,7 @@ function automatic logic model_scan_step(input int direction);
     model_play--;
     return 0;
   end
+  model_scan_moved = direction > 0 ? 1 : -1;
   if (direction > 0) begin
     model_scan_phase++;
     if (model_scan_phase >= int'(model_pitch)) begin
@@ -245,6 +251,11 @@ function automatic logic model_scan_step(input int direction);
     model_scan_phase--;
   end
   return model_scan_phase == 0;
+endfunction
+
+// Tell whether a crossing reached by a step of c in the given direction fires under a FIRE_CONTROL value
+function automatic logic fire_allowed(input logic [1:0] control, input int moved);
+  return control[0] && (moved > 0 || !control[1]);
 endfunction
 
 function automatic logic [31:0] model_scan_position();
@@ -269,6 +280,7 @@ function automatic logic [63:0] model_register(input logic [11:0] address);
     REG_PITCH:          return {32'hFFFF_FFFF, 16'b0, model_pitch};
     REG_SCAN_POSITION:  return {32'hFFFF_FFFF, model_scan_position()};
     REG_INDEX_POSITION: return {32'hFFFF_FFFF, 16'b0, model_index_position};
+    REG_FIRE_CONTROL:   return {32'hFFFF_FFFF, 30'b0, model_fire_control};
     default:            return {32'hFFFF_FFFF, 32'b0};
   endcase
 endfunction
@@ -301,6 +313,7 @@ function automatic void model_register_write(input logic [11:0] address, input l
     REG_FILTER:   model_filter = merged[15:0];
     REG_BACKLASH: model_backlash = merged[11:0];
     REG_PITCH:    if (merged[15:0] != 0) model_pitch = merged[15:0];
+    REG_FIRE_CONTROL: model_fire_control = merged[1:0];
     default: ;
   endcase
 endfunction

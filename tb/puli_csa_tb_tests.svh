@@ -304,6 +304,7 @@ endfunction
 // Sustained workload from the model's files
 logic [64:0] file_records [65536];
 logic [16:0] file_gains [64];
+real         records_rate_least = -1.0;
 
 task automatic test_file_workload(input string name, input int columns, input logic power_window);
   string  base;
@@ -374,6 +375,7 @@ task automatic test_file_workload(input string name, input int columns, input lo
   // Measure the record rate
   cycles = last_accept_cycle - first_accept_cycle + 1;
   rate = real'(records_accepted - accepted_before) / real'(cycles);
+  records_rate_least = rate;
   $display("[%0.1f ns] %s: %0d records accepted in %0d clk_acq cycles", $realtime, name, records_accepted - accepted_before, cycles);
   $display("FIGURE records_per_acq_cycle %0.6f", rate);
   if (records_accepted - accepted_before != cycles)
@@ -466,7 +468,7 @@ task automatic test_registers();
   $display("[%0.1f ns] registers: ERROR responses", $realtime);
   bus_clear();
   bus_add(BUS_NONSEQ, REG_GAIN + 4, 1, 3'd2, 32'h0000_0077);
-  bus_add(BUS_NONSEQ, 12'h02C, 1, 3'd2, 32'h0000_0011);
+  bus_add(BUS_NONSEQ, 12'h034, 1, 3'd2, 32'h0000_0011);
   bus_add(BUS_NONSEQ, REG_GAIN + 8, 1, 3'd2, 32'h0000_0088);
   bus_add(BUS_NONSEQ, 12'h0FC, 0, 3'd2, 0);
   bus_add(BUS_NONSEQ, REG_GAIN + 4, 0, 3'd2, 0);
@@ -1864,6 +1866,7 @@ task automatic core_reset_mid_traffic(input int variant);
   logic        response;
   logic [31:0] unused;
   logic [31:0] value;
+  reg_write(REG_FIRE_CONTROL, 32'(2 + variant));
   core_cycles(300 + random_below(600));
   @(posedge clk_fab);
   #(2.0 + random_below(1500) / 100.0);
@@ -1884,6 +1887,7 @@ task automatic core_reset_mid_traffic(input int variant);
     if (!response)
       fail("a read that started during the core reset answered OKAY");
     fab_cycles(8);
+    reg_check(REG_FIRE_CONTROL);
     return;
   end
 
@@ -1901,6 +1905,7 @@ task automatic core_reset_mid_traffic(input int variant);
     model_backlash = value[11:0];
   fab_cycles(8);
   reg_check(REG_BACKLASH);
+  reg_check(REG_FIRE_CONTROL);
   $display("[%0.1f ns] resets: the write in the first cycle after the core reset was %s", $realtime, response ? "refused" : "done");
 endtask
 
