@@ -150,16 +150,18 @@ module csa_rec_fifo (
     reg        entry_read;
     reg [63:0] entry0;
     reg [63:0] entry1;
-    reg [8:0]  flush_mark;
-    reg        armed;
-    reg        armed_columns;
+    reg         token_here;
+    reg [255:0] token_marks;
+    reg [8:0]   columns_mark;
+    reg         columns_armed;
 
     wire [8:0] write_gray_sync;
     wire [8:0] write_pointer_sync;
     wire [8:0] issue_pointer_next;
     wire       acq_run;
     wire       available;
-    wire       at_mark;
+    wire       mark_here;
+    wire       mark_next;
     wire       pop_record;
     wire       pop_token;
     wire       token_ready;
@@ -184,17 +186,16 @@ module csa_rec_fifo (
     assign write_pointer_sync = gray_to_binary(write_gray_sync);
     assign issue_pointer_next = issue_pointer + 9'd1;
     assign available          = write_pointer_sync != issue_pointer;
-    assign at_mark            = armed & (issue_pointer == flush_mark);
     assign pop_record         = acq_run & (entry_count != 2'd0) & out_ready;
     assign occupancy          = {1'b0, entry_count} + {2'b00, landing} - {2'b00, pop_record};
-    assign read_issue         = acq_run & available & ~at_mark & (occupancy < 3'd2);
+    assign read_issue         = acq_run & available & ~token_here & (occupancy < 3'd2);
 
     // The flush token is not stored, so a read-side clear cannot lose it
-    assign token_ready = acq_run & at_mark & ~landing & (entry_count == 2'd0);
+    assign token_ready = acq_run & token_here & ~landing & (entry_count == 2'd0);
     assign pop_token   = token_ready & out_ready;
 
-    // Empty the FIFO on an acquisition reset by moving the read pointer and the flush mark up to the
-    // write pointer, in every cycle of the reset so that the last writes before it are dropped as well
+    // Empty the FIFO on an acquisition reset by moving the read pointer up to the write pointer, in
+    // every cycle of the reset so that the last writes before it are dropped as well
     always @(posedge clk_read or negedge rst_core_n) begin
         if (!rst_core_n) begin
             issue_pointer <= 9'd0;
@@ -203,7 +204,6 @@ module csa_rec_fifo (
             entry_count   <= 2'd0;
             entry_write   <= 1'b0;
             entry_read    <= 1'b0;
-            flush_mark    <= 9'd0;
             read_alive    <= 1'b0;
         end else if (!acq_run) begin
             issue_pointer <= write_pointer_sync;
@@ -212,7 +212,6 @@ module csa_rec_fifo (
             entry_count   <= 2'd0;
             entry_write   <= 1'b0;
             entry_read    <= 1'b0;
-            flush_mark    <= write_pointer_sync;
             read_alive    <= 1'b0;
         end else begin
             landing <= read_issue;
@@ -227,9 +226,6 @@ module csa_rec_fifo (
                 entry_read <= ~entry_read;
             end
             entry_count <= occupancy[1:0];
-            if (flush_request) begin
-                flush_mark <= write_pointer_sync;
-            end
             read_alive <= 1'b1;
         end
     end
@@ -243,29 +239,58 @@ module csa_rec_fifo (
         end
     end
 
-    // flush request, kept through an acquisition reset
+    // flush marks, kept through an acquisition reset
+
+    // Every flush keeps a mark at the write pointer of its core cycle. token_here holds the mark at the
+    // issue pointer, and bit i of token_marks the mark at the later position whose low bits are i. The
+    // write pointer leads the issue pointer by at most 256, so no two later marks share a bit. The bit
+    // of the next position moves into token_here as the pointer reaches it, and leaves room for a mark
+    // 256 positions on. Only one column change runs at a time, so one columns mark is enough.
+    assign mark_here = flush_request & (write_pointer_sync == issue_pointer);
+    assign mark_next = flush_request & (write_pointer_sync == issue_pointer_next);
+
     always @(posedge clk_read or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            armed         <= 1'b0;
-            armed_columns <= 1'b0;
+            token_here    <= 1'b0;
+            token_marks   <= 256'd0;
+            columns_mark  <= 9'd0;
+            columns_armed <= 1'b0;
+        end else if (!acq_run) begin
+            // move every mark up to the write pointer with the read pointer
+            token_here    <= token_here | (|token_marks) | flush_request;
+            token_marks   <= 256'd0;
+            columns_mark  <= write_pointer_sync;
+            columns_armed <= columns_armed | flush_columns;
         end else begin
-            if (flush_request) begin
-                armed         <= 1'b1;
-                armed_columns <= (armed_columns & ~pop_token) | flush_columns;
+            if (read_issue) begin
+                token_here <= token_marks[issue_pointer_next[7:0]] | mark_next;
+                token_marks[issue_pointer_next[7:0]] <= 1'b0;
             end else if (pop_token) begin
-                armed         <= 1'b0;
-                armed_columns <= 1'b0;
+                token_here <= mark_here;
+            end else if (mark_here) begin
+                token_here <= 1'b1;
+            end
+
+            if (flush_request && !mark_here && !(read_issue && mark_next)) begin
+                token_marks[write_pointer_sync[7:0]] <= 1'b1;
+            end
+
+            if (flush_columns) begin
+                columns_mark  <= write_pointer_sync;
+                columns_armed <= 1'b1;
+            end else if (pop_token && out_columns) begin
+                columns_armed <= 1'b0;
             end
         end
     end
 
     assign out_valid   = (acq_run & (entry_count != 2'd0)) | token_ready;
     assign out_token   = entry_count == 2'd0;
-    assign out_columns = armed_columns;
+    assign out_columns = columns_armed & (columns_mark == issue_pointer);
     assign out_data    = entry_read ? entry1 : entry0;
 
     assign wake        = (write_gray_sync != read_gray) | (acq_run ^ read_alive);
-    assign busy        = landing | (entry_count != 2'd0) | armed;
-    assign flush_armed = armed;
+    assign busy        = landing | (entry_count != 2'd0) | flush_armed;
+    assign flush_armed = token_here | (|token_marks);
 
 endmodule
