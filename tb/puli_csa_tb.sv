@@ -92,6 +92,7 @@ module puli_csa_tb;
   `include "puli_csa_tb_ports.svh"
   `include "puli_csa_tb_tests.svh"
   `include "puli_csa_tb_fire.svh"
+  `include "puli_csa_tb_flush.svh"
 
   // Generate the clocks, with start phases that follow the seed
   initial begin : core_clock
@@ -170,7 +171,7 @@ module puli_csa_tb;
       "rate5":             watchdog_us = 200.0;
       "registers":         watchdog_us = 300.0;
       "encoder":           watchdog_us = 900.0;
-      "rows":              watchdog_us = 2000.0;
+      "rows":              watchdog_us = 5000.0;
       "resets":            watchdog_us = 400.0;
       "random":            watchdog_us = 800.0;
       default:             watchdog_us = 1000.0;
@@ -187,6 +188,7 @@ module puli_csa_tb;
     int    seed;
     int    workload_columns;
     logic  fire_only;
+    logic  flush_only;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -196,7 +198,9 @@ module puli_csa_tb;
     $display("[%0.1f ns] puli_csa_tb: test %s, seed %0d, clk_core period %0.3f ns", $realtime, test_name, seed, core_period);
 
     // The registers, encoder and rate16 runs end with fire control checks, which +fire_only runs alone
+    // The rows run ends with the flush mark checks, which +flush_only runs alone
     fire_only = $test$plusargs("fire_only");
+    flush_only = $test$plusargs("flush_only");
     power_on_reset();
     case (test_name)
       "workload", "rate16", "rate5": begin
@@ -216,7 +220,11 @@ module puli_csa_tb;
           test_encoder();
         test_fire_control();
       end
-      "rows":      test_rows();
+      "rows": begin
+        if (!flush_only)
+          test_rows();
+        flush_marks();
+      end
       "resets":    test_resets();
       "crossings": test_crossings();
       "random":    test_random();

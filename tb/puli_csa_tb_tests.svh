@@ -1231,23 +1231,27 @@ task automatic test_rows();
   reg_write(REG_FLUSH, 1);
   wait_drain("reversals");
 
-  $display("[%0.1f ns] rows: flush with records held in the FIFO, then a second flush merged", $realtime);
+  // Row 60 closes at the first mark. Its later records start a new accumulation, which the second flush closes.
+  $display("[%0.1f ns] rows: flush with records held in the FIFO, then a second flush while the first waits", $realtime);
   reg_write(REG_DISTANCE, 7);
   drain_stall_percent = 100;
   for (int tag = 20; tag < 70; tag += 10)
     queue_full_row(tag % 64);
   send_and_settle();
   core_cycles(200);
-  raw_write(REG_FLUSH, 1);
+  reg_write(REG_FLUSH, 1);
   reg_read(REG_STATUS, status);
   if (!status[0])
     fail("flush_busy is low while records wait in the FIFO behind a stalled drain");
   queue_random_row(60 % 64, 12, 64, 0);
   send_and_settle();
+  reg_read(REG_STATUS, status);
+  if (!status[0])
+    fail("flush_busy fell before the second flush, with the first one's records behind a stalled drain");
   reg_write(REG_FLUSH, 1);
   drain_stall_percent = 0;
-  wait_drain("merged flush");
-  wait_status_idle("merged flush");
+  wait_drain("second flush");
+  wait_status_idle("second flush");
 
   $display("[%0.1f ns] rows: the FIFO fills behind a stalled drain", $realtime);
   reg_write(REG_DISTANCE, 1);
