@@ -245,7 +245,7 @@ Resets
      - Assertion
      - Release
    * - ``rst_core_n``
-     - 120 ns
+     - the longer of 120 ns and four ``clk_fab`` cycles
      - asynchronous
      - any time, synchronised inside to ``clk_core`` and, for the FIFO's write
        side, to ``clk_acq``
@@ -260,13 +260,15 @@ Resets
 
 Keep all three functional clocks running while any reset is low. Each reset
 clears the halves of the crossings that face it in the other domains through
-synchronisers, and 120 ns covers the slowest of them (three ``clk_fab``
-cycles) with margin. The resets need no order, alone or together, because no
-port accepts a transfer while the logic behind it is in reset: ``rec_ready``
-stays low until both FIFO halves are out of reset, ``drain_valid`` and
-``fire_pulse`` stay low while the core is in reset, and an AHB access to a
-register during a core reset ends with an ERROR response. The core and
-acquisition logic leave reset two to three clock edges after their pin rises.
+synchronisers, and each minimum low time covers the slowest of them with
+margin. The slowest is the ``clk_fab`` synchroniser of the core reset, which
+takes up to three ``clk_fab`` cycles. The resets need no order, alone or
+together, because no port accepts a transfer while the logic behind it is in
+reset: ``rec_ready`` stays low until both FIFO halves are out of reset,
+``drain_valid`` and ``fire_pulse`` stay low while the core is in reset, and an
+AHB access to a register during a core reset ends with an ERROR response. The
+core and acquisition logic leave reset two to three clock edges after their pin
+rises.
 
 After ``rst_core_n`` rises the partitions clear their SRAMs for 512 core cycles
 (4.3 us). Records sent meanwhile wait in the FIFO. What a reset of one domain

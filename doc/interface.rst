@@ -40,7 +40,7 @@ active-low reset.
      - Minimum length
      - What it resets
    * - ``rst_core_n``
-     - 120 ns
+     - the longer of 120 ns and four ``clk_fab`` cycles
      - every ``clk_core`` register (registers, encoders, fire logic, dispatch,
        drain merge, all four partitions), the write side of the record FIFO
        through a ``clk_acq`` synchroniser, and the core half of the register bridge
@@ -87,7 +87,8 @@ No port accepts a transfer while the logic behind it is in reset. ``rec_ready``
 is low until both halves of the FIFO are out of reset, ``drain_valid`` is low
 while the core is in reset, and ``fire_pulse`` is low while the core is in reset.
 The reset lengths cover the slowest synchroniser that each reset must pass
-(three ``clk_fab`` cycles, 60 ns) with margin.
+with margin. For ``rst_core_n`` this is the slave's ``clk_fab`` synchroniser,
+which takes up to three ``clk_fab`` cycles.
 
 Ports of ``puli_csa``
 ---------------------
@@ -156,7 +157,8 @@ Ports of ``puli_csa``
 
 A transfer on a valid/ready pair happens at a rising clock edge where both are
 high. Once ``drain_valid`` is high it stays high, with ``drain_data`` and
-``drain_last`` unchanged, until the beat is taken.
+``drain_last`` unchanged, until the beat is taken. ``rec_valid`` may fall again
+without a transfer.
 
 Records
 -------
@@ -228,9 +230,10 @@ Flush
 A write of 1 to ``FLUSH`` marks the records that the FIFO holds at the core
 cycle of the write, as seen through the FIFO's synchronised write pointer. Once
 the last of them has passed dispatch, every open row is closed, in tag order
-starting at the row after the current one. Records written to the FIFO after
-the mark are dispatched after the flush. ``STATUS.flush_busy`` is high from the
-write until one cycle after the last close has been issued.
+starting at the row after that of the last record that dispatch passed on.
+Records written to the FIFO after the mark are dispatched after the flush.
+``STATUS.flush_busy`` is high from the write until one cycle after the last
+close has been issued.
 
 Changing the active columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,8 +242,9 @@ A write that changes ``COLUMNS`` starts a flush, holds every later record at
 dispatch, waits until the last closed row has left the drain port and every
 partition is idle, and then applies the new ``N`` to dispatch, the drain merge
 and the partitions in one cycle. Dispatch then resumes. ``STATUS.columns_busy``
-is high while this runs. A write with the current value does nothing. A write of
-0 or of more than 64 is ignored.
+is high while this runs, and the flush raises ``STATUS.flush_busy`` as a
+``FLUSH`` write does. A write of the ``N`` in use does nothing while no change
+runs. A write whose bits [6:0] are 0 or more than 64 is ignored.
 
 Grid words and the update rule
 ------------------------------
@@ -317,9 +321,9 @@ follows the previous last beat with no idle cycle when the next row is ready.
 
 ``line`` is the scan-axis grid line and ``index`` the index-axis position
 latched at the first fire of the accumulation. ``overrun`` is set when a fire
-into that row's table entry was lost (see below). ``stale`` is set when no fire
-was recorded for the accumulation. Its ``line`` and ``index`` are then those of
-the previous accumulation of the tag. Draining a cell clears it.
+with another ``line`` found that row's entry armed (see below). ``stale`` is set
+when no fire was recorded for the accumulation. Its ``line`` and ``index`` are
+then those of the previous accumulation of the tag. Draining a cell clears it.
 
 Encoders and fire
 -----------------
@@ -344,7 +348,9 @@ Backlash
    ``B`` counts. It moves only when ``r`` leaves the band ``c`` to ``c+B``: a
    raw step that would put ``r`` above ``c+B`` moves ``c`` up by one, and a raw
    step that would put ``r`` below ``c`` moves ``c`` down by one. After reset
-   ``r`` = ``c`` = 0. With ``B`` = 0, ``c`` equals ``r``.
+   ``r`` = ``c`` = 0. After a core reset the filters start from ``{a, b}`` =
+   00, so inputs in another state count one step, or set the encoder error
+   flag at 11. With ``B`` = 0, ``c`` equals ``r``.
 
 Grid lines
    Grid line ``k`` lies at ``c = k * P``. Whenever ``c`` steps onto a grid
@@ -400,8 +406,9 @@ along with the tag to the drain merge, and frees the entry. If the close and a
 table write meet on one entry in one cycle, the closed row takes the old
 contents and the fire arms the freed entry for the next accumulation. A fire in
 the cycle right after a recorded fire is not recorded and sets
-``STATUS.overrun``, so in a run of fires in consecutive cycles every second one
-is recorded. Fires two or more core cycles apart are always recorded.
+``STATUS.overrun``, but no entry's overrun flag. In a run of fires in
+consecutive cycles every second one is therefore recorded. Fires two or more
+core cycles apart are always recorded.
 
 Seen from the ports, a fire counts in the accumulation that a record closes if
 its ``fire_pulse`` rises no later than that record's transfer on ``rec_*``, and
@@ -420,7 +427,9 @@ Registers
 The registers sit behind the AHB-Lite slave at the byte addresses below. They
 live in ``clk_core``, and each access crosses the register bridge, so the slave
 adds wait states. Reads return the whole word on every byte lane. Writes of a
-byte or a halfword change only the addressed bytes.
+byte or a halfword change only the addressed bytes. Byte lanes are
+little-endian. Byte address ``4n+k`` uses bits ``8k+7`` to ``8k`` of
+``ahb_hwdata`` and ``ahb_hrdata``.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +469,8 @@ byte or a halfword change only the addressed bytes.
      - ``DROPPED``
      - RO, write clears
      - 0
-     - [31:0] records dropped at dispatch, saturating. Any write clears it.
+     - [31:0] records dropped at dispatch, saturating. Any write, of any size
+       and byte lane, clears the whole counter.
    * - 0x018
      - ``FILTER``
      - RW
@@ -508,9 +518,11 @@ applies the values that it holds in that cycle. Seen from the ports, an input
 edge at least ``L + 3`` core cycles before the address phase of the write uses
 the old values, one after the data phase has ended uses the new values, and one
 in between may use either. What a new value does to a scan in motion is given
-under the encoders and fire. A gain changed
-while records of that beam are in flight takes effect within a few cycles, and
-which record sees the new gain first is not defined.
+under the encoders and fire. A gain changed while records of that beam are in
+flight takes effect within a few cycles, and which record sees the new gain
+first is not defined. A ``DISTANCE`` written while records are in flight takes
+effect at dispatch within a few cycles, and which record first uses the new
+``D`` is not defined.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
@@ -554,8 +566,8 @@ they happen.
    * - write to ``FLUSH`` while a flush is busy
      - a second flush follows the first, with the mark of the new write
    * - write to ``COLUMNS`` while a change is busy
-     - the last value written is applied when the running change completes,
-       and no second flush starts
+     - the last value written, even the ``N`` in use, is applied when the
+       running change completes, and no second flush starts
 
 Order of meeting requests
 -------------------------
