@@ -2,7 +2,7 @@
   "top": "puli_csa",
   "files": ["rtl/csa_sync.v", "rtl/csa_reset_sync.v", "rtl/csa_clock_gate.v", "rtl/csa_clock_mux.v", "rtl/csa_sram_256x32.v",
             "rtl/grid_sram.v", "rtl/grid_queue.v", "rtl/grid_rmw.v", "rtl/grid_drain.v", "rtl/grid_init.v", "rtl/puli_grid.v",
-            "rtl/csa_rec_fifo.v", "rtl/csa_gain.v", "rtl/csa_dispatch.v", "rtl/csa_drain_merge.v", "rtl/csa_encoder.v",
+            "rtl/csa_rec_fifo.v", "rtl/csa_flush_marks.v", "rtl/csa_gain.v", "rtl/csa_dispatch.v", "rtl/csa_drain_merge.v", "rtl/csa_encoder.v",
             "rtl/csa_fire.v", "rtl/csa_ahb_slave.v", "rtl/csa_reg_bridge.v", "rtl/csa_regs.v", "rtl/csa_clock_enable.v",
             "rtl/puli_csa.v"],
   "inc": ["rtl"],

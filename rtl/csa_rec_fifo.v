@@ -14,8 +14,14 @@ module csa_rec_fifo (
     input  wire [63:0] rec_data,
     output reg         rec_ready,
 
-    input  wire        flush_request,
-    input  wire        flush_columns,
+    output wire [8:0]  write_pointer_sync,
+    output reg  [8:0]  issue_pointer,
+    output wire        read_issue,
+    output wire        pop_token,
+    output wire        acq_run,
+    input  wire        token_here,
+    input  wire        token_columns,
+    input  wire        marks_waiting,
 
     output wire        out_valid,
     output wire        out_token,
@@ -24,8 +30,7 @@ module csa_rec_fifo (
     input  wire        out_ready,
 
     output wire        wake,
-    output wire        busy,
-    output wire        flush_armed
+    output wire        busy
 );
 
     function [8:0] gray_to_binary;
@@ -114,9 +119,7 @@ module csa_rec_fifo (
 
     // storage
 
-    wire        read_issue;
     wire [63:0] read_word;
-    reg  [8:0]  issue_pointer;
 
     csa_sram_256x32 u_sram_low (
         .read_clk     (clk_read),
@@ -150,20 +153,11 @@ module csa_rec_fifo (
     reg        entry_read;
     reg [63:0] entry0;
     reg [63:0] entry1;
-    reg         token_here;
-    reg [255:0] token_marks;
-    reg [8:0]   columns_mark;
-    reg         columns_armed;
 
     wire [8:0] write_gray_sync;
-    wire [8:0] write_pointer_sync;
     wire [8:0] issue_pointer_next;
-    wire       acq_run;
     wire       available;
-    wire       mark_here;
-    wire       mark_next;
     wire       pop_record;
-    wire       pop_token;
     wire       token_ready;
     wire [2:0] occupancy;
 
@@ -239,58 +233,12 @@ module csa_rec_fifo (
         end
     end
 
-    // flush marks, kept through an acquisition reset
-
-    // Every flush keeps a mark at the write pointer of its core cycle. token_here holds the mark at the
-    // issue pointer, and bit i of token_marks the mark at the later position whose low bits are i. The
-    // write pointer leads the issue pointer by at most 256, so no two later marks share a bit. The bit
-    // of the next position moves into token_here as the pointer reaches it, and leaves room for a mark
-    // 256 positions on. Only one column change runs at a time, so one columns mark is enough.
-    assign mark_here = flush_request & (write_pointer_sync == issue_pointer);
-    assign mark_next = flush_request & (write_pointer_sync == issue_pointer_next);
-
-    always @(posedge clk_read or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            token_here    <= 1'b0;
-            token_marks   <= 256'd0;
-            columns_mark  <= 9'd0;
-            columns_armed <= 1'b0;
-        end else if (!acq_run) begin
-            // move every mark up to the write pointer with the read pointer
-            token_here    <= token_here | (|token_marks) | flush_request;
-            token_marks   <= 256'd0;
-            columns_mark  <= write_pointer_sync;
-            columns_armed <= columns_armed | flush_columns;
-        end else begin
-            if (read_issue) begin
-                token_here <= token_marks[issue_pointer_next[7:0]] | mark_next;
-                token_marks[issue_pointer_next[7:0]] <= 1'b0;
-            end else if (pop_token) begin
-                token_here <= mark_here;
-            end else if (mark_here) begin
-                token_here <= 1'b1;
-            end
-
-            if (flush_request && !mark_here && !(read_issue && mark_next)) begin
-                token_marks[write_pointer_sync[7:0]] <= 1'b1;
-            end
-
-            if (flush_columns) begin
-                columns_mark  <= write_pointer_sync;
-                columns_armed <= 1'b1;
-            end else if (pop_token && out_columns) begin
-                columns_armed <= 1'b0;
-            end
-        end
-    end
-
     assign out_valid   = (acq_run & (entry_count != 2'd0)) | token_ready;
     assign out_token   = entry_count == 2'd0;
-    assign out_columns = columns_armed & (columns_mark == issue_pointer);
+    assign out_columns = token_columns;
     assign out_data    = entry_read ? entry1 : entry0;
 
     assign wake        = (write_gray_sync != read_gray) | (acq_run ^ read_alive);
-    assign busy        = landing | (entry_count != 2'd0) | flush_armed;
-    assign flush_armed = token_here | (|token_marks);
+    assign busy        = landing | (entry_count != 2'd0) | marks_waiting;
 
 endmodule

@@ -223,6 +223,13 @@ module puli_csa (
     wire        fifo_ready;
     wire        fifo_wake;
     wire        fifo_busy;
+    wire [8:0]  fifo_write_pointer;
+    wire [8:0]  fifo_issue_pointer;
+    wire        fifo_issue;
+    wire        fifo_token_taken;
+    wire        fifo_acq_run;
+    wire        token_here;
+    wire        token_columns;
     wire        flush_armed;
 
     csa_rec_fifo u_rec_fifo (
@@ -237,16 +244,38 @@ module puli_csa (
         .rec_valid    (rec_valid),
         .rec_data     (rec_data),
         .rec_ready    (rec_ready),
-        .flush_request(flush_request),
-        .flush_columns(flush_columns),
+        .write_pointer_sync(fifo_write_pointer),
+        .issue_pointer(fifo_issue_pointer),
+        .read_issue   (fifo_issue),
+        .pop_token    (fifo_token_taken),
+        .acq_run      (fifo_acq_run),
+        .token_here   (token_here),
+        .token_columns(token_columns),
+        .marks_waiting(flush_armed),
         .out_valid    (fifo_valid),
         .out_token    (fifo_token),
         .out_columns  (fifo_columns),
         .out_data     (fifo_data),
         .out_ready    (fifo_ready),
         .wake         (fifo_wake),
-        .busy         (fifo_busy),
-        .flush_armed  (flush_armed)
+        .busy         (fifo_busy)
+    );
+
+    // flush marks
+
+    csa_flush_marks u_flush_marks (
+        .clk          (clk_dispatch),
+        .rst_n        (rst_core_sync_n),
+        .acq_run      (fifo_acq_run),
+        .write_pointer(fifo_write_pointer),
+        .issue_pointer(fifo_issue_pointer),
+        .issue        (fifo_issue),
+        .token_taken  (fifo_token_taken),
+        .flush_request(flush_request),
+        .flush_columns(flush_columns),
+        .token_here   (token_here),
+        .token_columns(token_columns),
+        .waiting      (flush_armed)
     );
 
     // gain

@@ -299,15 +299,16 @@ judge scan-flops [expr {[llength $plain] == 0 && $scan > 0}] \
 # The boxes are no fences, and the placer spreads a unit over its borders into its
 # neighbours. A cell counts as held within 250 um of its span, about one strip height
 # (249.5 um), which in release 1.0 held all but one of the drain merge's 12,972 cells.
-# Every cell of the encoder synchronisers and fire output flops must be held, since the
-# flow moves them beside their pins, and at least 90% of the record FIFO, which stands
+# Every cell of the encoder synchronisers and fire output flops and of the FIFO's flush
+# marks must be held, since the flow moves them into their areas, and at least 90% of the
+# record FIFO, which stands
 # under its banks, leaving room for cells pulled towards the units that they feed. The
 # legalizer moves 99.9% of the cells less than 22 um, but it threw one encoder cell
 # 1,070 um, which the full hold catches. The other areas only order the pins, because
 # the timing-driven placer moves those units with the data flow, so they are reported
 # and not judged.
 set unit_margin 250.0
-set held_units {pins 100 record 90}
+set held_units {pins 100 marks 100 record 90}
 
 # Return the setting of the environment, or its default.
 proc setting {name default} {

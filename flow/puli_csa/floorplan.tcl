@@ -216,6 +216,7 @@ array set unit_patterns {
   pins {u_encoder_*/u_sync_input/* u_fire/fire_pulse* u_fire/fire_row*}
   encoders {u_encoder_* u_fire/*}
   record {u_rec_fifo/*}
+  marks {u_flush_marks/*}
   gain {u_gain/*}
   dispatch {u_dispatch/*}
   merge {u_drain_merge/*}
@@ -336,18 +337,19 @@ proc area_around {west east south north} {
 # size the unit areas
 # The encoder synchronisers and the fire output flops take the west end of the rows under
 # the FIFO banks, beside the encoder margin and the fire pins, and the record FIFO takes
-# the rest of those rows. The gain, dispatch, drain merge, encoder and fire logic and
-# registers follow east of the banks, each as wide as its share of the cells, with a gap
-# between areas for the top's own cells. The encoder and fire logic stands beside the
-# registers that configure it, because its 140 nets to them and to the fire-position
-# table found no room in the band under the FIFO banks.
+# the rest of those rows. The FIFO's flush marks, the gain, dispatch, drain merge, encoder
+# and fire logic and registers follow east of the banks, each as wide as its share of the
+# cells, with a gap between areas for the top's own cells. The encoder and fire logic
+# stands beside the registers that configure it, because its 140 nets to them and to the
+# fire-position table found no room in the band under the FIFO banks, and the flush marks
+# stand outside that band for the same reason.
 set gap [snap $::env(AREA_GAP) $site_width]
 set bank_rows [expr {$bank_south - $strip_south}]
 set pins_east [snap [expr {max($::env(PIN_AREA_WIDTH), $unit_area(pins) / $utilization / $bank_rows)}] $site_width]
 set unit_boxes(pins) [area_around 0.0 $pins_east $strip_south $bank_south]
 set unit_boxes(record) [area_around [expr {$pins_east + $gap}] [expr {$bank_zone_east - $gap}] $strip_south $bank_south]
 
-set east_units {gain dispatch merge encoders registers}
+set east_units {marks gain dispatch merge encoders registers}
 set east_area 0.0
 foreach unit $east_units {
   set east_area [expr {$east_area + $unit_area($unit)}]
