@@ -79,10 +79,8 @@ export PLACE_DENSITY = 0.50
 export PLACE_MAX_DISPLACEMENT = 2000 100
 export PARTITION_OUTPUT_BUFFER = sg13g2_buf_8
 # The encoder synchronisers and fire output flops are moved into their area at the west
-# end after global placement, and the FIFO's flush marks east of the FIFO banks, spread
-# over their area in the order that global placement gave them.
-export UNIT_MOVES = pins marks
-export UNIT_SPREADS = marks
+# end after global placement.
+export UNIT_MOVES = pins
 
 # clock tree
 # Leaves of six sinks leave room for a FIFO bank's clock pin under the fanout limit of eight.

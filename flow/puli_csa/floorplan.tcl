@@ -337,19 +337,22 @@ proc area_around {west east south north} {
 # size the unit areas
 # The encoder synchronisers and the fire output flops take the west end of the rows under
 # the FIFO banks, beside the encoder margin and the fire pins, and the record FIFO takes
-# the rest of those rows. The FIFO's flush marks, the gain, dispatch, drain merge, encoder
-# and fire logic and registers follow east of the banks, each as wide as its share of the
-# cells, with a gap between areas for the top's own cells. The encoder and fire logic
-# stands beside the registers that configure it, because its 140 nets to them and to the
-# fire-position table found no room in the band under the FIFO banks, and the flush marks
-# stand outside that band for the same reason.
+# the rest of those rows. The gain, dispatch, drain merge, encoder and fire logic and
+# registers follow east of the banks, each as wide as its share of the cells, with a gap
+# between areas for the top's own cells. The encoder and fire logic stands beside the
+# registers that configure it, because its 140 nets to them and to the fire-position
+# table found no room in the band under the FIFO banks. The FIFO's flush marks stand
+# outside that band for the same reason, in the rows level with the banks just east of
+# them, above the records' way from the FIFO to the gain.
 set gap [snap $::env(AREA_GAP) $site_width]
 set bank_rows [expr {$bank_south - $strip_south}]
 set pins_east [snap [expr {max($::env(PIN_AREA_WIDTH), $unit_area(pins) / $utilization / $bank_rows)}] $site_width]
 set unit_boxes(pins) [area_around 0.0 $pins_east $strip_south $bank_south]
 set unit_boxes(record) [area_around [expr {$pins_east + $gap}] [expr {$bank_zone_east - $gap}] $strip_south $bank_south]
+set marks_east [snap [expr {$bank_zone_east + $unit_area(marks) / $utilization / ($strip_north - $bank_south)}] $site_width]
+set unit_boxes(marks) [list [list $bank_zone_east $bank_south $marks_east $strip_north]]
 
-set east_units {marks gain dispatch merge encoders registers}
+set east_units {gain dispatch merge encoders registers}
 set east_area 0.0
 foreach unit $east_units {
   set east_area [expr {$east_area + $unit_area($unit)}]
@@ -379,6 +382,27 @@ foreach unit [lsort [array names unit_boxes]] {
     $boxes_area [expr {100.0 * $unit_area($unit) / $boxes_area}] \
     [join [lmap box $unit_boxes($unit) {format "%.0f,%.0f-%.0f,%.0f" {*}$box}]]]
 }
+
+# fence the flush marks
+# The placer keeps the marks with the FIFO's pointers under the FIFO banks, whose rows
+# then overflowed at global routing, and moving them after global placement displaced the
+# gain that had taken their area. The fence holds them in their area through global
+# placement, and the resize stage takes it away again.
+set region [odb::dbRegion_create $block marks]
+$region setRegionType EXCLUSIVE
+foreach box $unit_boxes(marks) {
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+}
+set group [odb::dbGroup_create $region marks]
+set fenced 0
+foreach {name unit} [array get unit_of] {
+  if {$unit ne "marks"} continue
+  set inst [$block findInst $name]
+  $region addInst $inst
+  $group addInst $inst
+  incr fenced
+}
+puts "Fenced $fenced cells of marks"
 
 # share tie cells
 source $::env(PROJECT_ROOT)/flow/ties.tcl

@@ -1,13 +1,13 @@
-# Units moved into their areas
+# Units placed beside their pins
 
-# Move every cell of the units named in UNIT_MOVES into its floorplan area. The encoder
-# synchronisers and the fire output flops are moved beside their pins, because the
-# timing-driven placer draws them to the logic that they serve at the east end. A fence
-# through global placement kept them west, but it changed the whole placement, and the
-# band under the FIFO banks then overflowed at global routing. The FIFO's flush marks are
-# moved out of that band, where the placer puts them beside the FIFO's pointers and the
-# band's routing then overflows.
+# Move every cell of the units named in UNIT_MOVES into its floorplan area, to the point
+# of the area nearest to where global placement put it. The encoder synchronisers and the
+# fire output flops are moved so, because the timing-driven placer draws them to the logic
+# that they serve at the east end. A fence through global placement kept them west, but
+# it changed the whole placement, and the band under the FIFO banks then overflowed at
+# global routing.
 proc move_units_into_areas {} {
+  remove_fences
   set block [ord::get_db_block]
   set ::moved_insts {}
   set units $::env(UNIT_MOVES)
@@ -24,9 +24,9 @@ proc move_units_into_areas {} {
   }
   close $channel
 
-  # read the units' cells
+  # move the cells
   # The names keep the escaped brackets of generate blocks, so each line is split as text.
-  array set members {}
+  array set moved {}
   set channel [open $::env(BUILD_DIR)/2_1_floorplan.units]
   while {[gets $channel line] >= 0} {
     if {![regexp {^(\S+) (\S+)$} $line -> unit name]} {
@@ -40,40 +40,16 @@ proc move_units_into_areas {} {
     if {$inst eq "NULL"} {
       error "unit $unit names $name, which the database does not hold"
     }
-    lappend members($unit) $inst
+    lassign [lindex $boxes($unit) 0] west south east north
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set x [expr {min(max($x, $west), $east - [$master getWidth])}]
+    set y [expr {min(max($y, $south), $north - [$master getHeight])}]
+    $inst setLocation $x $y
+    lappend ::moved_insts $inst
+    incr moved($unit)
   }
   close $channel
-
-  # move the cells
-  # A unit in UNIT_SPREADS keeps the order of its cells, scaled from their placed extent
-  # onto its box. Another unit's cells go to the nearest point of the box.
-  set spreads [expr {[info exists ::env(UNIT_SPREADS)] ? $::env(UNIT_SPREADS) : {}}]
-  array set moved {}
-  foreach unit [array names members] {
-    lassign [lindex $boxes($unit) 0] west south east north
-    set spread [expr {[lsearch -exact $spreads $unit] >= 0}]
-    if {$spread} {
-      set xs [lmap inst $members($unit) {lindex [$inst getLocation] 0}]
-      set ys [lmap inst $members($unit) {lindex [$inst getLocation] 1}]
-      set placed_west [tcl::mathfunc::min {*}$xs]
-      set placed_south [tcl::mathfunc::min {*}$ys]
-      set x_scale [expr {double($east - $west) / max(1, [tcl::mathfunc::max {*}$xs] - $placed_west)}]
-      set y_scale [expr {double($north - $south) / max(1, [tcl::mathfunc::max {*}$ys] - $placed_south)}]
-    }
-    foreach inst $members($unit) {
-      lassign [$inst getLocation] x y
-      if {$spread} {
-        set x [expr {round($west + ($x - $placed_west) * $x_scale)}]
-        set y [expr {round($south + ($y - $placed_south) * $y_scale)}]
-      }
-      set master [$inst getMaster]
-      set x [expr {min(max($x, $west), $east - [$master getWidth])}]
-      set y [expr {min(max($y, $south), $north - [$master getHeight])}]
-      $inst setLocation $x $y
-      lappend ::moved_insts $inst
-      incr moved($unit)
-    }
-  }
   foreach unit $units {
     if {![info exists moved($unit)]} {
       error "unit $unit has no cells"
@@ -82,29 +58,20 @@ proc move_units_into_areas {} {
   }
 }
 
-# Return the buffers that global placement put on the data nets of some cells, through
+# Return the buffers that global placement put on the data nets of some flops, through
 # chains of buffers in both directions. Buffers that stand at the ports are left out, and
-# so are the reset, scan and clock nets of the flops, whose trees serve the whole strip.
+# so are the reset, scan and clock nets, whose trees serve the whole strip.
 proc placement_buffers {insts} {
   set found {}
   set queue {}
   foreach inst $insts {
-    if {[[$inst getMaster] isSequential]} {
-      set iterms {}
-      foreach pin {D Q} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL"} {
-          error "[$inst getName] has no pin $pin"
-        }
-        lappend iterms $iterm
+    foreach pin {D Q} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "[$inst getName] has no pin $pin"
       }
-    } else {
-      set iterms [$inst getITerms]
-    }
-    foreach iterm $iterms {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        lappend queue $net
+      if {[$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
       }
     }
   }
@@ -129,4 +96,23 @@ proc placement_buffers {insts} {
     }
   }
   return $found
+}
+
+# Take away the fences, which serve global placement alone, with their groups. The
+# cells keep their places, and check_placement stops on a database with a region.
+proc remove_fences {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    foreach inst [$region getRegionInsts] {
+      $region removeInst $inst
+    }
+    puts "Fence [$region getName] taken away"
+    odb::dbRegion_destroy $region
+  }
 }
