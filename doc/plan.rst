@@ -25,6 +25,16 @@ read-modify-write pipeline, and drains closed rows into a four-entry buffer.
 ``csa_drain_merge`` sends a header and then the column beats of partitions 0 to
 3 in order.
 
+A flush or a column change closes the open rows once the records that the FIFO
+held at its write have passed dispatch, so the FIFO issues a close token at the
+write pointer of each such write. Writes can come faster than the records ahead
+of them drain, and every write keeps its mark, so ``csa_flush_marks`` holds one
+mark bit for each FIFO position beyond the issue pointer (256) and one for the
+issue pointer itself. Writes at one write pointer share a token. The bits cost
+2,172 cells (34,025 um2 with scan flops) at synthesis, which sit in flops
+because the block has no SRAM to spare. Only one column change runs at a time,
+so a single position register carries the columns flag.
+
 .. list-table:: Rate budget at ``N`` active columns
    :header-rows: 1
 
@@ -485,7 +495,12 @@ end beside their pins, the record FIFO under the banks, then the gain, dispatch,
 drain merge, the encoder and fire logic and the registers eastwards, and each
 partition's dispatch outputs and drain inputs over its pin corridor. The
 ``pins`` unit is moved into its area after global placement (``UNIT_MOVES``),
-and its data nets are buffered again. The record FIFO keeps to its banks by
+and its data nets are buffered again. The flush marks take the rows level with
+the banks just east of them (424 x 143 um), above the records' way from the
+FIFO to the gain, and an exclusive fence holds them there through global
+placement only. Placed with the FIFO, they filled the band under the banks and
+global routing stopped on congestion, and moved after global placement they
+displaced the gain (``runs/20261227_puli_csa_flush_marks.rst``). The record FIFO keeps to its banks by
 itself. The other areas order the drain and AHB-Lite pins and colour the units
 in the layout pictures, but nothing holds their units there. Fences on them stopped the timing-driven
 placer, and units moved after placement missed timing by 2.9 ns or more (see
@@ -499,8 +514,8 @@ partition-floorplan``, or with ``make check-csa`` on the placed top. Because
 the strip orders its units from west to east, each cell is measured against its
 unit's span, from the west edge of the unit's boxes to their east edge, by how
 far the cell's centre lies outside it. A cell within 250 um of the span is
-held. Every cell of the ``pins`` unit must be held, and at least 90% of the
-record FIFO. The other units are reported. Cells that
+held. Every cell of the ``pins`` unit and of the flush marks must be held, and
+at least 90% of the record FIFO. The other units are reported. Cells that
 the flow adds after the floorplan, such as repair buffers, belong to no unit.
 
 The margin is one strip height (249.5 um), rounded up. Without fences the

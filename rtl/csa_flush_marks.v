@@ -13,10 +13,35 @@ module csa_flush_marks (
     input  wire       flush_request,
     input  wire       flush_columns,
 
+    output wire       issue_hold,
     output reg        token_here,
     output wire       token_columns,
     output wire       waiting
 );
+
+    // take each request with its write pointer
+    // A request crosses the strip from the registers, so it is registered here before it
+    // fans out to the marks. The FIFO issues no record in the cycle after the request, so
+    // the record at the marked position cannot leave ahead of its mark.
+    reg       request_held;
+    reg       columns_held;
+    reg [8:0] pointer_held;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_held <= 1'b0;
+            columns_held <= 1'b0;
+            pointer_held <= 9'd0;
+        end else begin
+            request_held <= flush_request;
+            columns_held <= flush_columns;
+            if (flush_request) begin
+                pointer_held <= write_pointer;
+            end
+        end
+    end
+
+    assign issue_hold = request_held;
 
     // Every flush keeps a mark at the write pointer of its core cycle. token_here holds the mark at the
     // issue pointer, and bit i of token_marks the mark at the later position whose low bits are i. The
@@ -29,11 +54,9 @@ module csa_flush_marks (
 
     wire [8:0] issue_pointer_next;
     wire       mark_here;
-    wire       mark_next;
 
     assign issue_pointer_next = issue_pointer + 9'd1;
-    assign mark_here          = flush_request & (write_pointer == issue_pointer);
-    assign mark_next          = flush_request & (write_pointer == issue_pointer_next);
+    assign mark_here          = request_held & (pointer_held == issue_pointer);
 
     // Keep the marks through an acquisition reset, which moves every one of them up to the write pointer
     // together with the issue pointer
@@ -44,13 +67,13 @@ module csa_flush_marks (
             columns_mark  <= 9'd0;
             columns_armed <= 1'b0;
         end else if (!acq_run) begin
-            token_here    <= token_here | (|token_marks) | flush_request;
+            token_here    <= token_here | (|token_marks) | request_held;
             token_marks   <= 256'd0;
             columns_mark  <= write_pointer;
-            columns_armed <= columns_armed | flush_columns;
+            columns_armed <= columns_armed | columns_held;
         end else begin
             if (issue) begin
-                token_here <= token_marks[issue_pointer_next[7:0]] | mark_next;
+                token_here <= token_marks[issue_pointer_next[7:0]];
                 token_marks[issue_pointer_next[7:0]] <= 1'b0;
             end else if (token_taken) begin
                 token_here <= mark_here;
@@ -58,12 +81,12 @@ module csa_flush_marks (
                 token_here <= 1'b1;
             end
 
-            if (flush_request && !mark_here && !(issue && mark_next)) begin
-                token_marks[write_pointer[7:0]] <= 1'b1;
+            if (request_held && !mark_here) begin
+                token_marks[pointer_held[7:0]] <= 1'b1;
             end
 
-            if (flush_columns) begin
-                columns_mark  <= write_pointer;
+            if (columns_held) begin
+                columns_mark  <= pointer_held;
                 columns_armed <= 1'b1;
             end else if (token_taken && token_columns) begin
                 columns_armed <= 1'b0;
@@ -72,6 +95,6 @@ module csa_flush_marks (
     end
 
     assign token_columns = columns_armed & (columns_mark == issue_pointer);
-    assign waiting       = token_here | (|token_marks);
+    assign waiting       = request_held | token_here | (|token_marks);
 
 endmodule

@@ -19,6 +19,7 @@ module csa_rec_fifo (
     output wire        read_issue,
     output wire        pop_token,
     output wire        acq_run,
+    input  wire        issue_hold,
     input  wire        token_here,
     input  wire        token_columns,
     input  wire        marks_waiting,
@@ -182,7 +183,7 @@ module csa_rec_fifo (
     assign available          = write_pointer_sync != issue_pointer;
     assign pop_record         = acq_run & (entry_count != 2'd0) & out_ready;
     assign occupancy          = {1'b0, entry_count} + {2'b00, landing} - {2'b00, pop_record};
-    assign read_issue         = acq_run & available & ~token_here & (occupancy < 3'd2);
+    assign read_issue         = acq_run & available & ~token_here & ~issue_hold & (occupancy < 3'd2);
 
     // The flush token is not stored, so a read-side clear cannot lose it
     assign token_ready = acq_run & token_here & ~landing & (entry_count == 2'd0);

@@ -228,6 +228,7 @@ module puli_csa (
     wire        fifo_issue;
     wire        fifo_token_taken;
     wire        fifo_acq_run;
+    wire        fifo_issue_hold;
     wire        token_here;
     wire        token_columns;
     wire        flush_armed;
@@ -249,6 +250,7 @@ module puli_csa (
         .read_issue   (fifo_issue),
         .pop_token    (fifo_token_taken),
         .acq_run      (fifo_acq_run),
+        .issue_hold   (fifo_issue_hold),
         .token_here   (token_here),
         .token_columns(token_columns),
         .marks_waiting(flush_armed),
@@ -273,6 +275,7 @@ module puli_csa (
         .token_taken  (fifo_token_taken),
         .flush_request(flush_request),
         .flush_columns(flush_columns),
+        .issue_hold   (fifo_issue_hold),
         .token_here   (token_here),
         .token_columns(token_columns),
         .waiting      (flush_armed)

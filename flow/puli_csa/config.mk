@@ -49,7 +49,9 @@ export CHANNEL = 20
 export MARGIN = 20
 export STRIP_BAND = 15
 export CORE_UTILIZATION = 56
-export STRIP_UTILIZATION = 56
+# The strip's cells, the flush marks among them, fill 59% of its rows, so that the die
+# stays within its area goal of 7,850,000 um2 (at 56% the strip would take three rows more).
+export STRIP_UTILIZATION = 59
 # The floorplan gives each unit of the strip an area, which orders the pins. A partition's
 # output area stands at the foot of the strip over its pin corridor.
 export OUTPUT_AREA_HEIGHT = 40
