@@ -383,26 +383,30 @@ foreach unit [lsort [array names unit_boxes]] {
     [join [lmap box $unit_boxes($unit) {format "%.0f,%.0f-%.0f,%.0f" {*}$box}]]]
 }
 
-# fence the flush marks
+# fence the flush marks and the record FIFO
 # The placer keeps the marks with the FIFO's pointers under the FIFO banks, whose rows
 # then overflowed at global routing, and moving them after global placement displaced the
-# gain that had taken their area. The fence holds them in their area through global
-# placement, and the resize stage takes it away again.
-set region [odb::dbRegion_create $block marks]
-$region setRegionType EXCLUSIVE
-foreach box $unit_boxes(marks) {
-  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+# gain that had taken their area. With the marks fenced in their own area, the placer
+# spread the gain into the rows under the east bank instead (23,500 um2), and those rows
+# overflowed in the same way. Each fence holds its unit, and keeps every other cell out,
+# through global placement, and the resize stage takes them away again.
+foreach unit {marks record} {
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType EXCLUSIVE
+  foreach box $unit_boxes($unit) {
+    odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  }
+  set group [odb::dbGroup_create $region $unit]
+  set fenced 0
+  foreach {name member} [array get unit_of] {
+    if {$member ne $unit} continue
+    set inst [$block findInst $name]
+    $region addInst $inst
+    $group addInst $inst
+    incr fenced
+  }
+  puts "Fenced $fenced cells of $unit"
 }
-set group [odb::dbGroup_create $region marks]
-set fenced 0
-foreach {name unit} [array get unit_of] {
-  if {$unit ne "marks"} continue
-  set inst [$block findInst $name]
-  $region addInst $inst
-  $group addInst $inst
-  incr fenced
-}
-puts "Fenced $fenced cells of marks"
 
 # share tie cells
 source $::env(PROJECT_ROOT)/flow/ties.tcl
