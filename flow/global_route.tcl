@@ -38,15 +38,14 @@ foreach from [all_clocks] {
   }
 }
 
-# Route the repaired nets, or every net again where the incremental route stops on
-# congestion. The top's band under the FIFO banks stopped it (GRT-0232) after the timing
-# repair, though a full route of the same placement converged.
-proc route_repairs {report} {
-  if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
-    puts "Incremental route stopped: $message"
-    puts "Routing every net again"
-    global_route -congestion_iterations 50 -congestion_report_file $report -verbose
-  }
+# Let a level with partitions route its repairs through congestion, and route every net
+# again after them, which must converge. On the top the routes that the repairs update
+# stopped the stage (GRT-0232, inside repair_design and at the end of an incremental
+# route) in the band under the FIFO banks, though a full route of the same placement
+# converged.
+set reroute [info exists ::env(PARTITION_PATTERN)]
+if {$reroute} {
+  grt::set_allow_congestion 1
 }
 
 # repair on routed parasitics
@@ -54,7 +53,7 @@ estimate_parasitics -global_routing
 repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement {*}[displacement_limit]
-route_repairs $reports/5_1_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
@@ -64,7 +63,11 @@ repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margi
 split_wide_nets
 global_route -start_incremental
 detailed_placement {*}[displacement_limit]
-route_repairs $reports/5_1_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+if {$reroute} {
+  grt::set_allow_congestion 0
+  global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_rerouted.rpt -verbose
+}
 
 # repair antennas
 # A level with partitions leaves its antennas to the rounds after detailed routing. Here
