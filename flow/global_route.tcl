@@ -38,12 +38,14 @@ foreach from [all_clocks] {
   }
 }
 
-# Let a level with partitions route its repairs through congestion, and route every net
-# again after them, which must converge. On the top the routes that the repairs update
-# stopped the stage (GRT-0232, inside repair_design and at the end of an incremental
-# route) in the band under the FIFO banks, though a full route of the same placement
-# converged.
+# Let a level with partitions route its repairs through congestion, and then route every
+# net again with congestion not allowed, so that the stage still stops if that route does
+# not converge. On the top the routes that the repairs update stopped the stage
+# (GRT-0232, inside repair_design and at the end of an incremental route) in the band
+# under the FIFO banks, though a full route of the same placement converged. Each
+# global_route call sets the flag anew, so the incremental ones carry it too.
 set reroute [info exists ::env(PARTITION_PATTERN)]
+set incremental [expr {$reroute ? {-allow_congestion} : {}}]
 if {$reroute} {
   grt::set_allow_congestion 1
 }
@@ -51,9 +53,9 @@ if {$reroute} {
 # repair on routed parasitics
 estimate_parasitics -global_routing
 repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-global_route -start_incremental
+global_route -start_incremental {*}$incremental
 detailed_placement {*}[displacement_limit]
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+global_route -end_incremental {*}$incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
@@ -61,11 +63,10 @@ remove_rebuffer_chains
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -verbose
 repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 split_wide_nets
-global_route -start_incremental
+global_route -start_incremental {*}$incremental
 detailed_placement {*}[displacement_limit]
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+global_route -end_incremental {*}$incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 if {$reroute} {
-  grt::set_allow_congestion 0
   global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_rerouted.rpt -verbose
 }
 
