@@ -57,10 +57,15 @@ global_route -start_incremental {*}$incremental
 detailed_placement {*}[displacement_limit]
 global_route -end_incremental {*}$incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
+# A level with partitions leaves its timing to the rounds on extracted parasitics after
+# detailed routing, since the top's 655 cells of timing repair here kept the full route
+# from converging in the band under the FIFO banks.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-remove_rebuffer_chains
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -verbose
+if {!$reroute} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+  remove_rebuffer_chains
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -verbose
+}
 repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 split_wide_nets
 global_route -start_incremental {*}$incremental
