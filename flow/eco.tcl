@@ -80,7 +80,10 @@ foreach inst [$block getInsts] {
 }
 
 # repair on extracted parasitics
-global_route -start_incremental
+# A level with partitions routes the repaired nets through congestion, as at global
+# routing, and leaves the rest to the detailed router.
+set incremental [expr {[info exists ::env(PARTITION_PATTERN)] ? {-allow_congestion} : {}}]
+global_route -start_incremental {*}$incremental
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $::env(SETUP_MARGIN)}]
 if {$hold_only} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin -verbose
@@ -122,7 +125,7 @@ dict for {name places} $pins_after {
   incr changed
 }
 puts "ECO: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/${eco_stage}_congestion.rpt
+global_route -end_incremental {*}$incremental -congestion_report_file $::env(BUILD_DIR)/reports/${eco_stage}_congestion.rpt
 
 # route the changes
 set arguments [list -output_drc $::env(BUILD_DIR)/reports/${eco_stage}_drc.rpt \
