@@ -57,22 +57,17 @@ global_route -start_incremental {*}$incremental
 detailed_placement {*}[displacement_limit]
 global_route -end_incremental {*}$incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
-# A level with partitions leaves its timing to the rounds on extracted parasitics after
-# detailed routing, since the top's 655 cells of timing repair here kept the full route
-# from converging in the band under the FIFO banks.
 estimate_parasitics -global_routing
-if {!$reroute} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-  remove_rebuffer_chains
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -verbose
-}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+remove_rebuffer_chains
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -verbose
 repair_design {*}[wire_length_limit] -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 split_wide_nets
 global_route -start_incremental {*}$incremental
 detailed_placement {*}[displacement_limit]
 global_route -end_incremental {*}$incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 # The full route after the repairs takes Metal3 at 0.25 rather than 0.35. At 0.35 it
-# had not converged after 90 congestion iterations, in the band under the FIFO banks,
+# had not converged after 300 congestion iterations, in the band under the FIFO banks,
 # though the first route converged after 30.
 if {$reroute} {
   set_global_routing_layer_adjustment Metal3 0.25
