@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started,
 again after the specification was written, once more when release 1.1 moved
 the encoders and fire logic towards their pins (rows E1 to E10), and for the
 fire control ECO of release 1.2, on its specification and RTL patch alone (rows
-F1 to F3). Each finding below was shown with a
+F1 to F3), and for the flush marks of release 1.3, on the RTL change and the
+first top run that it made (rows M1 to M5). Each finding below was shown with a
 concrete case. The table gives the case, its severity, the fix, and the test or
 run that covers it. Bench runs are named by their ``+test=`` argument, and
 ``grid`` and ``csa`` name the partition and top testbenches.
@@ -268,3 +269,59 @@ run that covers it. Bench runs are named by their ``+test=`` argument, and
        The integration notes say that release 1.1 answers 0x02C with ERROR,
        which tells the two apart.
      - csa ``registers`` (0x02C answered OKAY with 0x1 after reset)
+   * - M1
+     - With ``DISTANCE`` 31 and a half-rate drain, 400 records alternating
+       between tags 0 and 32 back up in the FIFO, then 240 of tag 5 follow.
+       ``FLUSH`` after record 479 and again after record 539, while the first
+       still waits: the FIFO kept one mark, which the second write moved, so
+       one row of tag 5 holds records 400 to 539 with maxima and first
+       arrivals taken across both. A ``COLUMNS`` write in either place loses
+       a flush the same way or lets later records pass under the old ``N``.
+     - high
+     - ``csa_flush_marks`` keeps one mark bit for each FIFO position beyond
+       the issue pointer and one at it, so every write issues its own token in
+       order. Writes at one write pointer share a token, and a single position
+       register carries the one column change that can run.
+     - csa ``rows`` (two rows of tag 5 for each of the four cases,
+       ``+flush_only`` runs them alone), and the step that writes a second
+       ``FLUSH`` while the first waits
+   * - M2
+     - The marks add 34,025 um2 of cells to the strip. Sized at 56%, the strip
+       grows from 249.48 to 260.82 um and the die to 7,910,552 um2, over its
+       goal of 7,850,000 um2.
+     - high
+     - The strip's rows are filled to 59%, which keeps the strip at
+       249.48 um and the die at 7,843,132 um2.
+     - top sign-off (``die_area_um2`` goal)
+   * - M3
+     - The placer puts the marks with the FIFO's pointers in the band under
+       the FIFO banks, the strip's most crowded rows. Global routing of the
+       first top run then stopped after the timing repair (``GRT-0232``).
+     - high
+     - The marks have an area of their own in the rows level with the banks,
+       east of them, held by a fence through global placement.
+     - top global routing and the floorplan check (every cell of the marks
+       held), ``runs/20261227_puli_csa_flush_marks.rst``
+   * - M4
+     - The request from the registers crosses the strip on six buffer stages
+       and then fans out to the 256 set enables, the worst path after the
+       first run's clock tree (+0.059 ns).
+     - medium
+     - The marks register each request with its write pointer, and the FIFO
+       issues no record in the next cycle, so the mark keeps the write's
+       pointer and the record at that position cannot pass it.
+     - top sign-off (timing in ``func``), csa ``rows``
+   * - M5
+     - The FIFO's unit simulation behind the first change never asserted the
+       acquisition reset or gated the read clock, and it passed a FIFO whose
+       columns flag was stuck at 0 and one whose acquisition reset dropped the
+       waiting marks.
+     - low
+     - A white-box simulation of the FIFO and the marks together (15 runs with
+       acquisition resets, a gated clock and up to 257 marks waiting; 152,027
+       records, 56,284 tokens, 0 errors) and a k-induction proof of one
+       watched position (depth 3, smtbmc with Z3) were run on 7dfe7cf. Each of
+       six planted faults fails the simulation, and the held-request fault
+       fails the proof. Neither is kept among the repository's tests.
+     - csa ``rows`` and ``resets`` on the block; the white-box runs above
+

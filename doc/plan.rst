@@ -483,11 +483,17 @@ wide. The top strip along the north side holds the two FIFO SRAMs
 stands at the die's west edge and the east bank just east of partition 0's pin
 corridor, so that the corridor opens straight into the strip.
 
-The strip's rows are sized for 56% of their area in cells, as in the
-partitions. With 590,000 um2 of cells (scan flops counted) the strip is
-249.5 um high and the die 5,945.28 x 1,319.22 um (7.84 mm2). Under the banks
-75 um of rows remain, and every westbound net shares them with the record FIFO,
-so global routing derates Metal3 by 0.35 and Metal5 by 0.1 only.
+The strip's rows are sized for 59% of their area in cells, so that the die
+keeps to its area goal. With 630,577 um2 of cells (scan flops counted) the strip
+is 249.48 um high and the die 5,945.28 x 1,319.22 um (7.84 mm2). At 56%, the
+partitions' figure, the strip would take three rows more and the die
+7,910,552 um2. Under the banks 91 um of rows remain, and every westbound net
+shares them with the record FIFO, so global routing derates Metal3 by 0.35 and
+Metal5 by 0.1 only. Incremental routes of the repairs there stopped on
+congestion, so the top routes its repairs at global routing with congestion
+allowed and then routes every net again, with Metal3 at 0.25, where congestion
+is not allowed. The top's timing repair waits for the final stage's rounds on
+extracted parasitics.
 
 The floorplan script gives each unit of the strip an area in the order of its
 data: the encoder synchronisers and the fire output stage (``pins``) at the west
@@ -496,14 +502,16 @@ drain merge, the encoder and fire logic and the registers eastwards, and each
 partition's dispatch outputs and drain inputs over its pin corridor. The
 ``pins`` unit is moved into its area after global placement (``UNIT_MOVES``),
 and its data nets are buffered again. The flush marks take the rows level with
-the banks just east of them (424 x 143 um), above the records' way from the
-FIFO to the gain, and an exclusive fence holds them there through global
-placement only. Placed with the FIFO, they filled the band under the banks and
-global routing stopped on congestion, and moved after global placement they
-displaced the gain (``runs/20261227_puli_csa_flush_marks.rst``). The record FIFO keeps to its banks by
-itself. The other areas order the drain and AHB-Lite pins and colour the units
-in the layout pictures, but nothing holds their units there. Fences on them stopped the timing-driven
-placer, and units moved after placement missed timing by 2.9 ns or more (see
+the banks just east of them (415 x 143 um), above the records' way from the
+FIFO to the gain, and the record FIFO takes the rows under the banks. An
+exclusive fence holds each of the two there through global placement only, and
+keeps other cells out. Placed with the FIFO, the marks filled the band under the
+banks, and with the marks alone fenced the gain spread into it, and both times
+global routing stopped on congestion. Moved after global placement, the marks
+displaced the gain (``runs/20261227_puli_csa_flush_marks.rst``). The other
+areas order the drain and AHB-Lite pins and colour the units in the layout
+pictures, but nothing holds their units there. Fences on them stopped the
+timing-driven placer, and units moved after placement missed timing by 2.9 ns or more (see
 the run records in ``runs/``), so the placer moves the gain, dispatch,
 registers, encoder and fire logic and partition outputs with the data flow.
 

@@ -58,3 +58,10 @@ eco-fire-a,2026-12-27,puli_csa_eco,6_0_patch,,,,,,,before e3d67d8,first ECO scri
 eco-fire-b,2026-12-27,puli_csa_eco,6_eco,0.049,0.000,0.074,,,,before e3d67d8,gates named as their output nets (STA-1652 on their SPEF nodes) and reset and scan enable nets at 9 loads; the ECO round repaired 35 nets across the top; not kept
 eco-fire-c,2026-12-27,puli_csa_eco,6_final,0.049,0.000,0.074,0,,802315,e3d67d8,gates named eco_ and every new pin on a net with room; 18 cells added and 3 removed; 52 nets rerouted; no repair in either mode; equivalence passed in a sign-off run of the working tree, and frozen placement failed only on the 3 removed gates, listed since
 release-12,2026-12-27,puli_grid+puli_csa_eco,make signoff,0.049,0.000,0.055,0,0,802315,0b18a92,clone with build/ empty (layouts by make route at 563fe84 and make gds-eco at 3469d35; no stage rerun); SIGNOFF PASS --release on the partition (29 checks) and the ECO (31 checks: frozen 18 added 3 removed 0 moved 78 nets rerouted; equiv; goals; record); project checks 9 of 9 on the ECO layout; scan-sim 12 chains; make signoff 3957 s; handoff 26 files; handoff-check 12 of 12; 4515 s in all
+marks-a,2026-12-27,puli_csa,5_1_grt,0.059,0.000,0.121,stopped,,,aa09e6c,clean clone; marks in the record FIFO (3234 cells and 59095 um2 in the FIFO unit); 36270 synthesized cells; placed -0.707 ns; +0.059 ns after the tree; first global route converged; the incremental route after the timing repair stopped on GRT-0232; die 7910552 um2 over the goal
+marks-b,2026-12-27,puli_csa,4_1_cts,-8.561,-1263.640,0.150,,,,87ae43c,marks as a unit of their own moved into an area ahead of the gain after global placement; 392 buffers taken off; placed -11.013 ns on the gain's multipliers; stopped
+marks-c,2026-12-27,puli_csa,3_3_place,-2.350,-35.900,,,,,9dc2b6b,scratch; marks fenced on the full-height area ahead of the gain; check_placement stopped on the region (vector range check) until the fence was taken away after global placement; not kept
+marks-d,2026-12-27,puli_csa,5_1_grt,0.210,0.000,0.132,0,,,9dc2b6b,marks fenced in the rows level with the banks; strip at 56%; placed -0.439 ns; first global route converged; stopped for the die goal (7910552 um2)
+marks-e,2026-12-27,puli_csa,5_1_grt,0.101,0.000,0.282,279,,,7dfe7cf,strip at 59% (die 7843132 um2) and requests registered at the marks; placed -1.427 ns (core reset recovery at the fire flops); first global route did not converge (GRT-0116); a probe of ten rounds left 279 overflows under the east bank where 23500 um2 of the gain had spread
+marks-f,2026-12-27,puli_csa,5_1_grt,0.149,0.000,0.215,stopped,,,fd16652,record FIFO fenced under its banks too (5500 um2 of the gain left there); placed -0.017 ns; first global route converged after 30 iterations; the incremental route after the timing repair (441 cells added) stopped on GRT-0232
+marks-g,2026-12-27,puli_csa,6_final,-1.070,-3.729,0.052,0,,,aa87f89,no timing repair at global routing on the top and its full route after repair_design at Metal3 0.25 (converged after 28 iterations); detailed routing clean; the first ECO round met -2.812 ns (422 endpoints) and left -0.991 ns by resizing; not kept

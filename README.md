@@ -8,37 +8,36 @@ of a 64 x 64 grid, fires the pulser at each scan-axis grid line, and streams
 finished rows to the DMA. It is built as one hardened grid partition
 (`puli_grid`, four SRAMs) placed four times under a top level (`puli_csa`, two
 FIFO SRAMs, three asynchronous clocks, a planned `clk_core` trunk with five
-regional clock gates). Release 1.2 adds the fire control register
-`FIRE_CONTROL`, which stops the pulser or limits it to forward moves, to the
-routed top of release 1.1 by a functional ECO.
+regional clock gates). Release 1.3 lays the top out again from its RTL, which
+now holds the fire control register `FIRE_CONTROL` (added to release 1.1's
+routed top by an ECO in release 1.2) and keeps a flush mark for every position
+of the record FIFO, so that a `FLUSH` or a column change written while an
+earlier flush waits no longer cancels it.
 
 ![puli_csa routed: four partitions below the top strip, the FIFO SRAMs at its west end, and the strip's cells coloured by unit](doc/puli_csa.png)
 
-In the picture the strip's units are coloured: record FIFO blue (under the
-FIFO SRAMs, light green), gain purple, dispatch yellow, each partition's
-dispatch outputs and drain inputs cyan, drain merge magenta, registers and
-AHB-Lite slave green, encoder and fire logic red, and the encoder synchronisers
-with the fire output stage dark green at the west edge. The halves of the strip
-are drawn larger in `doc/puli_csa_west.png` and `doc/puli_csa_east.png`, and
-the placed layout in `doc/puli_csa_placed*.png`. The pictures show release
-1.1's routed top, which the ECO of release 1.2 changes only at the east end of
-the strip (second picture below).
+The picture shows release 1.1's routed top, from which release 1.2 was made by
+an ECO; release 1.3's layout is not drawn yet. The strip's units are coloured:
+record FIFO blue (under the FIFO SRAMs, light green), gain purple, dispatch
+yellow, each partition's dispatch outputs and drain inputs
+cyan, drain merge magenta, registers and AHB-Lite slave green, encoder and fire
+logic red, and the encoder synchronisers with the fire output stage dark green
+at the west edge. The halves of the strip are drawn larger in
+`doc/puli_csa_west.png` and `doc/puli_csa_east.png`, and the placed layout in
+`doc/puli_csa_placed*.png`.
 
-**Status: signed off, release 1.2 (commit 0b18a92).** The release run of
-0b18a92, `make signoff`, `make handoff` and `make handoff-check`, gave SIGNOFF
-PASS with the release bars on the partition (29 checks) and on the ECO's
-configuration of the top (31 checks, its frozen table, equivalence, goals and
-record included), nine of nine project checks and the scan shift simulation of all 12
-chains on the ECO's layout, and a hand-off whose check passed in all twelve
-sessions (4,515 s in all, of which `make signoff` 3,957 s). It ran in a clone whose `build/` started
-empty, where `make route` had built the partition and the top at 563fe84 and
-`make gds-eco` the ECO at 3469d35. Neither commit differs from 0b18a92 in a
-flow input, and `make signoff` found every stage current. The ECO adds 18 cells
-to the routed top of release 1.1, removes 3, moves none and reroutes 78 nets,
-in 804 s against 4,709 s for the top's own flow
-([runs/20261227_puli_csa_fire_control_eco.rst](runs/20261227_puli_csa_fire_control_eco.rst)).
-
-![the ECO's new gates (green) and flops (yellow) at the east end of the strip](doc/puli_csa_eco.png)
+**Status: release 1.3 is not signed off.** Its RTL (commit 7dfe7cf, unchanged
+since) passes the top bench, 18 of 18 runs, with coverage of 100% of lines and
+99.7% of branches and 26 of 30 and 19 of 20 control mutants caught (`signoff
+run --only lock,design,bench,coverage,mutants` on the working tree), and `make
+four-state-rtl`, `make gates-rtl` and `make early-csa` pass. The partition is
+unchanged and passed `signoff run --release` again (29 checks) in a clone of
+d8c58ad. The top has been laid out from this RTL by the flow of 0e1106d, whose
+global routing now converges; its sign-off runs, the project's checks, the scan
+shift simulation and the hand-off of the new top had not completed when this
+page was written. The last signed-off release is 1.2 (commit 0b18a92), whose
+top is an ECO of release 1.1 and keeps a single flush mark; the figures in the
+table below are that release's.
 
 ## Releases
 
@@ -50,11 +49,13 @@ its commit.
 | 1.0 | 7ad5a8e | first release: both levels at the outline goals, trunk with five regional gates, hand-off files | release run of 7ad5a8e in a clean clone: SIGNOFF PASS `--release` at both levels, nine of nine project checks, scan shift of 12 chains, 6,837 s |
 | 1.1 | aec962b | encoder synchronisers and fire output stage beside their pins, with registered wires between the encoder and fire logic and the registers and table; fire latency L + 5; column changes from registered quiet cycles; partition gates placed against their pin drivers; hand-off SDC with resolved budgets, `shift` timing models, names that read back, `make handoff-check`; unit placement check; `make gates-rtl` | release run of aec962b in a clean clone: SIGNOFF PASS `--release` at both levels, nine of nine project checks, scan shift of 12 chains, hand-off check 12 of 12 sessions, 9,053 s |
 | 1.2 | 0b18a92 | `FIRE_CONTROL` (enable, forward only) as a functional ECO on release 1.1's routed top, with its patch of the RTL, testbench and model in `eco/`, its own sign-off configuration and review rows F1 to F3; the rule for settings written while the scan moves stated by the counted step | release run of 0b18a92: SIGNOFF PASS `--release` on the partition and on the ECO, nine of nine project checks and scan shift of 12 chains on the ECO layout, hand-off check 12 of 12 sessions, 4,515 s after the layouts |
+| 1.3 (not signed off) | | the top laid out again from its RTL, which holds `FIRE_CONTROL` and keeps a flush mark for every FIFO position (`csa_flush_marks`, review rows M1 to M5), with the marks and the record FIFO fenced in their areas through global placement and the strip filled to 59% to hold the die goal; the core reset's minimum length at a slow `clk_fab`, and ten rules of the specification stated | top routed; sign-off not complete |
 
 ## Targets and results
 
-Figures come from the release run of 0b18a92 (`make signoff`: `signoff run
---release` on the partition and on the ECO's configuration
+These are release 1.2's figures. They come from the release run of 0b18a92
+(`make signoff`: `signoff run --release` on the partition and on the ECO's
+configuration
 `signoff/puli_csa_eco.toml`, `make checks` and `make scan-sim
 SCAN_STAGE=6_final` on the ECO's layout, then `make handoff` and `make
 handoff-check`). The top rows are the ECO's. Its layout equals, byte for byte,
@@ -81,7 +82,7 @@ that of the working-tree build whose `--record` runs renewed
 | ECO cells added, removed, moved (goals) | at most 24, 3 and 0 | 18 (4 flops, 14 gates), 3 (the old address check), 0 | same (`cells_added`, `cells_removed`, `cells_moved`) |
 | ECO nets rerouted (goal) | at most 80 | 78 | same (`nets_rerouted`) |
 | ECO start kept | pins, pin order, outline, placement | unchanged, the 3 removed gates listed | same (`frozen`) |
-| ECO clock leaves that gained a flop | at most 8 sinks, clock-pin slew 150 ps | 3 leaves at 8 sinks, slew up to 48.0 ps, skew within a leaf up to 6.0 ps | `make eco-leaves` (slow corner, flow extraction) |
+| ECO clock leaves that gained a flop | at most 8 sinks, clock-pin slew 150 ps | 3 leaves at 8 sinks, slew up to 48.0 ps, skew within a leaf up to 6.0 ps | `make eco-leaves` at fba1ed2 (slow corner, flow extraction) |
 | ECO equal to the patched RTL's synthesis | proved | every register and output, in `func` with `scan_en` 0 | same (`equiv`) |
 | Flat timing, both modes, slow and fast | met | func setup +0.043 ns (a path inside a partition), func hold +0.041 ns, shift +15.648 / +0.055 ns (setup slow / hold fast) | `make flat-timing` |
 | Insertion, block pin to any core sink | 5.1 ns | 3.164 ns | `make clock-tree` |
@@ -102,8 +103,8 @@ that of the working-tree build whose `--record` runs renewed
 | Partition cells | about 16,000 | 15,954 placed, 13,275 synthesized (`QUEUE_DEPTH` 24) | partition sign-off |
 | Top cells | about 14,000 | 33,933 synthesized from the patched RTL (33,889 in release 1.1) | ECO sign-off (`synth_cells`) |
 | Channels between partitions | at most 25 um | 20.16 um | `make partition-floorplan` |
-| Mutants caught | 26 of 30, 14 of 20 control | grid 30 of 30 and 17 of 20; top 27 of 30 and 19 of 20, on release 1.1's RTL and on the patched RTL alike; the control survivor and two of the others are caught by `make gates-rtl` and `make four-state-rtl` | `make bench`, `make bench-eco` |
-| Coverage | 90% lines and branches | grid 100% and 100%, top 100% and 99.7% (patched RTL 100% and 99.7%) | `make bench`, `make bench-eco` |
+| Mutants caught | 26 of 30, 14 of 20 control | grid 30 of 30 and 17 of 20; top 27 of 30 and 19 of 20, on release 1.1's RTL and on the patched RTL alike; the control survivor and two of the others are caught by `make gates-rtl` and `make four-state-rtl` | `make bench`, and `make bench-eco` at fba1ed2 |
+| Coverage | 90% lines and branches | grid 100% and 100%, top 100% and 99.7% (patched RTL 100% and 99.7%) | `make bench`, and `make bench-eco` at fba1ed2 |
 | Hand-off files alone in OpenSTA | no unmatched constraint, unannotated net or unconstrained endpoint | 12 of 12 sessions pass, worst model arc 0.011 ns from the netlist against a tolerance of 0.101 ns | `make handoff-check` |
 
 The top level is about 2.4 times its cell estimate in synthesized cells. Most
@@ -133,14 +134,11 @@ GDS, and `make` rebuilds every result into `build/`.
 
 | Command | What it does |
 |---|---|
-| `make bench` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels (`make bench-eco` for the ECO) |
+| `make bench` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels |
 | `make place` | synthesis, floorplan, scan, power grid and placement of both levels |
 | `make route` | both levels to GDS, with the partition's views for the top |
-| `make signoff` | both levels to GDS, the fire control ECO of the top, `signoff run --release` on the partition and on the ECO, the project's own checks and the scan shift simulation on the ECO's layout |
-| `make bench-eco` | the ECO's test command: the patched RTL's bench with coverage and mutants |
-| `make eco` | applies `eco/fire_control.patch` to a copy of the RTL, synthesizes it and edits the routed top into `build/puli_csa_eco/` |
-| `make eco-leaves` | slew and skew of the clock leaves that gained the ECO's flops, before and after |
-| `make signoff-csa` | `signoff run --release` on release 1.1's top alone |
+| `make signoff` | both levels to GDS, `signoff run --release` on each, the project's own checks and the scan shift simulation |
+| `make signoff-grid`, `make signoff-csa` | `signoff run --release` on one level |
 | `make handoff` | the hand-off files of both levels into `build/handoff/`, with a manifest |
 | `make checks` | the project's own checks of the targets that `signoff` does not measure |
 | `make formal` | unbounded proof of the partition's forwarding pipeline (SBY, k-induction with smtbmc and Z3) |
@@ -151,21 +149,28 @@ GDS, and `make` rebuilds every result into `build/`.
 ## RTL freeze
 
 The RTL was frozen at commit 9698726, from which release 1.0 and the partition
-of both releases were signed off. Release 1.1 changes the top's RTL at commit
+of every release were signed off. Release 1.1 changes the top's RTL at commit
 ade5df0, for the placement of the encoders and fire logic that release 1.0's
 layout and its run records showed, after a review of the changed plan (rows E1
 to E10 of the design review). A later RTL change needs a reason from a report,
-a review or a failing test, named in its commit. Release 1.2 leaves the RTL and
-scripts of release 1.1 as they are, so that `make` rebuilds its routed top, and
-carries its change as `eco/fire_control.patch` (RTL, testbench and model), which
-`make eco-source` applies to a copy in `build/puli_csa_eco/source/`. Its
-specification is the interface page, and its review rows F1 to F3.
+a review or a failing test, named in its commit. Release 1.2 carried its change
+as a patch on a copy of the RTL, so that the routed top of release 1.1 stood as
+it was. Release 1.3 applies that patch to the RTL itself (9177840) and changes
+the top's RTL for the flush marks (aa09e6c, 87ae43c and 7dfe7cf, rows M1 to M5
+of the design review). The partition's RTL and layout are those of release 1.0.
+
+The fire control ECO of release 1.2 stays in the tree for the record, outside
+the build and CI: `eco/` (the patch, the scripted edit of the routed database,
+its stages and pictures), `flow/puli_csa_eco/config.mk` and
+`signoff/puli_csa_eco.toml`. Release 1.3's layout does not need them, and the
+patch no longer applies to the RTL. They run at commit fba1ed2, where `make
+gds-eco` builds the ECO from release 1.1's routed top and `make signoff-eco`
+signs it off.
 
 ## Hand-off
 
 `make handoff` writes the hand-off files into `build/handoff/` from the routed
-levels, which it builds first if they are missing. The top that it hands off is
-the fire control ECO of release 1.1's routed top (`build/puli_csa_eco/`). For each level
+levels, which it builds first if they are missing. For each level
 (`puli_grid/`, `puli_csa/`) it holds the GDS, the final netlist, SPEF at the
 slow, typical and fast corners, and the SDC of each mode (`_func.sdc`,
 `_shift.sdc`), in which every port budget is resolved to a number on the
@@ -194,22 +199,22 @@ testbenches (mutants and coverage included), the unbounded forwarding proof
 with its fault check, constraints for both modes, scan stitching with its
 shift simulation, both levels at the outline goals from RTL to GDS with their
 abstract and timing views, SIGNOFF PASS with the release bars at both levels
-from a clean checkout (releases 1.0, 1.1 and 1.2), the `clk_core` trunk with its
-dispatch H-tree and ungated groups inside every clock target and its
-partition clock pins balanced by construction, the encoder synchronisers and
-fire output stage beside their pins with registered wires to the rest of the
-strip (reviewed, rows E1 to E10), the top's power grid inside its share of the
-static drop, netlists and layouts that do not depend on the checkout's path,
-net names that the SPEF reader finds, the hand-off target with resolved
-constraints, timing models in both modes, its trunk latency report, manifest
-and a check that loads it alone, the integration notes, and the project's
-checks of the targets that `signoff` does not measure, all nine passing in
-the release run. Release 1.2 closes the fire control register as a functional
-ECO on release 1.1's routed top: its patch, reviewed (rows F1 to F3), the
-testbench and model from the specification, the scripted edit with its
-placement, clocking, scan stitching and routing of only the touched nets, its
-own sign-off configuration with the frozen table and goals, and the hand-off of
-the changed top.
+(releases 1.0, 1.1 and 1.3 from a clean checkout, release 1.2 on the ECO), the
+`clk_core` trunk with its dispatch H-tree and ungated groups inside every clock
+target and its partition clock pins balanced by construction, the encoder
+synchronisers and fire output stage beside their pins with registered wires to
+the rest of the strip (reviewed, rows E1 to E10), the top's power grid inside
+its share of the static drop, netlists and layouts that do not depend on the
+checkout's path, net names that the SPEF reader finds, the hand-off target with
+resolved constraints, timing models in both modes, its trunk latency report,
+manifest and a check that loads it alone, the integration notes, and the
+project's checks of the targets that `signoff` does not measure. Release 1.2
+closed the fire control register as a functional ECO (rows F1 to F3), and
+release 1.3 carries it in the RTL. Release 1.3 closes the lost flush marks
+(rows M1 to M5): a mark for every FIFO position, the testbench cases that fail
+without it, the marks' own floorplan area, the die held at its goal, and the
+specification's eleven corrections (the core reset's length at a slow
+`clk_fab` among them).
 
 Open:
 
@@ -218,10 +223,18 @@ Open:
   difference.
 - The top's antennas are repaired after detailed routing only, since the
   repair's reroute at global routing overflowed the band under the FIFO banks.
+  The top's repairs at global routing route through congestion, and a full
+  route of every net after them must converge
+  (`runs/20261227_puli_csa_flush_marks.rst`).
+- The strip's rows are filled to 59% (the partitions' figure is 56%) to hold
+  the die goal with the flush marks' 34,025 um2. The band under the FIFO banks
+  is the strip's most crowded routing, and the marks and the record FIFO are
+  fenced through global placement to keep other units out of it. The gain
+  keeps about 5,500 um2 in partition 0's output area, which is not fenced.
 - The block's Liberty models give `clk_core` a clock tree path of 1.47 to
   1.60 ns at the slow corner, the range of the partition clock pins, while the
   top's own registers take the clock 2.86 ns after the pin on average (trunk
-  report). Balance the SoC's tree against the trunk report.
+  report of release 1.2). Balance the SoC's tree against the trunk report.
 - Only the encoder synchronisers and the fire output stage stand beside their
   pins. The filters, quadrature decode, backlash correction, grid-line logic
   and fire holding register (about 1,200 cells) are placed by timing, in the
@@ -239,20 +252,33 @@ Open:
   with an allowance of 0.8 ns that the routed layouts of 4839c6c set, since
   the estimate after the tree misses the routed core tree and the lag of
   `clk_scan` to the muxes. A change of the trunk or the strip needs it checked
-  again against the ECO's `shift` round (how many nets it repairs).
-- Mutants that the sign-off benches cannot catch, each with its reason in the
-  plan: at the top, the AHB address phase taken outside the idle states (only
-  an interconnect that breaks AHB-Lite could show it), a partition clock gate
-  forced open and the dispatch enable flop without reset (no port changes, and
-  both fail `make four-state-rtl`, which the sign-off's mutant figures do not
-  count); in the partition, two SRAM read enables stuck on and a wait term
-  that forwarding makes redundant (no drained word or update changes). The
-  top bench's own checks for unknowns do nothing under the sign-off's
-  two-state simulator. Mutant 105 (the fire wake of `u_clock_enable` stuck
-  at 1, which keeps the dispatch clock running, 106 in the patched RTL's draw) survives the sign-off's bench,
-  so the top's control mutants stand at 19 of 20 against release 1.0's 20 of
-  20 (another draw, since the RTL line changed), and `make gates-rtl` catches
-  it.
+  again against the final stage's `shift` round (how many nets it repairs).
+- Mutants that the sign-off benches cannot catch: at the top, the AHB address
+  phase taken outside the idle states (only an interconnect that breaks
+  AHB-Lite could show it), a partition clock gate forced open and the dispatch
+  enable flop without reset (no port changes, and both fail `make
+  four-state-rtl`, which the sign-off's mutant figures do not count), the fire
+  wake of `u_clock_enable` stuck at 1 (keeps the dispatch clock running;
+  `make gates-rtl` catches it), and, new in this draw, the flush marks'
+  `columns_held` without reset (a flop that powers up at 1 gives the first
+  token at FIFO position 0 a columns flag, and dispatch then runs a column
+  change to the same `N`: records wait a few cycles, and no port shows a
+  different value); in the partition, two SRAM read enables stuck on and a
+  wait term that forwarding makes redundant (no drained word or update
+  changes). The top bench's own checks for unknowns do nothing under the
+  sign-off's two-state simulator. Draws with other seeds (a probe, not the
+  sign-off's draw) left survivors in the FIFO's `busy`, in a byte write to an
+  upper lane of `COLUMNS` while `N` is odd, in a `COLUMNS` write during a
+  running change, in the AHB slave's `refused`, in `grid_rmw`'s
+  `pipeline_busy` and in a clock gate's `scan_en`, with no test added for them.
+- The top bench's reference treats a `COLUMNS` write during a running change
+  as a change with a flush of its own, where the specification starts no
+  second flush. No test writes records between two such writes, so no check
+  depends on it.
+- The bench runs `clk_fab` at 50 MHz only, so the core reset's minimum length
+  at a slower `clk_fab` (four `clk_fab` cycles) is not simulated.
+- The white-box simulation and the proof of the flush marks (design review M5)
+  were run on 7dfe7cf outside the repository's tests and are not kept.
 - The forwarding proof covers `grid_rmw` and its SRAM wrappers from one reset
   with `scan_en` low. The queue, the drain sequencer and a reset in
   mid-traffic are not in it.
@@ -263,22 +289,17 @@ Open:
 - The partition's inputs were written to reach a flop through one gate, but
   synthesis restructures `drain_ready` into two to four levels. The port budget
   is met at sign-off.
-- The top holds 2.4 times its cell estimate (see above).
-- The skew across `clk_core` grew from 0.550 ns in release 1.0 to 0.654 ns
-  (target 0.8 ns), because the enable flop of partition 2's gate sits alone on
-  its tap, whose branch the balance step left 0.049 ns short, and the west
-  lockup latch takes the falling edge at the end of a longer trunk
-  (`runs/20261227_puli_csa_clock_skew.rst`). A wider balance cell would bring it
-  to 0.565 ns, but it is not a placement artefact and the cell would have to
-  move, which release 1.2's frozen placement forbids. It is left for the next
-  full implementation.
+- The top holds about 2.4 times its cell estimate (see above).
+- The skew across `clk_core` was 0.654 ns in release 1.2 (target 0.8 ns),
+  because the enable flop of partition 2's gate sits alone on its tap, whose
+  branch the balance step left 0.049 ns short, and the west lockup latch takes
+  the falling edge at the end of a longer trunk
+  (`runs/20261227_puli_csa_clock_skew.rst`). A wider balance cell would bring
+  it to 0.565 ns (scratch estimate); the new layout keeps the balance step as
+  it was.
+- The top's first ECO round on extracted parasitics met -2.812 ns when the
+  timing repair at global routing was left out (8cc6d0a); that layout
+  (-1.070 ns after the final stage) is not kept, and the repair is back.
 - `make handoff-check` compares only the arcs that a model holds, so a port
   whose arc is missing from the partition's own model goes unnoticed in the
   partition's sessions, though the top's sessions at that corner catch it.
-- The ECO rerouted 78 nets against the goal of 80: the 52 whose pins changed,
-  the 3 of the removed gates, and 23 neighbours that the detailed router moved
-  to make room, 15 of them
-  clock trunk and tree nets. Their new wires moved the trunk taps by up to
-  9 ps and the partition clock pins from 0.120 to 0.131 ns apart, within every
-  target. Holding the trunk's wires as special nets while the ECO routes would
-  keep them (`runs/20261227_release_1_2.rst`).
