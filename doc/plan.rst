@@ -492,8 +492,7 @@ shares them with the record FIFO, so global routing derates Metal3 by 0.35 and
 Metal5 by 0.1 only. Incremental routes of the repairs there stopped on
 congestion, so the top routes its repairs at global routing with congestion
 allowed and then routes every net again, with Metal3 at 0.25, where congestion
-is not allowed. The top's timing repair waits for the final stage's rounds on
-extracted parasitics.
+is not allowed.
 
 The floorplan script gives each unit of the strip an area in the order of its
 data: the encoder synchronisers and the fire output stage (``pins``) at the west

@@ -29,15 +29,23 @@ at the west edge. The halves of the strip are drawn larger in
 **Status: release 1.3 is not signed off.** Its RTL (commit 7dfe7cf, unchanged
 since) passes the top bench, 18 of 18 runs, with coverage of 100% of lines and
 99.7% of branches and 26 of 30 and 19 of 20 control mutants caught (`signoff
-run --only lock,design,bench,coverage,mutants` on the working tree), and `make
-four-state-rtl`, `make gates-rtl` and `make early-csa` pass. The partition is
-unchanged and passed `signoff run --release` again (29 checks) in a clone of
-d8c58ad. The top has been laid out from this RTL by the flow of 0e1106d, whose
-global routing now converges; its sign-off runs, the project's checks, the scan
-shift simulation and the hand-off of the new top had not completed when this
-page was written. The last signed-off release is 1.2 (commit 0b18a92), whose
-top is an ECO of release 1.1 and keeps a single flush mark; the figures in the
-table below are that release's.
+run --only lock,design,bench,coverage,mutants` on the working tree), and CI's
+eight landing checks pass on a clean clone of 1d0d063 (430 s). The partition is
+unchanged and passed `signoff run --release` again (29 checks) in clones of
+d8c58ad and 0e1106d. The top has been laid out from this RTL several times
+(`runs/20261227_puli_csa_flush_marks.rst`): the marks and the record FIFO are
+fenced in their areas, the die is at its goal (strip filled to 59%), and since
+aa87f89 global routing converges. The layout of aa87f89 routed clean but kept
+-1.070 ns of setup slack at the slow corner after the final stage, because its
+timing repair had been left to that stage, and is not kept. The run of 0e1106d,
+with the timing repair at global routing again, converged in global routing
+(0 overflows), but its global-routing timing estimate showed clock latencies up
+to 6.4 ns at the west end and -3.04 ns of setup; its detailed routing and
+final stage had not finished when this page was written, and none of the top's
+sign-off runs, project checks, scan shift simulation or hand-off has been run
+on a release 1.3 layout. The last signed-off release is 1.2 (commit 0b18a92),
+whose top is an ECO of release 1.1 and keeps a single flush mark; the figures
+in the table below are that release's.
 
 ## Releases
 
@@ -199,7 +207,7 @@ testbenches (mutants and coverage included), the unbounded forwarding proof
 with its fault check, constraints for both modes, scan stitching with its
 shift simulation, both levels at the outline goals from RTL to GDS with their
 abstract and timing views, SIGNOFF PASS with the release bars at both levels
-(releases 1.0, 1.1 and 1.3 from a clean checkout, release 1.2 on the ECO), the
+(releases 1.0 and 1.1 from a clean checkout, release 1.2 on the ECO), the
 `clk_core` trunk with its dispatch H-tree and ungated groups inside every clock
 target and its partition clock pins balanced by construction, the encoder
 synchronisers and fire output stage beside their pins with registered wires to
@@ -210,14 +218,21 @@ resolved constraints, timing models in both modes, its trunk latency report,
 manifest and a check that loads it alone, the integration notes, and the
 project's checks of the targets that `signoff` does not measure. Release 1.2
 closed the fire control register as a functional ECO (rows F1 to F3), and
-release 1.3 carries it in the RTL. Release 1.3 closes the lost flush marks
-(rows M1 to M5): a mark for every FIFO position, the testbench cases that fail
-without it, the marks' own floorplan area, the die held at its goal, and the
-specification's eleven corrections (the core reset's length at a slow
-`clk_fab` among them).
+release 1.3 carries it in the RTL. For the lost flush marks (rows M1 to M5)
+release 1.3 closes the RTL (a mark for every FIFO position), the testbench
+cases that fail without it, the plan and the review, and the specification's
+eleven corrections (the core reset's length at a slow `clk_fab` among them);
+its layout is open.
 
 Open:
 
+- Release 1.3's top is not signed off (see the status above). The layout of
+  0e1106d was still being routed; the next steps are its final stage, `signoff
+  run --record` and `--release` on the top, the project's checks, the scan
+  shift simulation, the hand-off and its check, and then the integration notes'
+  figures, which are still release 1.2's. If its clock latencies at the west
+  end stand after extraction, the full route after the repairs needs the clock
+  nets' wires kept as they were routed first.
 - The partition's timing view is written for a sharp edge at its clock pin,
   which the top drives with 0.08 to 0.09 ns of slew. Flat timing covers the
   difference.
