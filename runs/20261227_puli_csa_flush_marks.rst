@@ -123,10 +123,26 @@ and is not kept.
 Result
 ------
 
-The top of 0e1106d, with the timing repair at global routing and the full
-route after it at Metal3 0.25, was routed in a clone of that commit. Its
-figures and sign-off are given in the release record once its runs complete;
-the runs of this record end there.
+The top of 0e1106d, with the timing repair at global routing again and the
+full route after it at Metal3 0.25, converged in global routing (0 overflows
+after 33 iterations, 45,120 cells) and routed clean in detail, but the final
+stage's first timing on extracted parasitics read::
 
-Not checked here: the layouts of 87ae43c to aa87f89 were not signed off, and no
-figure of them beyond those above was read.
+   setup  slow  worst   -4.224 ns, total  -122.591 ns
+   hold   slow  worst   -0.594 ns, total    -0.594 ns
+   hold   fast  worst   -0.699 ns, total    -0.785 ns
+
+The worst path runs from partition 0's gate enable flop through seven
+``sg13g2_dlygate4sd3_1`` hold cells, each driving up to 0.2 pF, to the
+partition's gate (-4.224 ns). The timing at the end of global routing, on the
+routes of the full reroute, had shown clock latencies of up to 6.4 ns at the
+west end (the encoder synchronisers) against about 3 ns elsewhere, and hold
+misses of -2.8 ns. The timing repair at global routing had run on routes whose
+clock nets had lost their non-default rules in the congested first route
+(``GRT-0273``), and the hold cells that it inserted against those latencies
+stand on setup paths once the clock is routed as built. The run was stopped in
+the final stage. Keeping the clock nets' first routes through the repairs, and
+repairing only on them, is the next change to try.
+
+Not checked here: none of these layouts was signed off, and no figure of them
+beyond those above was read.

@@ -65,3 +65,4 @@ marks-d,2026-12-27,puli_csa,5_1_grt,0.210,0.000,0.132,0,,,9dc2b6b,marks fenced i
 marks-e,2026-12-27,puli_csa,5_1_grt,0.101,0.000,0.282,279,,,7dfe7cf,strip at 59% (die 7843132 um2) and requests registered at the marks; placed -1.427 ns (core reset recovery at the fire flops); first global route did not converge (GRT-0116); a probe of ten rounds left 279 overflows under the east bank where 23500 um2 of the gain had spread
 marks-f,2026-12-27,puli_csa,5_1_grt,0.149,0.000,0.215,stopped,,,fd16652,record FIFO fenced under its banks too (5500 um2 of the gain left there); placed -0.017 ns; first global route converged after 30 iterations; the incremental route after the timing repair (441 cells added) stopped on GRT-0232
 marks-g,2026-12-27,puli_csa,6_final,-1.070,-3.729,0.052,0,,,aa87f89,no timing repair at global routing on the top and its full route after repair_design at Metal3 0.25 (converged after 28 iterations); detailed routing clean; the first ECO round met -2.812 ns (422 endpoints) and left -0.991 ns by resizing; not kept
+marks-h,2026-12-27,puli_csa,6_eco,-4.224,-122.591,-0.699,0,,,0e1106d,timing repair at global routing back; full route after the repairs at Metal3 0.25 converged (33 iterations); detailed routing clean; extracted setup -4.224 ns through hold cells on partition 0's gate enable (the repair had seen west-end clock latencies of 6.4 ns on the rerouted clock nets); stopped in the final stage

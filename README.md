@@ -39,11 +39,11 @@ aa87f89 global routing converges. The layout of aa87f89 routed clean but kept
 -1.070 ns of setup slack at the slow corner after the final stage, because its
 timing repair had been left to that stage, and is not kept. The run of 0e1106d,
 with the timing repair at global routing again, converged in global routing
-(0 overflows), but its global-routing timing estimate showed clock latencies up
-to 6.4 ns at the west end and -3.04 ns of setup; its detailed routing and
-final stage had not finished when this page was written, and none of the top's
-sign-off runs, project checks, scan shift simulation or hand-off has been run
-on a release 1.3 layout. The last signed-off release is 1.2 (commit 0b18a92),
+(0 overflows) and routed clean in detail, but on extracted parasitics it read
+-4.224 ns of setup at the slow corner, through hold cells that the repair at
+global routing had inserted against clock nets detoured by the reroute, and it
+was stopped. None of the top's sign-off runs, project checks, scan shift
+simulation or hand-off has been run on a release 1.3 layout. The last signed-off release is 1.2 (commit 0b18a92),
 whose top is an ECO of release 1.1 and keeps a single flush mark; the figures
 in the table below are that release's.
 
@@ -226,13 +226,12 @@ its layout is open.
 
 Open:
 
-- Release 1.3's top is not signed off (see the status above). The layout of
-  0e1106d was still being routed; the next steps are its final stage, `signoff
-  run --record` and `--release` on the top, the project's checks, the scan
-  shift simulation, the hand-off and its check, and then the integration notes'
-  figures, which are still release 1.2's. If its clock latencies at the west
-  end stand after extraction, the full route after the repairs needs the clock
-  nets' wires kept as they were routed first.
+- Release 1.3's top is not signed off (see the status above). The next change
+  to try keeps the clock nets' first routes through the repairs at global
+  routing and repairs on them. Then the final stage, `signoff run --record`
+  and `--release` on the top, the project's checks, the scan shift simulation,
+  the hand-off and its check, and the integration notes' figures, which are
+  still release 1.2's.
 - The partition's timing view is written for a sharp edge at its clock pin,
   which the top drives with 0.08 to 0.09 ns of slew. Flat timing covers the
   difference.
