@@ -66,11 +66,7 @@ split_wide_nets
 global_route -start_incremental {*}$incremental
 detailed_placement {*}[displacement_limit]
 global_route -end_incremental {*}$incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
-# The full route after the repairs takes Metal3 at 0.25 rather than 0.35. At 0.35 it
-# had not converged after 300 congestion iterations, in the band under the FIFO banks,
-# though the first route converged after 30.
 if {$reroute} {
-  set_global_routing_layer_adjustment Metal3 0.25
   global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_rerouted.rpt -verbose
 }
 

@@ -118,7 +118,9 @@ export MAX_WIRE_LENGTH = 1000
 export DONT_USE_CELLS = sg13g2_buf_1
 
 # routing
-# The 56% strip left 31 global-route overflows with Metal3 at 0.5 and Metal5 at 0.15, all
-# in the band under the FIFO banks, where every westbound net shares 75 um of rows.
-export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.1
+# Every westbound net of the strip shares the band under the FIFO banks, where only
+# Metal3 and Metal5 run east to west. With Metal3 at 0.35 and Metal5 at 0.1, the global
+# router took nets near partition 0 round detours of up to 4 mm there, the repairs
+# buffered those detours, and the clock nets lost their rule in the rerouted band.
+export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.05
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
