@@ -488,11 +488,13 @@ keeps to its area goal. With 630,577 um2 of cells (scan flops counted) the strip
 is 249.48 um high and the die 5,945.28 x 1,319.22 um (7.84 mm2). At 56%, the
 partitions' figure, the strip would take three rows more and the die
 7,910,552 um2. Under the banks 91 um of rows remain, and every westbound net
-shares them with the record FIFO, so global routing derates Metal3 by 0.35 and
-Metal5 by 0.1 only. Incremental routes of the repairs there stopped on
-congestion, so the top routes its repairs at global routing with congestion
-allowed and then routes every net again, with Metal3 at 0.25, where congestion
-is not allowed.
+shares them with the record FIFO. Only Metal3 and Metal5 run east to west
+there, so the top's global routing derates Metal3 by 0.15 and Metal5 by 0.05
+only. At 0.35 and 0.1 the router met the band's capacity by detours of up to
+4 mm, which the repairs then buffered. Incremental routes of the repairs in the
+band stopped on congestion, so the top routes its repairs at global routing
+with congestion allowed and then routes every net again, where congestion is
+not allowed.
 
 The floorplan script gives each unit of the strip an area in the order of its
 data: the encoder synchronisers and the fire output stage (``pins``) at the west
