@@ -18,6 +18,9 @@ proc reached_pins {net} {
     set todo [lrange $todo 0 end-1]
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set cell [get_property [$pin instance] ref_name]
+      # Skip antenna diodes, which the router's repair may hang on a latch output. They
+      # take no data.
+      if {$cell eq "sg13g2_antennanp"} continue
       if {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
         foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
           lappend todo [get_nets -of_objects $output]
