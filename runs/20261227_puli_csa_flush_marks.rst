@@ -141,8 +141,8 @@ misses of -2.8 ns. The timing repair at global routing had run on routes whose
 clock nets had lost their non-default rules in the congested first route
 (``GRT-0273``), and the hold cells that it inserted against those latencies
 stand on setup paths once the clock is routed as built. The run was stopped in
-the final stage. Keeping the clock nets' first routes through the repairs, and
-repairing only on them, is the next change to try.
+the final stage. The detours had one cause, the band's capacity on Metal3 and
+Metal5, which the next run raised (``runs/20261227_puli_csa_band_capacity.rst``).
 
 Not checked here: none of these layouts was signed off, and no figure of them
 beyond those above was read.

@@ -66,3 +66,5 @@ marks-e,2026-12-27,puli_csa,5_1_grt,0.101,0.000,0.282,279,,,7dfe7cf,strip at 59%
 marks-f,2026-12-27,puli_csa,5_1_grt,0.149,0.000,0.215,stopped,,,fd16652,record FIFO fenced under its banks too (5500 um2 of the gain left there); placed -0.017 ns; first global route converged after 30 iterations; the incremental route after the timing repair (441 cells added) stopped on GRT-0232
 marks-g,2026-12-27,puli_csa,6_final,-1.070,-3.729,0.052,0,,,aa87f89,no timing repair at global routing on the top and its full route after repair_design at Metal3 0.25 (converged after 28 iterations); detailed routing clean; the first ECO round met -2.812 ns (422 endpoints) and left -0.991 ns by resizing; not kept
 marks-h,2026-12-27,puli_csa,6_eco,-4.224,-122.591,-0.699,0,,,0e1106d,timing repair at global routing back; full route after the repairs at Metal3 0.25 converged (33 iterations); detailed routing clean; extracted setup -4.224 ns through hold cells on partition 0's gate enable (the repair had seen west-end clock latencies of 6.4 ns on the rerouted clock nets); stopped in the final stage
+band-a,2026-12-27,puli_csa,5_1_grt,-0.267,-5.295,-0.026,0,,,scratch,Metal3 derated 0.15 and Metal5 0.05 on aa87f89's placement with aa87f89's global routing (no timing repair there); first route converged after 5 extra iterations; 47 buffers from repair_design; not kept
+band-b,2026-12-27,puli_csa,6_final,0.096,0.000,0.077,0,0,824853,479042e,the same derates with the timing repair at global routing (+0.077 ns and hold +0.035 ns there); detailed routing clean in 1928 s; -0.231 ns before the ECO round (205 endpoints); one open net after it (clk_dispatch_root) routed again by the open-net stage

@@ -1,21 +1,21 @@
 name,figure,value
 puli_csa,bench_fire_latency_cycles_beyond_filter,5
 puli_csa,bench_records_per_acq_cycle,1
-puli_csa,bench_traffic_end_ns,225078
-puli_csa,bench_traffic_start_ns,24244.9
-puli_csa,cell_area_um2,801921
+puli_csa,bench_traffic_end_ns,225237
+puli_csa,bench_traffic_start_ns,24403.2
+puli_csa,cell_area_um2,824853
 puli_csa,core_area_um2,7.84313e+06
 puli_csa,die_area_um2,7.84313e+06
-puli_csa,excepted_endpoints,264
+puli_csa,excepted_endpoints,276
 puli_csa,exceptions,25
-puli_csa,hold_slack_ns,0.055416
+puli_csa,hold_slack_ns,0.077303
 puli_csa,max_delays_ns,28
 puli_csa,period_ns,8.333
-puli_csa,power_mw,306.934
-puli_csa,setup_slack_ns,0.048956
-puli_csa,synth_cells,33889
-puli_csa,timed_endpoints,27901
-puli_csa,wire_length_um,3.80518e+06
+puli_csa,power_mw,313.429
+puli_csa,setup_slack_ns,0.095849
+puli_csa,synth_cells,36375
+puli_csa,timed_endpoints,29262
+puli_csa,wire_length_um,3.61351e+06
 puli_csa_eco,bench_fire_latency_cycles_beyond_filter,5
 puli_csa_eco,bench_records_per_acq_cycle,1
 puli_csa_eco,bench_traffic_end_ns,225237
