@@ -10,8 +10,8 @@ PLL, the front end's ADC clock and the fabric clock. Ports, formats and
 registers are specified in ``interface.rst``.
 
 The figures on this page were read by ``make handoff`` in the release run of
-commit 0b18a92 (release 1.2, whose top is the fire control ECO of release
-1.1's routed top), unless another command is named.
+release 1.3, on the layouts of commit 479042e (whose top is laid out by
+``make route`` from its RTL), unless another command is named.
 
 Clocks
 ------
@@ -76,29 +76,29 @@ count from the clock pin and hold the latency already.
      - Liberty min / max, typical
      - Liberty min / max, fast
    * - ``clk_core``
-     - 2.875
-     - 1.251
-     - 2.610 / 2.904
-     - 1.648 / 1.882
-     - 1.121 / 1.304
+     - 3.014
+     - 1.309
+     - 2.708 / 3.106
+     - 1.710 / 2.013
+     - 1.161 / 1.392
    * - ``clk_acq``
-     - 2.220
-     - 0.922
-     - 1.989 / 2.141
-     - 1.248 / 1.367
-     - 0.844 / 0.942
+     - 3.002
+     - 1.232
+     - 2.421 / 2.536
+     - 1.545 / 1.627
+     - 1.061 / 1.122
    * - ``clk_fab``
-     - 2.308
-     - 0.963
-     - 2.227 / 2.239
-     - 1.390 / 1.401
-     - 0.933 / 0.944
+     - 2.420
+     - 1.012
+     - 2.303 / 2.314
+     - 1.443 / 1.453
+     - 0.974 / 0.983
    * - ``clk_scan`` (``shift``)
-     - 3.090
-     - 1.333
-     - 2.770 / 3.235
-     - 1.741 / 2.087
-     - 1.181 / 1.454
+     - 3.240
+     - 1.393
+     - 2.870 / 3.269
+     - 1.801 / 2.105
+     - 1.220 / 1.451
 
 The means come from the trunk latency report and cover the top's own
 registers, not those inside the partitions or the SRAMs. They count the 5%
@@ -115,12 +115,14 @@ latency of the rising edge from the clock pin to the tap's input, early and
 late. Partition taps are named after the partition that their gate drives.
 Behind the dispatch gate, an H-tree of its own ends in four taps,
 ``dispatch_0`` to ``dispatch_3``, one above each partition. The ungated branch
-leaves the trunk at five taps, numbered from west to east: ``ungated_0`` under
-the west FIFO bank (38 clock pins: the record FIFO's ungated registers, the
-encoder synchronisers and the fire output stage), ``ungated_1`` to
-``ungated_3`` between partitions 1 and 3 (one to three gate enable registers
-each), and ``ungated_4`` at the east end (197 pins: the encoder and fire logic
-and the register bridge's ungated side).
+leaves the trunk at six taps, numbered from west to east: ``ungated_0`` under
+the west FIFO bank (15 clock pins: the encoder synchronisers and the fire
+output stage), ``ungated_1`` under the east FIFO bank (21 pins: the record
+FIFO's ungated registers), ``ungated_2`` and ``ungated_3`` above partitions 1
+and 2 (three and two gate enable registers, and the core reset synchroniser at
+``ungated_2``), and ``ungated_4`` and ``ungated_5`` above partition 3 at the
+east end (84 and 115 pins: the encoder and fire logic and the register
+bridge's ungated side).
 
 .. list-table:: Source to tap input in ns, early / late
    :header-rows: 1
@@ -131,75 +133,80 @@ and the register bridge's ungated side).
      - ``shift``, slow
      - ``shift``, fast
    * - ``u_grid0``
-     - 1.111 / 1.229
-     - 0.483 / 0.534
-     - 1.313 / 1.452
-     - 0.559 / 0.618
+     - 1.164 / 1.288
+     - 0.517 / 0.572
+     - 1.379 / 1.527
+     - 0.597 / 0.660
    * - ``u_grid1``
-     - 1.104 / 1.220
-     - 0.477 / 0.527
-     - 1.305 / 1.444
-     - 0.553 / 0.612
+     - 1.168 / 1.293
+     - 0.520 / 0.575
+     - 1.383 / 1.531
+     - 0.600 / 0.663
    * - ``u_grid2``
-     - 1.034 / 1.144
-     - 0.450 / 0.498
-     - 1.236 / 1.367
-     - 0.527 / 0.582
+     - 1.155 / 1.279
+     - 0.510 / 0.565
+     - 1.371 / 1.518
+     - 0.590 / 0.653
    * - ``u_grid3``
-     - 1.048 / 1.159
-     - 0.460 / 0.509
-     - 1.250 / 1.382
-     - 0.537 / 0.594
+     - 1.163 / 1.288
+     - 0.516 / 0.571
+     - 1.379 / 1.526
+     - 0.596 / 0.660
    * - ``dispatch``
-     - 0.913 / 1.010
-     - 0.367 / 0.406
-     - 1.115 / 1.233
-     - 0.444 / 0.491
+     - 0.922 / 1.021
+     - 0.375 / 0.415
+     - 1.137 / 1.260
+     - 0.455 / 0.504
    * - ``dispatch_0``
-     - 1.802 / 1.993
-     - 0.755 / 0.835
-     - 2.004 / 2.216
-     - 0.832 / 0.919
+     - 1.953 / 2.161
+     - 0.839 / 0.928
+     - 2.168 / 2.399
+     - 0.919 / 1.016
    * - ``dispatch_1``
-     - 1.825 / 2.018
-     - 0.773 / 0.855
-     - 2.027 / 2.241
-     - 0.850 / 0.940
+     - 1.968 / 2.178
+     - 0.851 / 0.941
+     - 2.184 / 2.416
+     - 0.931 / 1.030
    * - ``dispatch_2``
-     - 1.883 / 2.082
-     - 0.821 / 0.908
-     - 2.085 / 2.305
-     - 0.898 / 0.993
+     - 1.986 / 2.197
+     - 0.853 / 0.944
+     - 2.201 / 2.435
+     - 0.933 / 1.032
    * - ``dispatch_3``
-     - 1.888 / 2.087
-     - 0.826 / 0.913
-     - 2.090 / 2.311
-     - 0.902 / 0.997
+     - 1.988 / 2.200
+     - 0.856 / 0.946
+     - 2.204 / 2.438
+     - 0.935 / 1.035
    * - ``ungated_0``
-     - 1.431 / 1.583
-     - 0.677 / 0.749
-     - 1.633 / 1.806
-     - 0.754 / 0.833
+     - 1.507 / 1.668
+     - 0.727 / 0.804
+     - 1.722 / 1.906
+     - 0.807 / 0.892
    * - ``ungated_1``
-     - 1.082 / 1.197
-     - 0.486 / 0.538
-     - 1.284 / 1.420
-     - 0.563 / 0.623
+     - 1.226 / 1.357
+     - 0.577 / 0.639
+     - 1.441 / 1.595
+     - 0.657 / 0.727
    * - ``ungated_2``
-     - 0.981 / 1.085
-     - 0.417 / 0.461
-     - 1.183 / 1.308
-     - 0.493 / 0.546
+     - 1.015 / 1.124
+     - 0.440 / 0.487
+     - 1.230 / 1.362
+     - 0.520 / 0.576
    * - ``ungated_3``
-     - 1.121 / 1.240
-     - 0.511 / 0.565
-     - 1.323 / 1.463
-     - 0.588 / 0.650
+     - 1.056 / 1.170
+     - 0.464 / 0.514
+     - 1.272 / 1.408
+     - 0.544 / 0.602
    * - ``ungated_4``
-     - 1.449 / 1.603
-     - 0.684 / 0.756
-     - 1.651 / 1.826
-     - 0.760 / 0.841
+     - 1.261 / 1.396
+     - 0.600 / 0.664
+     - 1.476 / 1.634
+     - 0.680 / 0.753
+   * - ``ungated_5``
+     - 1.410 / 1.560
+     - 0.665 / 0.736
+     - 1.625 / 1.799
+     - 0.746 / 0.825
 
 .. list-table:: Arrival at the partition clock pins in ns, early / late
    :header-rows: 1
@@ -210,25 +217,25 @@ and the register bridge's ungated side).
      - ``shift``, slow
      - ``shift``, fast
    * - ``u_grid0/clk_core``
-     - 1.488 / 1.646
-     - 0.640 / 0.707
-     - 1.690 / 1.869
-     - 0.716 / 0.792
+     - 1.544 / 1.708
+     - 0.675 / 0.747
+     - 1.759 / 1.946
+     - 0.755 / 0.835
    * - ``u_grid1/clk_core``
-     - 1.496 / 1.654
-     - 0.637 / 0.705
-     - 1.697 / 1.877
-     - 0.714 / 0.789
+     - 1.573 / 1.741
+     - 0.686 / 0.759
+     - 1.789 / 1.979
+     - 0.766 / 0.847
    * - ``u_grid2/clk_core``
-     - 1.491 / 1.649
-     - 0.629 / 0.696
-     - 1.693 / 1.872
-     - 0.706 / 0.781
+     - 1.582 / 1.751
+     - 0.681 / 0.753
+     - 1.797 / 1.989
+     - 0.761 / 0.842
    * - ``u_grid3/clk_core``
-     - 1.460 / 1.615
-     - 0.627 / 0.694
-     - 1.662 / 1.838
-     - 0.704 / 0.778
+     - 1.629 / 1.802
+     - 0.701 / 0.775
+     - 1.844 / 2.041
+     - 0.780 / 0.863
 
 In ``shift`` the times count from the ``clk_scan`` pin. Inside each partition
 the clock takes at most 1.64 ns more to its registers and SRAMs at the slow
@@ -399,8 +406,8 @@ change before it.
 In ``shift`` the other functional pins are driven and strobed on ``clk_scan``
 with 10 ns each way, and no output is observed. The constraints take every
 input as driven by ``sg13g2_buf_2`` and every output as loaded by 15 fF. All
-budgets were met at sign-off (``signoff run signoff/puli_csa_eco.toml
---release`` in the release run of 0b18a92, timing in both modes).
+budgets were met at sign-off (``signoff run signoff/puli_csa.toml
+--release`` in the release run of release 1.3, timing in both modes).
 
 Timing models
 -------------
@@ -419,8 +426,9 @@ constraints' derates and clock uncertainty. Apply your own when you time the
 block as a cell. The capacitance of each output pin is the block's own wire
 from its output buffer to the pin, and the clock-to-output tables are indexed
 by the total capacitance of the pin's net, that wire included. Your timer must
-therefore add the pin's capacitance to the load, as OpenSTA does. Without it,
-clock-to-output reads up to 0.13 ns early at the slow corner (``scan_out[1]``).
+therefore add the pin's capacitance to the load, as OpenSTA does. Without
+it, clock-to-output reads up to 0.21 ns early at the slow corner
+(``drain_data[30]``).
 
 The models leave out:
 
@@ -465,7 +473,7 @@ file lists the means at all three corners. The copies propagate the clocks,
 since the numbers hold only for the routed trees. To time another pairing of
 check and corner, resolve the budgets again with that corner's mean. With the
 fast corner's ``-min`` numbers, hold at the slow corner reads pessimistic by
-the difference of the two means (1.2 to 1.6 ns), and on the release 1.0
+the difference of the two means (1.4 to 1.8 ns), and on the release 1.0
 layout the top's inputs then show hold slack down to -0.977 ns in OpenSTA.
 
 Hand-off files
@@ -486,13 +494,13 @@ list.
    * - ``puli_csa/puli_csa.gds``, ``puli_grid/puli_grid.gds``
      - layout of each level. The top's stream holds the partition, the SRAMs
        and the standard cells as well.
-     - ``make route``, the top's ECO by ``make gds-eco``
+     - ``make route``
    * - ``puli_csa/puli_csa.v``, ``puli_grid/puli_grid.v``
      - final netlist of each level, without fill cells
-     - ``make route``, the top's ECO by ``make eco``
+     - ``make route``
    * - ``puli_csa/puli_csa_{slow,typ,fast}.spef``, ``puli_grid/puli_grid_{slow,typ,fast}.spef``
      - extracted parasitics of each level per corner
-     - ``make route``, the top's ECO by ``make eco``
+     - ``make route``
    * - ``puli_csa/puli_csa_{func,shift}.sdc``, ``puli_grid/puli_grid_{func,shift}.sdc``
      - constraints of each mode, with each port budget resolved on the routed
        layout
@@ -520,8 +528,8 @@ checkout. ``make handoff`` depends on the routed levels as ``make signoff``
 does, so after a sign-off it starts no flow stage, and in a checkout without
 layouts it builds them first. ``make handoff HANDOFF_LEVELS=`` leaves that
 dependency out and only reads layouts that stand. In the release run of
-0b18a92 ``make handoff`` took 476 s with its fifteen OpenROAD sessions run one
-at a time, and started no flow stage, and ``make handoff-check`` 82 s.
+release 1.3 ``make handoff`` took 311 s with its fifteen OpenROAD sessions run
+one at a time, and started no flow stage, and ``make handoff-check`` 56 s.
 
 Checking the hand-off
 ---------------------
@@ -560,13 +568,13 @@ Every arc is allowed 2 ps more, above the largest difference of arcs that have
 neither simplification (1.6 ps, the recovery arcs of ``rst_core_n`` and
 ``rst_acq_n`` at the slow corner).
 
-In the release run of 0b18a92 all twelve sessions passed. No constraint
+In the release run of release 1.3 all twelve sessions passed. No constraint
 matched nothing, every loaded net was annotated and no endpoint was
 unconstrained. On the hand-off of release 1.0, written again with the same
 scripts, they passed as well, with the recovery arcs of ``rst_core_n`` and
 ``rst_acq_n`` 1.6 ps apart.
 
-.. list-table:: Worst differences between the models and the netlists, release 1.2
+.. list-table:: Worst differences between the models and the netlists, release 1.3
    :header-rows: 1
 
    * - Arc
@@ -586,9 +594,9 @@ scripts, they passed as well, with the recovery arcs of ``rst_core_n`` and
      - every level, mode and corner
    * - clock-to-output
      - 1,440 at the top, 420 in the partition
-     - -0.0107 ns
-     - 0.1005 ns
-     - ``scan_out[1]``, top, ``func`` and ``shift``, fast
+     - -0.0059 ns
+     - 0.0385 ns
+     - ``scan_out[10]``, top, ``func`` and ``shift``, fast
 
 Test
 ----
@@ -604,13 +612,16 @@ Known limits
 
 - The partition model gives the partition's internal clock latency as one
   value, written with a sharp edge at its clock pin. The top drives each
-  partition clock pin through a buffer with 0.076 to 0.088 ns of slew at the
+  partition clock pin through a buffer with 0.075 to 0.085 ns of slew at the
   slow corner (trunk report), so the model reads a little early. Flat timing
   (``make flat-timing``) meets setup by +0.043 ns in ``func`` at the slow
   corner, on a path inside a partition.
 - The ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk_core`` in
-  the block's models are 2.610 and 2.899 ns at the slow corner, while the
-  top's own registers take ``clk_core`` 2.871 ns after the pin on average and
-  the partition pins 1.63 to 1.66 ns. Balance against the trunk report's mean.
-- Hold margins at the fast corner are small: +0.055 ns at the top in
-  ``shift``, +0.074 ns at the top and +0.041 ns in the partition in ``func``.
+  the block's models are 2.708 and 3.106 ns at the slow corner, while the
+  top's own registers take ``clk_core`` 3.014 ns after the pin on average and
+  the partition pins 1.71 to 1.80 ns. The models give ``clk_acq`` 2.421 to
+  2.536 ns against a mean of 3.002 ns at its registers, and ``clk_fab`` 2.303
+  to 2.314 ns against 2.420 ns. Balance each clock against the trunk report's
+  mean.
+- Hold margins at the fast corner are small: +0.089 ns at the top in
+  ``shift``, +0.077 ns at the top and +0.041 ns in the partition in ``func``.

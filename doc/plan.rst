@@ -388,43 +388,44 @@ Trunk latency after routing
 parasitics (``scripts/trunk_latency.tcl``, one OpenROAD session per mode and
 corner) and writes ``build/handoff/puli_csa/puli_csa_trunk_latency.rpt``. The
 excerpt below is the functional mode at the slow corner, from the release run
-of commit aec962b. It gives the rising ``clk_core`` edge from the block
+of release 1.3 (layouts of commit 479042e). It gives the rising ``clk_core`` edge from the block
 pin, with the 5% derates.
 
 .. code-block:: text
 
    Tap        Cell                     Stages  In early   In late Out early  Out late
-   u_grid0    u_gate_grid0/u_cell           4     1.111     1.229     1.331     1.472
-   u_grid1    u_gate_grid1/u_cell           4     1.104     1.220     1.331     1.472
-   u_grid2    u_gate_grid2/u_cell           4     1.041     1.151     1.297     1.434
-   u_grid3    u_gate_grid3/u_cell           4     1.056     1.168     1.290     1.427
-   dispatch   u_gate_dispatch/u_cell        4     0.913     1.010     1.155     1.278
-   dispatch_0 u_dispatch_tap_0              8     1.803     1.994     1.954     2.160
-   dispatch_1 u_dispatch_tap_1              8     1.823     2.016     1.983     2.192
-   dispatch_2 u_dispatch_tap_2              8     1.880     2.079     2.022     2.236
-   dispatch_3 u_dispatch_tap_3              8     1.885     2.084     2.029     2.243
-   ungated_0  u_trunk_ungated_0_tap         6     1.431     1.583     1.522     1.683
-   ungated_1  u_trunk_ungated_1_tap         5     1.082     1.197     1.173     1.297
-   ungated_2  u_trunk_ungated_2_tap         5     0.981     1.085     1.069     1.182
-   ungated_3  u_trunk_ungated_3_tap         5     1.130     1.249     1.218     1.347
-   ungated_4  u_trunk_ungated_4_tap         6     1.449     1.602     1.542     1.705
+   u_grid0    u_gate_grid0/u_cell           4     1.164     1.288     1.386     1.534
+   u_grid1    u_gate_grid1/u_cell           4     1.168     1.293     1.405     1.555
+   u_grid2    u_gate_grid2/u_cell           4     1.155     1.279     1.402     1.552
+   u_grid3    u_gate_grid3/u_cell           4     1.163     1.288     1.435     1.588
+   dispatch   u_gate_dispatch/u_cell        4     0.922     1.021     1.195     1.324
+   dispatch_0 u_dispatch_tap_0              8     1.953     2.161     2.112     2.337
+   dispatch_1 u_dispatch_tap_1              8     1.968     2.178     2.133     2.360
+   dispatch_2 u_dispatch_tap_2              8     1.986     2.197     2.152     2.381
+   dispatch_3 u_dispatch_tap_3              8     1.988     2.200     2.156     2.385
+   ungated_0  u_trunk_ungated_0_tap         6     1.507     1.668     1.600     1.771
+   ungated_1  u_trunk_ungated_1_tap         5     1.226     1.357     1.318     1.459
+   ungated_2  u_trunk_ungated_2_tap         5     1.015     1.124     1.105     1.224
+   ungated_3  u_trunk_ungated_3_tap         5     1.056     1.170     1.145     1.268
+   ungated_4  u_trunk_ungated_4_tap         5     1.261     1.396     1.360     1.506
+   ungated_5  u_trunk_ungated_5_tap         6     1.410     1.560     1.504     1.665
 
    Partition clock pin          Early      Late      Slew
-   u_grid0/clk_core             1.488     1.646     0.075
-   u_grid1/clk_core             1.496     1.654     0.076
-   u_grid2/clk_core             1.499     1.657     0.089
-   u_grid3/clk_core             1.471     1.627     0.081
-   Late arrivals at the partition pins spread 0.030 ns
+   u_grid0/clk_core             1.544     1.708     0.075
+   u_grid1/clk_core             1.573     1.741     0.077
+   u_grid2/clk_core             1.582     1.751     0.081
+   u_grid3/clk_core             1.629     1.802     0.085
+   Late arrivals at the partition pins spread 0.094 ns
 
-The partition gates take the clock 1.15 to 1.23 ns (late) after the block pin,
+The partition gates take the clock 1.28 to 1.29 ns (late) after the block pin,
 against the plan's 1.4 ns for trunk and gate, and the partition pins follow at
-1.63 to 1.66 ns. The spread of 0.030 ns is 0.120 ns with OCV, inside the
+1.71 to 1.80 ns. The spread of 0.094 ns is 0.195 ns with OCV, inside the
 0.25 ns target (``make clock-tree``), since each gate stands against its pin
-driver. The dispatch gate's input is 0.2 ns earlier, and its four group taps
-follow at 1.99 to 2.08 ns, eight stages from the root mux. The ungated taps
+driver. The dispatch gate's input is 0.26 ns earlier, and its four group taps
+follow at 2.16 to 2.20 ns, eight stages from the root mux. The ungated taps
 have five or six stages, since each chain leaves the local buffer through a
 side buffer and has a buffer every 1,000 um. At the fast corner the partition
-gates take the clock 0.50 to 0.53 ns (late) after the block pin. In ``shift``
+gates take the clock 0.57 to 0.58 ns (late) after the block pin. In ``shift``
 the trunk carries ``clk_scan`` from its own pin, which adds about 0.2 ns at the slow
 corner.
 
@@ -434,9 +435,9 @@ Regional enables
 Each enable flop is clocked at full leaf latency (about 3.6 ns) and its gate at
 the trunk tap (about 1.4 ns). The enable therefore has one period less the 2.2
 ns tap-to-leaf difference, the gate's setup and the uncertainty, about 5.6 ns,
-and uses about 1.5 ns. After routing the gates take the clock 0.98 to 1.20 ns
-after the block pin and the top's registers 2.86 ns on average, so the
-difference is about 1.7 to 1.9 ns. No exception is written for it. The enable for edge m is
+and uses about 1.5 ns. After routing the gates take the clock 0.92 to 1.29 ns
+after the block pin and the top's registers 3.01 ns on average, so the
+difference is about 1.7 to 2.1 ns. No exception is written for it. The enable for edge m is
 registered at edge m-1 from the region's next-cycle demand and its ``busy``, so
 no transfer into a gated region completes on a stopped clock. A partition wakes
 for its own work and for entries that dispatch offers it, so with 16 active

@@ -68,3 +68,4 @@ marks-g,2026-12-27,puli_csa,6_final,-1.070,-3.729,0.052,0,,,aa87f89,no timing re
 marks-h,2026-12-27,puli_csa,6_eco,-4.224,-122.591,-0.699,0,,,0e1106d,timing repair at global routing back; full route after the repairs at Metal3 0.25 converged (33 iterations); detailed routing clean; extracted setup -4.224 ns through hold cells on partition 0's gate enable (the repair had seen west-end clock latencies of 6.4 ns on the rerouted clock nets); stopped in the final stage
 band-a,2026-12-27,puli_csa,5_1_grt,-0.267,-5.295,-0.026,0,,,scratch,Metal3 derated 0.15 and Metal5 0.05 on aa87f89's placement with aa87f89's global routing (no timing repair there); first route converged after 5 extra iterations; 47 buffers from repair_design; not kept
 band-b,2026-12-27,puli_csa,6_final,0.096,0.000,0.077,0,0,824853,479042e,the same derates with the timing repair at global routing (+0.077 ns and hold +0.035 ns there); detailed routing clean in 1928 s; -0.231 ns before the ECO round (205 endpoints); one open net after it (clk_dispatch_root) routed again by the open-net stage
+release-13,2026-12-27,puli_grid+puli_csa,signoff --release,0.096,0.000,0.077,0,0,824853,479042e,layouts of 479042e (partition from an empty build/ in 759 s; top from synthesis in 3740 s); release run in a clone of 0ea4582 beside the lock; SIGNOFF PASS --release on the partition (30 checks) and the top (31 checks); project checks 9 of 9 with the lockup-path check of 016d394 (8 of 9 before it); scan-sim 12 chains; handoff 26 files; handoff-check 12 of 12

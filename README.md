@@ -16,36 +16,24 @@ earlier flush waits no longer cancels it.
 
 ![puli_csa routed: four partitions below the top strip, the FIFO SRAMs at its west end, and the strip's cells coloured by unit](doc/puli_csa.png)
 
-The picture shows release 1.1's routed top, from which release 1.2 was made by
-an ECO; release 1.3's layout is not drawn yet. The strip's units are coloured:
-record FIFO blue (under the FIFO SRAMs, light green), gain purple, dispatch
-yellow, each partition's dispatch outputs and drain inputs
-cyan, drain merge magenta, registers and AHB-Lite slave green, encoder and fire
-logic red, and the encoder synchronisers with the fire output stage dark green
-at the west edge. The halves of the strip are drawn larger in
-`doc/puli_csa_west.png` and `doc/puli_csa_east.png`, and the placed layout in
-`doc/puli_csa_placed*.png`.
+The picture shows release 1.3's routed top. The strip's cells are coloured by
+unit: record FIFO crimson (under the FIFO SRAMs, light green), flush marks
+purple (beside the east SRAM), gain blue, dispatch yellow, each partition's
+dispatch outputs and drain inputs cyan, drain merge magenta, registers and
+AHB-Lite slave green, encoder and fire logic red, and the encoder
+synchronisers with the fire output stage dark green at the west edge. The
+halves of the strip are drawn larger in `doc/puli_csa_west.png` and
+`doc/puli_csa_east.png`, and the placed layout in `doc/puli_csa_placed*.png`.
 
-**Status: release 1.3 is not signed off.** Its RTL (commit 7dfe7cf, unchanged
-since) passes the top bench, 18 of 18 runs, with coverage of 100% of lines and
-99.7% of branches and 26 of 30 and 19 of 20 control mutants caught (`signoff
-run --only lock,design,bench,coverage,mutants` on the working tree), and CI's
-eight landing checks pass on a clean clone of 1d0d063 (430 s). The partition is
-unchanged and passed `signoff run --release` again (29 checks) in clones of
-d8c58ad and 0e1106d. The top has been laid out from this RTL several times
-(`runs/20261227_puli_csa_flush_marks.rst`): the marks and the record FIFO are
-fenced in their areas, the die is at its goal (strip filled to 59%), and since
-aa87f89 global routing converges. The layout of aa87f89 routed clean but kept
--1.070 ns of setup slack at the slow corner after the final stage, because its
-timing repair had been left to that stage, and is not kept. The run of 0e1106d,
-with the timing repair at global routing again, converged in global routing
-(0 overflows) and routed clean in detail, but on extracted parasitics it read
--4.224 ns of setup at the slow corner, through hold cells that the repair at
-global routing had inserted against clock nets detoured by the reroute, and it
-was stopped. None of the top's sign-off runs, project checks, scan shift
-simulation or hand-off has been run on a release 1.3 layout. The last signed-off release is 1.2 (commit 0b18a92),
-whose top is an ECO of release 1.1 and keeps a single flush mark; the figures
-in the table below are that release's.
+**Status: release 1.3 is signed off.** Its layouts come from commit 479042e:
+the partition was built from an empty `build/` and the top from its synthesis
+on, in clean clones. The release run, in a clone of 0ea4582 (documents and the
+pending list changed since 479042e, no flow input), started no flow stage and
+gave SIGNOFF PASS with the release bars on the partition (30 checks) and on
+the top (31 checks), nine of nine project checks with the lockup-path check of
+016d394, the scan shift of all 12 chains, and a hand-off whose check passed in
+12 of 12 sessions (`runs/20261227_release_1_3.rst`). The figures below are
+that run's. Later commits change documents and run records only.
 
 ## Releases
 
@@ -57,18 +45,14 @@ its commit.
 | 1.0 | 7ad5a8e | first release: both levels at the outline goals, trunk with five regional gates, hand-off files | release run of 7ad5a8e in a clean clone: SIGNOFF PASS `--release` at both levels, nine of nine project checks, scan shift of 12 chains, 6,837 s |
 | 1.1 | aec962b | encoder synchronisers and fire output stage beside their pins, with registered wires between the encoder and fire logic and the registers and table; fire latency L + 5; column changes from registered quiet cycles; partition gates placed against their pin drivers; hand-off SDC with resolved budgets, `shift` timing models, names that read back, `make handoff-check`; unit placement check; `make gates-rtl` | release run of aec962b in a clean clone: SIGNOFF PASS `--release` at both levels, nine of nine project checks, scan shift of 12 chains, hand-off check 12 of 12 sessions, 9,053 s |
 | 1.2 | 0b18a92 | `FIRE_CONTROL` (enable, forward only) as a functional ECO on release 1.1's routed top, with its patch of the RTL, testbench and model in `eco/`, its own sign-off configuration and review rows F1 to F3; the rule for settings written while the scan moves stated by the counted step | release run of 0b18a92: SIGNOFF PASS `--release` on the partition and on the ECO, nine of nine project checks and scan shift of 12 chains on the ECO layout, hand-off check 12 of 12 sessions, 4,515 s after the layouts |
-| 1.3 (not signed off) | | the top laid out again from its RTL, which holds `FIRE_CONTROL` and keeps a flush mark for every FIFO position (`csa_flush_marks`, review rows M1 to M5), with the marks and the record FIFO fenced in their areas through global placement and the strip filled to 59% to hold the die goal; the core reset's minimum length at a slow `clk_fab`, and ten rules of the specification stated | top routed; sign-off not complete |
+| 1.3 | 479042e | the top laid out again from its RTL, which holds `FIRE_CONTROL` and keeps a flush mark for every FIFO position (`csa_flush_marks`, review rows M1 to M5), with the marks and the record FIFO fenced in their areas through global placement, the strip filled to 59% to hold the die goal, and Metal3 and Metal5 derated by 0.15 and 0.05 for the band under the FIFO banks; the core reset's minimum length at a slow `clk_fab`, and ten rules of the specification stated | release run of 479042e's layouts in a clone of 0ea4582: SIGNOFF PASS `--release` at both levels, nine of nine project checks (lockup-path check of 016d394), scan shift of 12 chains, hand-off check 12 of 12 sessions |
 
 ## Targets and results
 
-These are release 1.2's figures. They come from the release run of 0b18a92
-(`make signoff`: `signoff run --release` on the partition and on the ECO's
-configuration
-`signoff/puli_csa_eco.toml`, `make checks` and `make scan-sim
-SCAN_STAGE=6_final` on the ECO's layout, then `make handoff` and `make
-handoff-check`). The top rows are the ECO's. Its layout equals, byte for byte,
-that of the working-tree build whose `--record` runs renewed
-`runs/signoff.csv`.
+These are release 1.3's figures, from its release run (`signoff run
+--release` on each level, `make checks` and `make scan-sim SCAN_STAGE=6_final`
+on the final layouts, then `make handoff` and `make handoff-check`). The
+`--record` run of the same top renewed `runs/signoff.csv`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -79,46 +63,42 @@ that of the working-tree build whose `--record` runs renewed
 | Insertion, partition pin to sink | 2.7 ns | 1.527 ns | same (`clock_latency_ns`) |
 | Skew within a partition | 0.6 ns | 0.146 ns | same (`clock_skew_ns`) |
 | Partition outline (goal) | at most 1,530,000 um2 | 1,461.12 x 1,047.06 um, 1,529,880 um2; 56.0% at the floorplan, 59.7% placed | same (`die_area_um2`, `utilisation_pct`) |
-| Top setup, slow corner, 5% OCV | met | +0.049 ns (func), +15.648 ns (shift), TNS 0 | ECO sign-off, `--release` |
-| Top hold, fast corner | met | +0.074 ns (func), +0.055 ns (shift) | same |
-| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | worst 0.235 ns | same (`port_skew_ns`) |
-| Top clock-pin slew, typical corner | 150 ps | 80.2 ps | same (`clock_slew_ps`) |
+| Top setup, slow corner, 5% OCV | met | +0.096 ns (func), +15.454 ns (shift), TNS 0 | top sign-off, `--release` |
+| Top hold, fast corner | met | +0.077 ns (func), +0.089 ns (shift) | same |
+| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | worst 0.216 ns | same (`port_skew_ns`) |
+| Top clock-pin slew, typical corner | 150 ps | 107.0 ps | same (`clock_slew_ps`) |
 | Top DRC, LVS, antennas, routing | clean | 0 DRC markers, LVS clean, no open net | same |
-| Top static IR drop | 1.0% of the 3% | 0.40% | same (`ir_drop_pct`) |
-| Top power, typical corner, full-rate workload | | 309.7 mW, of which the partitions 4 x 56.5 mW | same (`power_mw`) |
-| Top outline (goal) | at most 7,850,000 um2 | 5,945.28 x 1,319.22 um, 7,843,132 um2; strip 249.5 um, cells 802,315 um2 | same (`die_area_um2`) |
-| ECO cells added, removed, moved (goals) | at most 24, 3 and 0 | 18 (4 flops, 14 gates), 3 (the old address check), 0 | same (`cells_added`, `cells_removed`, `cells_moved`) |
-| ECO nets rerouted (goal) | at most 80 | 78 | same (`nets_rerouted`) |
-| ECO start kept | pins, pin order, outline, placement | unchanged, the 3 removed gates listed | same (`frozen`) |
-| ECO clock leaves that gained a flop | at most 8 sinks, clock-pin slew 150 ps | 3 leaves at 8 sinks, slew up to 48.0 ps, skew within a leaf up to 6.0 ps | `make eco-leaves` at fba1ed2 (slow corner, flow extraction) |
-| ECO equal to the patched RTL's synthesis | proved | every register and output, in `func` with `scan_en` 0 | same (`equiv`) |
-| Flat timing, both modes, slow and fast | met | func setup +0.043 ns (a path inside a partition), func hold +0.041 ns, shift +15.648 / +0.055 ns (setup slow / hold fast) | `make flat-timing` |
-| Insertion, block pin to any core sink | 5.1 ns | 3.164 ns | `make clock-tree` |
-| Skew across `clk_core` | 0.8 ns | 0.654 ns | same |
-| Skew among partition clock pins | 0.25 ns | 0.131 ns (0.120 ns in release 1.1, 0.227 ns in release 1.0) | same |
+| Top static IR drop | 1.0% of the 3% | 0.37% | same (`ir_drop_pct`) |
+| Top power, typical corner, full-rate workload | | 313.4 mW, of which the partitions 4 x 56.5 mW | same (`power_mw`) |
+| Top outline (goal) | at most 7,850,000 um2 | 5,945.28 x 1,319.22 um, 7,843,132 um2; strip 249.5 um, cells 824,853 um2 | same (`die_area_um2`) |
+| Flat timing, both modes, slow and fast | met | func setup +0.043 ns (a path inside a partition), func hold +0.041 ns, shift +15.454 / +0.089 ns (setup slow / hold fast) | `make flat-timing` |
+| Insertion, block pin to any core sink | 5.1 ns | 3.287 ns | `make clock-tree` |
+| Skew across `clk_core` | 0.8 ns | 0.623 ns | same |
+| Skew among partition clock pins | 0.25 ns | 0.195 ns (0.131 ns in release 1.2) | same |
 | Insertion and skew within a partition | 2.7 ns and 0.6 ns | 1.638 ns and 0.262 ns (partition pin to sink, SRAM clock pins included) | same |
-| `clk_core` flops behind a regional gate | 85% | 98.5% (16050 of 16288; the ECO adds 2 gated and 2 ungated flops) | `make clock-gating` |
-| Regional enables in one cycle, no exception | met | no exception covers them; setup slack 3.19 to 5.26 ns at slow, hold 0.91 to 1.60 ns at fast | `make gate-enables` |
-| Scan shift through every chain | 0s and 1s at every position | 12 chains (8 of the partitions, 4 of the top, two of them 2 flops longer after the ECO), 0 mismatches on the final netlists | `make scan-sim SCAN_STAGE=6_final` |
+| `clk_core` flops behind a regional gate | 85% | 98.6% (16,317 of 16,555) | `make clock-gating` |
+| Regional enables in one cycle, no exception | met | no exception covers them; setup slack 3.30 to 5.19 ns at slow, hold 0.87 to 1.55 ns at fast | `make gate-enables` |
+| Scan shift through every chain | 0s and 1s at every position | 12 chains (8 of the partitions at 1,342 flops, 4 of the top at 1,504), 0 mismatches on the final netlists | `make scan-sim SCAN_STAGE=6_final` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 places at both levels | `make topmetal2` |
-| Lockup latch paths, whose hold `func` cuts | only scan data pins enabled by `scan_en` | every latch reaches only such pins | `make lockup-paths` |
-| Four-state after reset | no unknown control output | pass on the patched RTL and on both final netlists | `make four-state` |
-| Encoder synchronisers and fire output stage beside their pins | held in their area | all 15 flops within 250 um of it; fire nets 268 to 462 um routed (5.7 to 6.2 mm in release 1.0) | `make partition-floorplan` |
+| Lockup latch paths, whose hold `func` cuts | only scan data pins enabled by `scan_en` | every latch reaches only such pins (an antenna diode on one latch output aside) | `make lockup-paths` |
+| Four-state after reset | no unknown control output | pass on both final netlists and on the RTL | `make four-state`, and `make four-state-rtl` in CI |
+| Encoder synchronisers and fire output stage beside their pins | held in their area | all 15 flops within 250 um of it; fire nets 72 to 899 um routed | `make partition-floorplan` |
 | `records_per_acq_cycle` | 1.0 | 1.000 at 64, 16 and 5 active columns | `make bench` (csa `workload`, `rate16`, `rate5`) |
 | `records_per_core_cycle` | 1.0 | 1.0 | `make bench` (grid) |
 | `drain_beats_per_core_cycle` | 1.0 | 1.0 | `make bench` (grid) |
-| Encoder edge to fire | filter length + 8 cycles | filter length + 5 at most (`bench_fire_latency_cycles_beyond_filter`); 17 cycles at length 12 | csa `encoder` |
+| Encoder edge to fire | filter length + 8 cycles | filter length + 5 at most (`bench_fire_latency_cycles_beyond_filter`) | csa `encoder` |
 | Partition cells | about 16,000 | 15,954 placed, 13,275 synthesized (`QUEUE_DEPTH` 24) | partition sign-off |
-| Top cells | about 14,000 | 33,933 synthesized from the patched RTL (33,889 in release 1.1) | ECO sign-off (`synth_cells`) |
+| Top cells | about 14,000 | 36,375 synthesized, 44,559 placed | top sign-off (`synth_cells`, `placed_cells`) |
 | Channels between partitions | at most 25 um | 20.16 um | `make partition-floorplan` |
-| Mutants caught | 26 of 30, 14 of 20 control | grid 30 of 30 and 17 of 20; top 27 of 30 and 19 of 20, on release 1.1's RTL and on the patched RTL alike; the control survivor and two of the others are caught by `make gates-rtl` and `make four-state-rtl` | `make bench`, and `make bench-eco` at fba1ed2 |
-| Coverage | 90% lines and branches | grid 100% and 100%, top 100% and 99.7% (patched RTL 100% and 99.7%) | `make bench`, and `make bench-eco` at fba1ed2 |
-| Hand-off files alone in OpenSTA | no unmatched constraint, unannotated net or unconstrained endpoint | 12 of 12 sessions pass, worst model arc 0.011 ns from the netlist against a tolerance of 0.101 ns | `make handoff-check` |
+| Mutants caught | 26 of 30, 14 of 20 control | grid 30 of 30 and 17 of 20; top 26 of 30 and 19 of 20; the top's control survivor and two of the others are caught by `make gates-rtl` and `make four-state-rtl` | sign-off `mutants` |
+| Coverage | 90% lines and branches | grid 100% and 100%, top 100% and 99.7% | sign-off `coverage` |
+| Hand-off files alone in OpenSTA | no unmatched constraint, unannotated net or unconstrained endpoint | 12 of 12 sessions pass, worst model arc 0.0059 ns from the netlist against a tolerance of 0.0385 ns | `make handoff-check` |
 
-The top level is about 2.4 times its cell estimate in synthesized cells. Most
+The top level is about 2.6 times its cell estimate in synthesized cells. Most
 of it is the fire-position table (64 x 32 flops) with its read mux and the gain
 table (64 x 16 flops) with two multipliers, both held in flops because the
-block has no SRAM beyond its 18. The logic stays inside the sign-off size bar
+block has no SRAM beyond its 18, and the flush marks (2,251 cells) add to it.
+The logic stays inside the sign-off size bar
 (1.5 times the planned ceiling of 28,000 cells).
 
 ## Documents
@@ -207,7 +187,8 @@ testbenches (mutants and coverage included), the unbounded forwarding proof
 with its fault check, constraints for both modes, scan stitching with its
 shift simulation, both levels at the outline goals from RTL to GDS with their
 abstract and timing views, SIGNOFF PASS with the release bars at both levels
-(releases 1.0 and 1.1 from a clean checkout, release 1.2 on the ECO), the
+(releases 1.0 and 1.1 from a clean checkout, release 1.2 on the ECO,
+release 1.3 on layouts built in clean clones), the
 `clk_core` trunk with its dispatch H-tree and ungated groups inside every clock
 target and its partition clock pins balanced by construction, the encoder
 synchronisers and fire output stage beside their pins with registered wires to
@@ -221,34 +202,32 @@ closed the fire control register as a functional ECO (rows F1 to F3), and
 release 1.3 carries it in the RTL. For the lost flush marks (rows M1 to M5)
 release 1.3 closes the RTL (a mark for every FIFO position), the testbench
 cases that fail without it, the plan and the review, and the specification's
-eleven corrections (the core reset's length at a slow `clk_fab` among them);
-its layout is open.
+eleven corrections (the core reset's length at a slow `clk_fab` among them),
+and a top laid out again and signed off.
 
 Open:
 
-- Release 1.3's top is not signed off (see the status above). The next change
-  to try keeps the clock nets' first routes through the repairs at global
-  routing and repairs on them. Then the final stage, `signoff run --record`
-  and `--release` on the top, the project's checks, the scan shift simulation,
-  the hand-off and its check, and the integration notes' figures, which are
-  still release 1.2's.
 - The partition's timing view is written for a sharp edge at its clock pin,
-  which the top drives with 0.08 to 0.09 ns of slew. Flat timing covers the
+  which the top drives with 0.075 to 0.085 ns of slew. Flat timing covers the
   difference.
 - The top's antennas are repaired after detailed routing only, since the
   repair's reroute at global routing overflowed the band under the FIFO banks.
   The top's repairs at global routing route through congestion, and a full
   route of every net after them must converge
-  (`runs/20261227_puli_csa_flush_marks.rst`).
+  (`runs/20261227_puli_csa_flush_marks.rst`). That band needs Metal3 and
+  Metal5 derated by only 0.15 and 0.05 on the top, since at 0.35 and 0.1 the
+  router took detours of up to 4 mm there
+  (`runs/20261227_puli_csa_band_capacity.rst`).
 - The strip's rows are filled to 59% (the partitions' figure is 56%) to hold
   the die goal with the flush marks' 34,025 um2. The band under the FIFO banks
   is the strip's most crowded routing, and the marks and the record FIFO are
   fenced through global placement to keep other units out of it. The gain
   keeps about 5,500 um2 in partition 0's output area, which is not fenced.
-- The block's Liberty models give `clk_core` a clock tree path of 1.47 to
-  1.60 ns at the slow corner, the range of the partition clock pins, while the
-  top's own registers take the clock 2.86 ns after the pin on average (trunk
-  report of release 1.2). Balance the SoC's tree against the trunk report.
+- The block's Liberty models give `clk_core` a clock tree path of 2.708 to
+  3.106 ns at the slow corner against a mean of 3.014 ns at the top's own
+  registers, `clk_acq` 2.421 to 2.536 ns against 3.002 ns, and `clk_fab`
+  2.303 to 2.314 ns against 2.420 ns (trunk report of release 1.3). Balance the
+  SoC's tree against the trunk report's means.
 - Only the encoder synchronisers and the fire output stage stand beside their
   pins. The filters, quadrature decode, backlash correction, grid-line logic
   and fire holding register (about 1,200 cells) are placed by timing, in the
@@ -298,22 +277,21 @@ Open:
   mid-traffic are not in it.
 - The hand-off SDC files give each budget one number, from the slow corner's
   mean clock arrival for `-max` and the fast corner's for `-min`. Timing hold
-  at the slow corner with them reads 1.2 to 1.6 ns pessimistic on the inputs
+  at the slow corner with them reads 1.4 to 1.8 ns pessimistic on the inputs
   (see the integration notes, Timing models).
 - The partition's inputs were written to reach a flop through one gate, but
   synthesis restructures `drain_ready` into two to four levels. The port budget
   is met at sign-off.
-- The top holds about 2.4 times its cell estimate (see above).
-- The skew across `clk_core` was 0.654 ns in release 1.2 (target 0.8 ns),
-  because the enable flop of partition 2's gate sits alone on its tap, whose
-  branch the balance step left 0.049 ns short, and the west lockup latch takes
-  the falling edge at the end of a longer trunk
-  (`runs/20261227_puli_csa_clock_skew.rst`). A wider balance cell would bring
-  it to 0.565 ns (scratch estimate); the new layout keeps the balance step as
-  it was.
-- The top's first ECO round on extracted parasitics met -2.812 ns when the
-  timing repair at global routing was left out (8cc6d0a); that layout
-  (-1.070 ns after the final stage) is not kept, and the repair is back.
+- The top holds about 2.6 times its cell estimate (see above).
+- The skew across `clk_core` is 0.623 ns (target 0.8 ns), between the
+  lockup latch `scan_lockup_9_2`, which takes the falling edge, and the core
+  reset synchroniser.
+- The sign-off's antenna check passes at both levels. A stricter reading of
+  the kit's antenna deck, which counts no protection from a driver that only a
+  higher metal joins, was run on the top's GDS outside `make signoff`. It
+  found ratios over 200 on one gate of the top, at the west edge (201.5), and
+  on five gates inside the partition (204 to 244, three of them over 220).
+  Nothing was repaired for it.
 - `make handoff-check` compares only the arcs that a model holds, so a port
   whose arc is missing from the partition's own model goes unnoticed in the
   partition's sessions, though the top's sessions at that corner catch it.
