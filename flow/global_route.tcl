@@ -8,11 +8,8 @@ source $::env(PROJECT_ROOT)/flow/routing.tcl
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
-# protect the level's macro pins
-set script $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/antennas.tcl
-if {[file exists $script]} {
-  source $script
-}
+# protect the block pins
+source $::env(PROJECT_ROOT)/flow/block_diodes.tcl
 
 # route
 # A failed route leaves its database and congestion report for a look, and stops the stage.

@@ -162,7 +162,7 @@ endif
 
 # routing
 $(B)/5_1_grt.stamp: $(B)/4_1_cts.odb $(SDC_FILE) flow/global_route.tcl flow/routing.tcl flow/report.tcl flow/fanout.tcl \
-  $(wildcard flow/$(LEVEL)/antennas.tcl) \
+  flow/block_diodes.tcl \
   flow/load.tcl $(CONFIG) $(LIBRARIES) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
