@@ -616,6 +616,22 @@ drives each output through an ``sg13g2_buf_1`` of its own, and without these
 buffers the first buffer on partition 0's ``busy`` net stood 378 um from the
 pin, which left 0.12 pF on that weak cell.
 
+Antenna diodes
+~~~~~~~~~~~~~~
+
+At both levels an ``sg13g2_antennanp`` stands beside every input of a hardened
+block, SRAM or partition, and beside every gate that a block output drives.
+They are placed before the first route, an input's diode just outside the
+block's halo on the side of its pin. The router's antenna check and the
+sign-off's read neither the metal nor the gates inside the blocks, and the
+kit's deck counts a driver that only a higher metal joins, so without these
+diodes three SRAM address nets of the partition passed every check and still
+reached ratios of 234 to 244 against the limit of 200 in the layout. Nets from
+tie cells get no diode, because each tie stands beside its pins. The partition
+holds 336 of these diodes. ``make antennas`` reads both layouts with a stricter
+copy of the kit's deck, which counts a diode or driver only from the metal
+that joins it. Under that reading a ratio up to 220 may stand.
+
 .. list-table:: Pin edges
    :header-rows: 1
 

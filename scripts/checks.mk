@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 
 CHECK_TARGETS = clock-tree clock-gating gate-enables clock-slew topmetal2 partition-floorplan four-state flat-timing \
-	lockup-paths
+	lockup-paths antennas
 .PHONY: checks four-state-rtl $(CHECK_TARGETS)
 
 CHECKS_STAGE ?= final
@@ -129,6 +129,40 @@ topmetal2:
 	  read -r gds shapes <<< "$$level"; \
 	  echo "== $@: $$gds"; \
 	  timeout $(CHECK_TIMEOUT) $(CHECK_PYTHON) scripts/check_topmetal2.py $$gds --min-shapes $$shapes || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]; } 2>&1 | tee $(CHECKS_DIR)/$@.log
+
+# antenna ratios by a stricter copy of the kit's deck
+# The copy counts a diffusion, driver or diode, only from the metal that joins it to the
+# gate, and reads the metal and gates inside the SRAMs and the partition, which the
+# sign-off's check does not. Under this reading a ratio up to 220 may stand against the
+# limit of 200, and every ratio over 200 is listed. The sed edits are confirmed in the
+# copy, since a changed deck would otherwise run unedited.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR = $(CHECKS_DIR)/antennas
+ANTENNA_THREADS ?= 4
+
+antennas:
+	@mkdir -p $(ANTENNA_DIR)
+	@{ failed=0; \
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc; \
+	if ! grep -q '"d" => diode, var =>' $(ANTENNA_DIR)/strict.drc || ! grep -q 'area(d) > 0.16 ? 0 : area' $(ANTENNA_DIR)/strict.drc \
+	  || grep -q 'area(d) > 0.16 ? 1 : 0' $(ANTENNA_DIR)/strict.drc; then \
+	  echo "FAIL the kit's antenna deck no longer takes the edits"; failed=1; \
+	fi; \
+	for level in "puli_grid $(GRID_GDS)" "puli_csa $(TOP_GDS)"; do \
+	  read -r name gds <<< "$$level"; \
+	  [ $$failed -eq 0 ] || break; \
+	  echo "== $@: $$name in $$gds"; \
+	  [ -f $$gds ] || { echo "FAIL no layout at $$gds"; failed=1; continue; }; \
+	  rm -f $(ANTENNA_DIR)/$$name.lyrdb; \
+	  start=$$(date +%s); \
+	  timeout $(CHECK_TIMEOUT) klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$$gds -rd topcell=$$name \
+	    -rd report=$(abspath $(ANTENNA_DIR))/$$name.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/$$name.log 2>&1 \
+	    || { echo "FAIL the deck stopped with status $$? (log in $(ANTENNA_DIR)/$$name.log)"; failed=1; continue; }; \
+	  echo "deck ran in $$(( $$(date +%s) - start )) s"; \
+	  $(CHECK_PYTHON) scripts/check_antennas.py $(ANTENNA_DIR)/$$name.lyrdb || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]; } 2>&1 | tee $(CHECKS_DIR)/$@.log
 
