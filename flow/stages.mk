@@ -199,8 +199,35 @@ $(B)/6_final.odb: $(B)/6_final.stamp
 	$(call openroad,6_opens_find,flow/opens.tcl,OPENS_STEP=find)
 	$(call openroad,6_opens_route,flow/opens.tcl,OPENS_STEP=route)
 	$(call openroad,6_opens_check,flow/opens.tcl,OPENS_STEP=check)
+	$(final_hold)
+	$(call routed_hold,hold_routed)
+	$(call routed_hold,hold_routed_shift,SDC_FILE=$(SHIFT_SDC_FILE))
 	$(call openroad,6_report,flow/final.tcl)
 endif
+
+# hold after the open nets
+# Routing an open clock net again moves its latency, and an ECO's detailed route can open
+# one again, which the extraction then leaves without parasitics. The first pass repairs
+# func hold on the routed nets and shift hold on the new extraction. The second repairs
+# each mode on a database whose open nets are routed, with a margin of 0.05 ns for the
+# last reroute, since after the first pass the top still missed shift hold by 0.032 ns.
+define final_hold
+	$(call openroad,6_hold_extract,flow/extract.tcl,EXTRACT_STAGE=6_final)
+	$(call openroad,6_hold,flow/eco.tcl,ECO_INPUT=6_final ECO_STAGE=6_hold ECO_HOLD_ONLY=1 ECO_OUTPUT=6_1_hold)
+	$(call openroad,6_hold_shift_extract,flow/extract.tcl,EXTRACT_STAGE=6_1_hold)
+	$(call openroad,6_hold_shift,flow/eco.tcl,SDC_FILE=$(SHIFT_SDC_FILE) ECO_INPUT=6_1_hold ECO_STAGE=6_hold_shift ECO_HOLD_ONLY=1)
+	$(call openroad,6_hold_opens_find,flow/opens.tcl,OPENS_STEP=find)
+	$(call openroad,6_hold_opens_route,flow/opens.tcl,OPENS_STEP=route)
+	$(call openroad,6_hold_opens_check,flow/opens.tcl,OPENS_STEP=check)
+endef
+
+define routed_hold
+	$(call openroad,6_$(1)_extract,flow/extract.tcl,EXTRACT_STAGE=6_final)
+	$(call openroad,6_$(1),flow/eco.tcl,$(2) ECO_INPUT=6_final ECO_STAGE=6_$(1) ECO_HOLD_ONLY=1 ECO_HOLD_MARGIN=0.05)
+	$(call openroad,6_$(1)_opens_find,flow/opens.tcl,OPENS_STEP=find)
+	$(call openroad,6_$(1)_opens_route,flow/opens.tcl,OPENS_STEP=route)
+	$(call openroad,6_$(1)_opens_check,flow/opens.tcl,OPENS_STEP=check)
+endef
 
 # layout stream
 # KLayout streams the final DEF with the cells' and macros' own GDS, from the scripts of the flow.
