@@ -10,8 +10,8 @@ PLL, the front end's ADC clock and the fabric clock. Ports, formats and
 registers are specified in ``interface.rst``.
 
 The figures on this page were read by ``make handoff`` in the release run of
-release 1.3, on the layouts of commit 479042e (whose top is laid out by
-``make route`` from its RTL), unless another command is named.
+release 1.4, on the layouts of commit eae8f28 (both levels laid out by
+``make route``), unless another command is named.
 
 Clocks
 ------
@@ -76,29 +76,29 @@ count from the clock pin and hold the latency already.
      - Liberty min / max, typical
      - Liberty min / max, fast
    * - ``clk_core``
-     - 3.014
-     - 1.309
-     - 2.708 / 3.106
-     - 1.710 / 2.013
-     - 1.161 / 1.392
+     - 3.038
+     - 1.353
+     - 1.607 / 3.236
+     - 1.744 / 2.088
+     - 1.180 / 1.459
    * - ``clk_acq``
-     - 3.002
-     - 1.232
-     - 2.421 / 2.536
-     - 1.545 / 1.627
-     - 1.061 / 1.122
+     - 2.867
+     - 1.184
+     - 2.435 / 2.532
+     - 1.546 / 1.616
+     - 1.056 / 1.108
    * - ``clk_fab``
-     - 2.420
-     - 1.012
-     - 2.303 / 2.314
-     - 1.443 / 1.453
-     - 0.974 / 0.983
+     - 2.288
+     - 0.967
+     - 2.174 / 2.196
+     - 1.371 / 1.390
+     - 0.927 / 0.944
    * - ``clk_scan`` (``shift``)
-     - 3.240
-     - 1.393
-     - 2.870 / 3.269
-     - 1.801 / 2.105
-     - 1.220 / 1.451
+     - 3.248
+     - 1.434
+     - 1.751 / 3.381
+     - 1.831 / 2.174
+     - 1.237 / 1.516
 
 The means come from the trunk latency report and cover the top's own
 registers, not those inside the partitions or the SRAMs. They count the 5%
@@ -121,7 +121,7 @@ output stage), ``ungated_1`` under the east FIFO bank (21 pins: the record
 FIFO's ungated registers), ``ungated_2`` and ``ungated_3`` above partitions 1
 and 2 (three and two gate enable registers, and the core reset synchroniser at
 ``ungated_2``), and ``ungated_4`` and ``ungated_5`` above partition 3 at the
-east end (84 and 115 pins: the encoder and fire logic and the register
+east end (91 and 108 pins: the encoder and fire logic and the register
 bridge's ungated side).
 
 .. list-table:: Source to tap input in ns, early / late
@@ -133,80 +133,80 @@ bridge's ungated side).
      - ``shift``, slow
      - ``shift``, fast
    * - ``u_grid0``
-     - 1.164 / 1.288
-     - 0.517 / 0.572
-     - 1.379 / 1.527
-     - 0.597 / 0.660
+     - 1.174 / 1.298
+     - 0.518 / 0.573
+     - 1.375 / 1.520
+     - 0.596 / 0.659
    * - ``u_grid1``
-     - 1.168 / 1.293
-     - 0.520 / 0.575
-     - 1.383 / 1.531
-     - 0.600 / 0.663
-   * - ``u_grid2``
-     - 1.155 / 1.279
-     - 0.510 / 0.565
-     - 1.371 / 1.518
-     - 0.590 / 0.653
-   * - ``u_grid3``
-     - 1.163 / 1.288
+     - 1.171 / 1.295
      - 0.516 / 0.571
-     - 1.379 / 1.526
-     - 0.596 / 0.660
+     - 1.372 / 1.517
+     - 0.594 / 0.657
+   * - ``u_grid2``
+     - 1.147 / 1.268
+     - 0.507 / 0.560
+     - 1.347 / 1.490
+     - 0.584 / 0.646
+   * - ``u_grid3``
+     - 1.161 / 1.284
+     - 0.517 / 0.572
+     - 1.362 / 1.506
+     - 0.595 / 0.658
    * - ``dispatch``
-     - 0.922 / 1.021
-     - 0.375 / 0.415
-     - 1.137 / 1.260
-     - 0.455 / 0.504
+     - 0.926 / 1.024
+     - 0.376 / 0.416
+     - 1.127 / 1.246
+     - 0.454 / 0.502
    * - ``dispatch_0``
-     - 1.953 / 2.161
-     - 0.839 / 0.928
-     - 2.168 / 2.399
-     - 0.919 / 1.016
+     - 1.917 / 2.120
+     - 0.830 / 0.918
+     - 2.118 / 2.341
+     - 0.908 / 1.004
    * - ``dispatch_1``
-     - 1.968 / 2.178
-     - 0.851 / 0.941
-     - 2.184 / 2.416
-     - 0.931 / 1.030
+     - 1.936 / 2.141
+     - 0.845 / 0.934
+     - 2.137 / 2.362
+     - 0.923 / 1.020
    * - ``dispatch_2``
-     - 1.986 / 2.197
-     - 0.853 / 0.944
-     - 2.201 / 2.435
-     - 0.933 / 1.032
+     - 2.002 / 2.213
+     - 0.894 / 0.989
+     - 2.202 / 2.435
+     - 0.972 / 1.075
    * - ``dispatch_3``
-     - 1.988 / 2.200
-     - 0.856 / 0.946
-     - 2.204 / 2.438
-     - 0.935 / 1.035
+     - 2.059 / 2.277
+     - 0.939 / 1.038
+     - 2.260 / 2.499
+     - 1.016 / 1.124
    * - ``ungated_0``
-     - 1.507 / 1.668
-     - 0.727 / 0.804
-     - 1.722 / 1.906
-     - 0.807 / 0.892
+     - 1.467 / 1.622
+     - 0.703 / 0.777
+     - 1.667 / 1.844
+     - 0.780 / 0.863
    * - ``ungated_1``
-     - 1.226 / 1.357
-     - 0.577 / 0.639
-     - 1.441 / 1.595
-     - 0.657 / 0.727
+     - 1.178 / 1.302
+     - 0.548 / 0.606
+     - 1.378 / 1.524
+     - 0.626 / 0.692
    * - ``ungated_2``
-     - 1.015 / 1.124
-     - 0.440 / 0.487
-     - 1.230 / 1.362
-     - 0.520 / 0.576
+     - 1.009 / 1.115
+     - 0.439 / 0.485
+     - 1.209 / 1.337
+     - 0.517 / 0.571
    * - ``ungated_3``
-     - 1.056 / 1.170
-     - 0.464 / 0.514
-     - 1.272 / 1.408
-     - 0.544 / 0.602
+     - 1.040 / 1.150
+     - 0.453 / 0.500
+     - 1.240 / 1.371
+     - 0.530 / 0.586
    * - ``ungated_4``
-     - 1.261 / 1.396
-     - 0.600 / 0.664
-     - 1.476 / 1.634
-     - 0.680 / 0.753
+     - 1.238 / 1.368
+     - 0.582 / 0.644
+     - 1.438 / 1.590
+     - 0.660 / 0.730
    * - ``ungated_5``
-     - 1.410 / 1.560
-     - 0.665 / 0.736
-     - 1.625 / 1.799
-     - 0.746 / 0.825
+     - 1.415 / 1.565
+     - 0.667 / 0.737
+     - 1.616 / 1.787
+     - 0.745 / 0.823
 
 .. list-table:: Arrival at the partition clock pins in ns, early / late
    :header-rows: 1
@@ -217,25 +217,25 @@ bridge's ungated side).
      - ``shift``, slow
      - ``shift``, fast
    * - ``u_grid0/clk_core``
-     - 1.544 / 1.708
-     - 0.675 / 0.747
-     - 1.759 / 1.946
-     - 0.755 / 0.835
+     - 1.555 / 1.720
+     - 0.676 / 0.747
+     - 1.756 / 1.941
+     - 0.753 / 0.833
    * - ``u_grid1/clk_core``
-     - 1.573 / 1.741
-     - 0.686 / 0.759
-     - 1.789 / 1.979
-     - 0.766 / 0.847
+     - 1.573 / 1.739
+     - 0.679 / 0.751
+     - 1.773 / 1.961
+     - 0.757 / 0.837
    * - ``u_grid2/clk_core``
-     - 1.582 / 1.751
-     - 0.681 / 0.753
-     - 1.797 / 1.989
-     - 0.761 / 0.842
+     - 1.549 / 1.712
+     - 0.667 / 0.738
+     - 1.749 / 1.934
+     - 0.745 / 0.824
    * - ``u_grid3/clk_core``
-     - 1.629 / 1.802
-     - 0.701 / 0.775
-     - 1.844 / 2.041
-     - 0.780 / 0.863
+     - 1.621 / 1.792
+     - 0.699 / 0.773
+     - 1.822 / 2.014
+     - 0.777 / 0.859
 
 In ``shift`` the times count from the ``clk_scan`` pin. Inside each partition
 the clock takes at most 1.64 ns more to its registers and SRAMs at the slow
@@ -407,7 +407,7 @@ In ``shift`` the other functional pins are driven and strobed on ``clk_scan``
 with 10 ns each way, and no output is observed. The constraints take every
 input as driven by ``sg13g2_buf_2`` and every output as loaded by 15 fF. All
 budgets were met at sign-off (``signoff run signoff/puli_csa.toml
---release`` in the release run of release 1.3, timing in both modes).
+--release`` in the release run of release 1.4, timing in both modes).
 
 Timing models
 -------------
@@ -427,8 +427,8 @@ block as a cell. The capacitance of each output pin is the block's own wire
 from its output buffer to the pin, and the clock-to-output tables are indexed
 by the total capacitance of the pin's net, that wire included. Your timer must
 therefore add the pin's capacitance to the load, as OpenSTA does. Without
-it, clock-to-output reads up to 0.21 ns early at the slow corner
-(``drain_data[30]``).
+it, clock-to-output reads up to 0.22 ns early at the slow corner
+(``scan_out[5]``).
 
 The models leave out:
 
@@ -473,7 +473,7 @@ file lists the means at all three corners. The copies propagate the clocks,
 since the numbers hold only for the routed trees. To time another pairing of
 check and corner, resolve the budgets again with that corner's mean. With the
 fast corner's ``-min`` numbers, hold at the slow corner reads pessimistic by
-the difference of the two means (1.4 to 1.8 ns), and on the release 1.0
+the difference of the two means (1.3 to 1.8 ns), and on the release 1.0
 layout the top's inputs then show hold slack down to -0.977 ns in OpenSTA.
 
 Hand-off files
@@ -528,8 +528,9 @@ checkout. ``make handoff`` depends on the routed levels as ``make signoff``
 does, so after a sign-off it starts no flow stage, and in a checkout without
 layouts it builds them first. ``make handoff HANDOFF_LEVELS=`` leaves that
 dependency out and only reads layouts that stand. In the release run of
-release 1.3 ``make handoff`` took 311 s with its fifteen OpenROAD sessions run
-one at a time, and started no flow stage, and ``make handoff-check`` 56 s.
+release 1.4 ``make handoff`` took 533 s with its fifteen OpenROAD sessions run
+one at a time beside the project checks, and started no flow stage, and
+``make handoff-check`` 119 s.
 
 Checking the hand-off
 ---------------------
@@ -568,13 +569,13 @@ Every arc is allowed 2 ps more, above the largest difference of arcs that have
 neither simplification (1.6 ps, the recovery arcs of ``rst_core_n`` and
 ``rst_acq_n`` at the slow corner).
 
-In the release run of release 1.3 all twelve sessions passed. No constraint
+In the release run of release 1.4 all twelve sessions passed. No constraint
 matched nothing, every loaded net was annotated and no endpoint was
 unconstrained. On the hand-off of release 1.0, written again with the same
 scripts, they passed as well, with the recovery arcs of ``rst_core_n`` and
 ``rst_acq_n`` 1.6 ps apart.
 
-.. list-table:: Worst differences between the models and the netlists, release 1.3
+.. list-table:: Worst differences between the models and the netlists, release 1.4
    :header-rows: 1
 
    * - Arc
@@ -594,9 +595,9 @@ scripts, they passed as well, with the recovery arcs of ``rst_core_n`` and
      - every level, mode and corner
    * - clock-to-output
      - 1,440 at the top, 420 in the partition
-     - -0.0059 ns
-     - 0.0385 ns
-     - ``scan_out[10]``, top, ``func`` and ``shift``, fast
+     - -0.0054 ns
+     - 0.0919 ns
+     - ``scan_out[1]``, top, ``shift``, typical
 
 Test
 ----
@@ -612,16 +613,16 @@ Known limits
 
 - The partition model gives the partition's internal clock latency as one
   value, written with a sharp edge at its clock pin. The top drives each
-  partition clock pin through a buffer with 0.075 to 0.085 ns of slew at the
+  partition clock pin through a buffer with 0.074 to 0.083 ns of slew at the
   slow corner (trunk report), so the model reads a little early. Flat timing
-  (``make flat-timing``) meets setup by +0.043 ns in ``func`` at the slow
+  (``make flat-timing``) meets setup by +0.020 ns in ``func`` at the slow
   corner, on a path inside a partition.
 - The ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk_core`` in
-  the block's models are 2.708 and 3.106 ns at the slow corner, while the
-  top's own registers take ``clk_core`` 3.014 ns after the pin on average and
-  the partition pins 1.71 to 1.80 ns. The models give ``clk_acq`` 2.421 to
-  2.536 ns against a mean of 3.002 ns at its registers, and ``clk_fab`` 2.303
-  to 2.314 ns against 2.420 ns. Balance each clock against the trunk report's
+  the block's models are 1.607 and 3.236 ns at the slow corner, while the
+  top's own registers take ``clk_core`` 3.038 ns after the pin on average and
+  the partition pins 1.71 to 1.79 ns. The models give ``clk_acq`` 2.435 to
+  2.532 ns against a mean of 2.867 ns at its registers, and ``clk_fab`` 2.174
+  to 2.196 ns against 2.288 ns. Balance each clock against the trunk report's
   mean.
-- Hold margins at the fast corner are small: +0.089 ns at the top in
-  ``shift``, +0.077 ns at the top and +0.041 ns in the partition in ``func``.
+- Hold margins at the fast corner are small: +0.050 ns at the top in both
+  modes and +0.027 ns in the partition in ``func``.

@@ -388,44 +388,46 @@ Trunk latency after routing
 parasitics (``scripts/trunk_latency.tcl``, one OpenROAD session per mode and
 corner) and writes ``build/handoff/puli_csa/puli_csa_trunk_latency.rpt``. The
 excerpt below is the functional mode at the slow corner, from the release run
-of release 1.3 (layouts of commit 479042e). It gives the rising ``clk_core`` edge from the block
+of release 1.4 (layouts of commit eae8f28). It gives the rising ``clk_core`` edge from the block
 pin, with the 5% derates.
 
 .. code-block:: text
 
    Tap        Cell                     Stages  In early   In late Out early  Out late
-   u_grid0    u_gate_grid0/u_cell           4     1.164     1.288     1.386     1.534
-   u_grid1    u_gate_grid1/u_cell           4     1.168     1.293     1.405     1.555
-   u_grid2    u_gate_grid2/u_cell           4     1.155     1.279     1.402     1.552
-   u_grid3    u_gate_grid3/u_cell           4     1.163     1.288     1.435     1.588
-   dispatch   u_gate_dispatch/u_cell        4     0.922     1.021     1.195     1.324
-   dispatch_0 u_dispatch_tap_0              8     1.953     2.161     2.112     2.337
-   dispatch_1 u_dispatch_tap_1              8     1.968     2.178     2.133     2.360
-   dispatch_2 u_dispatch_tap_2              8     1.986     2.197     2.152     2.381
-   dispatch_3 u_dispatch_tap_3              8     1.988     2.200     2.156     2.385
-   ungated_0  u_trunk_ungated_0_tap         6     1.507     1.668     1.600     1.771
-   ungated_1  u_trunk_ungated_1_tap         5     1.226     1.357     1.318     1.459
-   ungated_2  u_trunk_ungated_2_tap         5     1.015     1.124     1.105     1.224
-   ungated_3  u_trunk_ungated_3_tap         5     1.056     1.170     1.145     1.268
-   ungated_4  u_trunk_ungated_4_tap         5     1.261     1.396     1.360     1.506
-   ungated_5  u_trunk_ungated_5_tap         6     1.410     1.560     1.504     1.665
+   u_grid0    u_gate_grid0/u_cell           4     1.174     1.298     1.398     1.546
+   u_grid1    u_gate_grid1/u_cell           4     1.171     1.295     1.406     1.555
+   u_grid2    u_gate_grid2/u_cell           4     1.147     1.268     1.378     1.524
+   u_grid3    u_gate_grid3/u_cell           4     1.161     1.284     1.430     1.581
+   dispatch   u_gate_dispatch/u_cell        4     0.926     1.024     1.184     1.309
+   dispatch_0 u_dispatch_tap_0              8     1.917     2.120     2.080     2.299
+   dispatch_1 u_dispatch_tap_1              8     1.936     2.141     2.105     2.327
+   dispatch_2 u_dispatch_tap_2              8     2.002     2.213     2.173     2.403
+   dispatch_3 u_dispatch_tap_3              8     2.059     2.277     2.262     2.501
+   ungated_0  u_trunk_ungated_0_tap         6     1.467     1.622     1.558     1.723
+   ungated_1  u_trunk_ungated_1_tap         5     1.178     1.302     1.269     1.404
+   ungated_2  u_trunk_ungated_2_tap         5     1.009     1.115     1.101     1.217
+   ungated_3  u_trunk_ungated_3_tap         5     1.040     1.150     1.129     1.248
+   ungated_4  u_trunk_ungated_4_tap         5     1.238     1.368     1.334     1.475
+   ungated_5  u_trunk_ungated_5_tap         6     1.415     1.565     1.509     1.669
 
    Partition clock pin          Early      Late      Slew
-   u_grid0/clk_core             1.544     1.708     0.075
-   u_grid1/clk_core             1.573     1.741     0.077
-   u_grid2/clk_core             1.582     1.751     0.081
-   u_grid3/clk_core             1.629     1.802     0.085
-   Late arrivals at the partition pins spread 0.094 ns
+   u_grid0/clk_core             1.555     1.720     0.074
+   u_grid1/clk_core             1.573     1.739     0.076
+   u_grid2/clk_core             1.549     1.712     0.078
+   u_grid3/clk_core             1.621     1.792     0.083
+   Late arrivals at the partition pins spread 0.080 ns
 
-The partition gates take the clock 1.28 to 1.29 ns (late) after the block pin,
+The partition gates take the clock 1.27 to 1.30 ns (late) after the block pin,
 against the plan's 1.4 ns for trunk and gate, and the partition pins follow at
-1.71 to 1.80 ns. The spread of 0.094 ns is 0.195 ns with OCV, inside the
+1.71 to 1.79 ns. The spread of 0.080 ns is 0.176 ns with OCV, inside the
 0.25 ns target (``make clock-tree``), since each gate stands against its pin
 driver. The dispatch gate's input is 0.26 ns earlier, and its four group taps
-follow at 2.16 to 2.20 ns, eight stages from the root mux. The ungated taps
+follow at 2.12 to 2.28 ns, eight stages from the root mux. The two east taps
+come last, because the final stage routes their branch again where an ECO
+round left it open. The ungated taps
 have five or six stages, since each chain leaves the local buffer through a
 side buffer and has a buffer every 1,000 um. At the fast corner the partition
-gates take the clock 0.57 to 0.58 ns (late) after the block pin. In ``shift``
+gates take the clock 0.56 to 0.57 ns (late) after the block pin. In ``shift``
 the trunk carries ``clk_scan`` from its own pin, which adds about 0.2 ns at the slow
 corner.
 
@@ -628,7 +630,7 @@ kit's deck counts a driver that only a higher metal joins, so without these
 diodes three SRAM address nets of the partition passed every check and still
 reached ratios of 234 to 244 against the limit of 200 in the layout. Nets from
 tie cells get no diode, because each tie stands beside its pins. The partition
-holds 336 of these diodes. ``make antennas`` reads both layouts with a stricter
+holds 336 of these diodes and the top 784. ``make antennas`` reads both layouts with a stricter
 copy of the kit's deck, which counts a diode or driver only from the metal
 that joins it. Under that reading a ratio up to 220 may stand.
 

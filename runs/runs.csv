@@ -69,3 +69,7 @@ marks-h,2026-12-27,puli_csa,6_eco,-4.224,-122.591,-0.699,0,,,0e1106d,timing repa
 band-a,2026-12-27,puli_csa,5_1_grt,-0.267,-5.295,-0.026,0,,,scratch,Metal3 derated 0.15 and Metal5 0.05 on aa87f89's placement with aa87f89's global routing (no timing repair there); first route converged after 5 extra iterations; 47 buffers from repair_design; not kept
 band-b,2026-12-27,puli_csa,6_final,0.096,0.000,0.077,0,0,824853,479042e,the same derates with the timing repair at global routing (+0.077 ns and hold +0.035 ns there); detailed routing clean in 1928 s; -0.231 ns before the ECO round (205 endpoints); one open net after it (clk_dispatch_root) routed again by the open-net stage
 release-13,2026-12-27,puli_grid+puli_csa,signoff --release,0.096,0.000,0.077,0,0,824853,479042e,layouts of 479042e (partition from an empty build/ in 759 s; top from synthesis in 3740 s); release run in a clone of 0ea4582 beside the lock; SIGNOFF PASS --release on the partition (30 checks) and the top (31 checks); project checks 9 of 9 with the lockup-path check of 016d394 (8 of 9 before it); scan-sim 12 chains; handoff 26 files; handoff-check 12 of 12
+grid-diodes,2026-12-28,puli_grid,signoff --release,0.020,0.000,0.027,0,0,314056,efd7a17,block diodes at every SRAM input and SRAM output load (336); stricter antenna deck 0 markers (9ba25d5 rebuilt: 3 gates over 220 up to 243.6 and 2 over 200); SIGNOFF PASS --release 30 checks; flow 921 s (9ba25d5 1132 s)
+csa-diodes,2026-12-28,puli_csa,6_final,0.091,0.000,-0.058,0,0,,efd7a17,784 block diodes at partitions and FIFO SRAMs; detailed routing 3042 s with three antenna rounds; sign-off slack (--only) func fast hold -0.007 and shift fast hold -0.058 (43 endpoints) after the open-net step rerouted clk_dispatch_east_2 and clk_dispatch_west_1; not kept
+csa-hold-a,2026-12-28,puli_csa,6_final,0.091,0.000,-0.032,0,0,825760,eae8f28,first hold pass: func repaired with 6 cells; its detailed route opened clk_dispatch_east_2 again; shift judged on the open net read no miss and missed 0.032 ns at 21 endpoints once it was routed again
+release-14,2026-12-28,puli_grid+puli_csa,signoff --release,0.091,0.000,0.050,0,0,826506,eae8f28,second hold pass on routed open nets (shift 46 cells; no net left open); SIGNOFF PASS --release on the partition (30 checks) and the top (31 checks); scan-sim 12 chains 0 mismatches

@@ -8,15 +8,16 @@ of a 64 x 64 grid, fires the pulser at each scan-axis grid line, and streams
 finished rows to the DMA. It is built as one hardened grid partition
 (`puli_grid`, four SRAMs) placed four times under a top level (`puli_csa`, two
 FIFO SRAMs, three asynchronous clocks, a planned `clk_core` trunk with five
-regional clock gates). Release 1.3 lays the top out again from its RTL, which
-now holds the fire control register `FIRE_CONTROL` (added to release 1.1's
-routed top by an ECO in release 1.2) and keeps a flush mark for every position
-of the record FIFO, so that a `FLUSH` or a column change written while an
-earlier flush waits no longer cancels it.
+regional clock gates). Release 1.4 lays both levels out again with an antenna
+diode beside every pin of an SRAM or partition, since a stricter reading of
+the kit's antenna deck found SRAM address gates over the limit inside release
+1.3's partition. Its RTL is release 1.3's, which holds the fire control
+register `FIRE_CONTROL` and keeps a flush mark for every position of the
+record FIFO.
 
 ![puli_csa routed: four partitions below the top strip, the FIFO SRAMs at its west end, and the strip's cells coloured by unit](doc/puli_csa.png)
 
-The picture shows release 1.3's routed top. The strip's cells are coloured by
+The picture shows release 1.4's routed top. The strip's cells are coloured by
 unit: record FIFO crimson (under the FIFO SRAMs, light green), flush marks
 purple (beside the east SRAM), gain blue, dispatch yellow, each partition's
 dispatch outputs and drain inputs cyan, drain merge magenta, registers and
@@ -25,15 +26,16 @@ synchronisers with the fire output stage dark green at the west edge. The
 halves of the strip are drawn larger in `doc/puli_csa_west.png` and
 `doc/puli_csa_east.png`, and the placed layout in `doc/puli_csa_placed*.png`.
 
-**Status: release 1.3 is signed off.** Its layouts come from commit 479042e:
-the partition was built from an empty `build/` and the top from its synthesis
-on, in clean clones. The release run, in a clone of 0ea4582 (documents and the
-pending list changed since 479042e, no flow input), started no flow stage and
+**Status: release 1.4 is signed off.** Its layouts come from the flow of
+commit eae8f28: the partition was built from an empty `build/`, and the top
+from its synthesis on. The top's final stage ran in three sessions, which
+together run that commit's recipe, since its second hold pass was added when
+the first left a miss (`runs/20261228_antenna_diodes.rst`). The release run
+on those layouts, at eae8f28 with only documents and run records changed,
 gave SIGNOFF PASS with the release bars on the partition (30 checks) and on
-the top (31 checks), nine of nine project checks with the lockup-path check of
-016d394, the scan shift of all 12 chains, and a hand-off whose check passed in
-12 of 12 sessions (`runs/20261227_release_1_3.rst`). The figures below are
-that run's. Later commits change documents and run records only.
+the top (31 checks), ten of ten project checks, the scan shift of all 12
+chains, and a hand-off whose check passed in 12 of 12 sessions. The figures
+below are that run's.
 
 ## Releases
 
@@ -46,53 +48,55 @@ its commit.
 | 1.1 | aec962b | encoder synchronisers and fire output stage beside their pins, with registered wires between the encoder and fire logic and the registers and table; fire latency L + 5; column changes from registered quiet cycles; partition gates placed against their pin drivers; hand-off SDC with resolved budgets, `shift` timing models, names that read back, `make handoff-check`; unit placement check; `make gates-rtl` | release run of aec962b in a clean clone: SIGNOFF PASS `--release` at both levels, nine of nine project checks, scan shift of 12 chains, hand-off check 12 of 12 sessions, 9,053 s |
 | 1.2 | 0b18a92 | `FIRE_CONTROL` (enable, forward only) as a functional ECO on release 1.1's routed top, with its patch of the RTL, testbench and model in `eco/`, its own sign-off configuration and review rows F1 to F3; the rule for settings written while the scan moves stated by the counted step | release run of 0b18a92: SIGNOFF PASS `--release` on the partition and on the ECO, nine of nine project checks and scan shift of 12 chains on the ECO layout, hand-off check 12 of 12 sessions, 4,515 s after the layouts |
 | 1.3 | 479042e | the top laid out again from its RTL, which holds `FIRE_CONTROL` and keeps a flush mark for every FIFO position (`csa_flush_marks`, review rows M1 to M5), with the marks and the record FIFO fenced in their areas through global placement, the strip filled to 59% to hold the die goal, and Metal3 and Metal5 derated by 0.15 and 0.05 for the band under the FIFO banks; the core reset's minimum length at a slow `clk_fab`, and ten rules of the specification stated | release run of 479042e's layouts in a clone of 0ea4582: SIGNOFF PASS `--release` at both levels, nine of nine project checks (lockup-path check of 016d394), scan shift of 12 chains, hand-off check 12 of 12 sessions |
+| 1.4 | eae8f28 | both levels laid out again with an antenna diode beside every input of an SRAM or partition and beside every gate that a block output drives (`flow/block_diodes.tcl`), since a stricter reading of the kit's antenna deck found three SRAM address gates of the partition at 233.5 to 243.6 against the limit of 200; `make antennas` in the project checks; a second hold pass at the end of the top's final stage, on a database whose open nets are routed | release run of eae8f28's layouts: SIGNOFF PASS `--release` at both levels, ten of ten project checks, scan shift of 12 chains, hand-off check 12 of 12 sessions |
 
 ## Targets and results
 
-These are release 1.3's figures, from its release run (`signoff run
+These are release 1.4's figures, from its release run (`signoff run
 --release` on each level, `make checks` and `make scan-sim SCAN_STAGE=6_final`
 on the final layouts, then `make handoff` and `make handoff-check`). The
 `--record` run of the same top renewed `runs/signoff.csv`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Partition setup, slow corner, 5% OCV | met | +0.043 ns (func), +22.519 ns (shift), TNS 0 | partition sign-off |
-| Partition hold, fast corner | met | +0.041 ns (func), +0.096 ns (shift) | same |
+| Partition setup, slow corner, 5% OCV | met | +0.020 ns (func), +22.519 ns (shift), TNS 0 | partition sign-off |
+| Partition hold, fast corner | met | +0.027 ns (func), +0.103 ns (shift) | same |
 | Partition DRC, LVS, antennas, routing | clean | 0 DRC markers, LVS clean | same |
 | Partition static IR drop | 2.0% of the 3% | 0.10% | same |
 | Insertion, partition pin to sink | 2.7 ns | 1.527 ns | same (`clock_latency_ns`) |
-| Skew within a partition | 0.6 ns | 0.146 ns | same (`clock_skew_ns`) |
-| Partition outline (goal) | at most 1,530,000 um2 | 1,461.12 x 1,047.06 um, 1,529,880 um2; 56.0% at the floorplan, 59.7% placed | same (`die_area_um2`, `utilisation_pct`) |
-| Top setup, slow corner, 5% OCV | met | +0.096 ns (func), +15.454 ns (shift), TNS 0 | top sign-off, `--release` |
-| Top hold, fast corner | met | +0.077 ns (func), +0.089 ns (shift) | same |
-| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | worst 0.216 ns | same (`port_skew_ns`) |
-| Top clock-pin slew, typical corner | 150 ps | 107.0 ps | same (`clock_slew_ps`) |
+| Skew within a partition | 0.6 ns | 0.153 ns | same (`clock_skew_ns`) |
+| Partition outline (goal) | at most 1,530,000 um2 | 1,461.12 x 1,047.06 um, 1,529,880 um2; 56.0% at the floorplan, 59.9% placed | same (`die_area_um2`, `utilisation_pct`) |
+| Top setup, slow corner, 5% OCV | met | +0.091 ns (func), +15.131 ns (shift), TNS 0 | top sign-off, `--release` |
+| Top hold, fast corner | met | +0.050 ns (func), +0.050 ns (shift) | same |
+| Top port skew, `func` and `shift` | within 0.5 ns and 1.2 ns of the mean | worst 0.239 ns | same (`port_skew_ns`) |
+| Top clock-pin slew, typical corner | 150 ps | 134.2 ps | same (`clock_slew_ps`) |
 | Top DRC, LVS, antennas, routing | clean | 0 DRC markers, LVS clean, no open net | same |
 | Top static IR drop | 1.0% of the 3% | 0.37% | same (`ir_drop_pct`) |
-| Top power, typical corner, full-rate workload | | 313.4 mW, of which the partitions 4 x 56.5 mW | same (`power_mw`) |
-| Top outline (goal) | at most 7,850,000 um2 | 5,945.28 x 1,319.22 um, 7,843,132 um2; strip 249.5 um, cells 824,853 um2 | same (`die_area_um2`) |
-| Flat timing, both modes, slow and fast | met | func setup +0.043 ns (a path inside a partition), func hold +0.041 ns, shift +15.454 / +0.089 ns (setup slow / hold fast) | `make flat-timing` |
-| Insertion, block pin to any core sink | 5.1 ns | 3.287 ns | `make clock-tree` |
-| Skew across `clk_core` | 0.8 ns | 0.623 ns | same |
-| Skew among partition clock pins | 0.25 ns | 0.195 ns (0.131 ns in release 1.2) | same |
-| Insertion and skew within a partition | 2.7 ns and 0.6 ns | 1.638 ns and 0.262 ns (partition pin to sink, SRAM clock pins included) | same |
+| Top power, typical corner, full-rate workload | | 313.4 mW, of which the partitions 4 x 56.6 mW | same (`power_mw`) |
+| Top outline (goal) | at most 7,850,000 um2 | 5,945.28 x 1,319.22 um, 7,843,132 um2; strip 249.5 um, cells 826,506 um2 | same (`die_area_um2`) |
+| Flat timing, both modes, slow and fast | met | func setup +0.020 ns (a path inside a partition), func hold +0.027 ns, shift +15.131 / +0.050 ns (setup slow / hold fast) | `make flat-timing` |
+| Insertion, block pin to any core sink | 5.1 ns | 3.423 ns | `make clock-tree` |
+| Skew across `clk_core` | 0.8 ns | 0.712 ns | same |
+| Skew among partition clock pins | 0.25 ns | 0.176 ns | same |
+| Insertion and skew within a partition | 2.7 ns and 0.6 ns | 1.644 ns and 0.268 ns (partition pin to sink, SRAM clock pins included) | same |
 | `clk_core` flops behind a regional gate | 85% | 98.6% (16,317 of 16,555) | `make clock-gating` |
-| Regional enables in one cycle, no exception | met | no exception covers them; setup slack 3.30 to 5.19 ns at slow, hold 0.87 to 1.55 ns at fast | `make gate-enables` |
+| Regional enables in one cycle, no exception | met | no exception covers them; setup slack 3.15 to 5.19 ns at slow, hold 0.87 to 1.64 ns at fast | `make gate-enables` |
 | Scan shift through every chain | 0s and 1s at every position | 12 chains (8 of the partitions at 1,342 flops, 4 of the top at 1,504), 0 mismatches on the final netlists | `make scan-sim SCAN_STAGE=6_final` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 places at both levels | `make topmetal2` |
+| Antenna ratio under the stricter reading of the kit's deck | 200, up to 220 may stand under that reading | partition: no gate over 200; top: two gates over 200, at 205.8 (the east FIFO SRAM's `B_DIN[10]`, from Metal3 on) and 200.3 (a drain merge gate, from Metal4 on) | `make antennas` |
 | Lockup latch paths, whose hold `func` cuts | only scan data pins enabled by `scan_en` | every latch reaches only such pins (an antenna diode on one latch output aside) | `make lockup-paths` |
 | Four-state after reset | no unknown control output | pass on both final netlists and on the RTL | `make four-state`, and `make four-state-rtl` in CI |
-| Encoder synchronisers and fire output stage beside their pins | held in their area | all 15 flops within 250 um of it; fire nets 72 to 899 um routed | `make partition-floorplan` |
+| Encoder synchronisers and fire output stage beside their pins | held in their area | all 15 flops within 250 um of it; fire nets 108 to 184 um routed | `make partition-floorplan` |
 | `records_per_acq_cycle` | 1.0 | 1.000 at 64, 16 and 5 active columns | `make bench` (csa `workload`, `rate16`, `rate5`) |
 | `records_per_core_cycle` | 1.0 | 1.0 | `make bench` (grid) |
 | `drain_beats_per_core_cycle` | 1.0 | 1.0 | `make bench` (grid) |
 | Encoder edge to fire | filter length + 8 cycles | filter length + 5 at most (`bench_fire_latency_cycles_beyond_filter`) | csa `encoder` |
-| Partition cells | about 16,000 | 15,954 placed, 13,275 synthesized (`QUEUE_DEPTH` 24) | partition sign-off |
-| Top cells | about 14,000 | 36,375 synthesized, 44,559 placed | top sign-off (`synth_cells`, `placed_cells`) |
+| Partition cells | about 16,000 | 16,349 placed (336 of them block diodes), 13,275 synthesized (`QUEUE_DEPTH` 24) | partition sign-off |
+| Top cells | about 14,000 | 36,375 synthesized, 44,833 placed | top sign-off (`synth_cells`, `placed_cells`) |
 | Channels between partitions | at most 25 um | 20.16 um | `make partition-floorplan` |
 | Mutants caught | 26 of 30, 14 of 20 control | grid 30 of 30 and 17 of 20; top 26 of 30 and 19 of 20; the top's control survivor and two of the others are caught by `make gates-rtl` and `make four-state-rtl` | sign-off `mutants` |
 | Coverage | 90% lines and branches | grid 100% and 100%, top 100% and 99.7% | sign-off `coverage` |
-| Hand-off files alone in OpenSTA | no unmatched constraint, unannotated net or unconstrained endpoint | 12 of 12 sessions pass, worst model arc 0.0059 ns from the netlist against a tolerance of 0.0385 ns | `make handoff-check` |
+| Hand-off files alone in OpenSTA | no unmatched constraint, unannotated net or unconstrained endpoint | 12 of 12 sessions pass, worst model arc 0.0054 ns from the netlist against a tolerance of 0.0919 ns | `make handoff-check` |
 
 The top level is about 2.6 times its cell estimate in synthesized cells. Most
 of it is the fire-position table (64 x 32 flops) with its read mux and the gain
@@ -145,7 +149,9 @@ a review or a failing test, named in its commit. Release 1.2 carried its change
 as a patch on a copy of the RTL, so that the routed top of release 1.1 stood as
 it was. Release 1.3 applies that patch to the RTL itself (9177840) and changes
 the top's RTL for the flush marks (aa09e6c, 87ae43c and 7dfe7cf, rows M1 to M5
-of the design review). The partition's RTL and layout are those of release 1.0.
+of the design review). The partition's RTL is that of release 1.0. Its layout
+is that of release 1.0 up to release 1.3, and release 1.4 lays it out again
+with antenna diodes at its SRAM pins.
 
 The fire control ECO of release 1.2 stays in the tree for the record, outside
 the build and CI: `eco/` (the patch, the scripted edit of the routed database,
@@ -203,7 +209,10 @@ release 1.3 carries it in the RTL. For the lost flush marks (rows M1 to M5)
 release 1.3 closes the RTL (a mark for every FIFO position), the testbench
 cases that fail without it, the plan and the review, and the specification's
 eleven corrections (the core reset's length at a slow `clk_fab` among them),
-and a top laid out again and signed off.
+and a top laid out again and signed off. Release 1.4 closes the antenna
+ratios over the limit that the stricter deck found inside the partition, with
+a diode at every block pin, `make antennas`, and both levels laid out again
+and signed off.
 
 Open:
 
@@ -218,16 +227,25 @@ Open:
   Metal5 derated by only 0.15 and 0.05 on the top, since at 0.35 and 0.1 the
   router took detours of up to 4 mm there
   (`runs/20261227_puli_csa_band_capacity.rst`).
+- An ECO round's detailed routing on the top can leave a trunk net with a
+  non-default rule open without counting a violation (`clk_dispatch_east_2`
+  and `clk_dispatch_west_1` in release 1.4). The final stage routes such nets
+  again after each hold round, which moves the dispatch clock's latency (the
+  east group taps come 0.07 to 0.16 ns after the west ones), so its last hold
+  pass repairs each mode only once the open nets are routed. The router's
+  cause was not traced.
 - The strip's rows are filled to 59% (the partitions' figure is 56%) to hold
   the die goal with the flush marks' 34,025 um2. The band under the FIFO banks
   is the strip's most crowded routing, and the marks and the record FIFO are
   fenced through global placement to keep other units out of it. The gain
   keeps about 5,500 um2 in partition 0's output area, which is not fenced.
-- The block's Liberty models give `clk_core` a clock tree path of 2.708 to
-  3.106 ns at the slow corner against a mean of 3.014 ns at the top's own
-  registers, `clk_acq` 2.421 to 2.536 ns against 3.002 ns, and `clk_fab`
-  2.303 to 2.314 ns against 2.420 ns (trunk report of release 1.3). Balance the
-  SoC's tree against the trunk report's means.
+- The block's Liberty models give `clk_core` a clock tree path of 1.607 to
+  3.236 ns at the slow corner against a mean of 3.038 ns at the top's own
+  registers, `clk_acq` 2.435 to 2.532 ns against 2.867 ns, and `clk_fab`
+  2.174 to 2.196 ns against 2.288 ns (trunk report of release 1.4). The slow
+  model's minimum for `clk_core` (1.607 ns, rising) lies below the typical
+  model's (1.744 ns), and release 1.3's slow model gave 2.708 ns. The cause
+  was not traced. Balance the SoC's tree against the trunk report's means.
 - Only the encoder synchronisers and the fire output stage stand beside their
   pins. The filters, quadrature decode, backlash correction, grid-line logic
   and fire holding register (about 1,200 cells) are placed by timing, in the
@@ -283,15 +301,15 @@ Open:
   synthesis restructures `drain_ready` into two to four levels. The port budget
   is met at sign-off.
 - The top holds about 2.6 times its cell estimate (see above).
-- The skew across `clk_core` is 0.623 ns (target 0.8 ns), between the
-  lockup latch `scan_lockup_9_2`, which takes the falling edge, and the core
-  reset synchroniser.
-- The sign-off's antenna check passes at both levels. A stricter reading of
-  the kit's antenna deck, which counts no protection from a driver that only a
-  higher metal joins, was run on the top's GDS outside `make signoff`. It
-  found ratios over 200 on one gate of the top, at the west edge (201.5), and
-  on five gates inside the partition (204 to 244, three of them over 220).
-  Nothing was repaired for it.
+- The skew across `clk_core` is 0.712 ns (target 0.8 ns), between the
+  first stage of the index encoder's synchroniser, late, and partition 3's
+  enable flop, early.
+- The sign-off's antenna check reads neither the metal nor the gates inside
+  the SRAMs and the partition, and the kit's own deck counts a driver that
+  only a higher metal joins. `make antennas` (part of `make checks`) reads
+  both layouts with a stricter copy of that deck in its place. Under that
+  reading a ratio up to 220 may stand against the limit of 200, and the
+  top's gates over 200 are listed under Targets and results.
 - `make handoff-check` compares only the arcs that a model holds, so a port
   whose arc is missing from the partition's own model goes unnoticed in the
   partition's sessions, though the top's sessions at that corner catch it.
