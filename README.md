@@ -55,7 +55,7 @@ its commit.
 These are release 1.4's figures, from its release run (`signoff run
 --release` on each level, `make checks` and `make scan-sim SCAN_STAGE=6_final`
 on the final layouts, then `make handoff` and `make handoff-check`). The
-`--record` run of the same top renewed `runs/signoff.csv`.
+`--record` runs of both levels on the same layouts renewed `runs/signoff.csv`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
